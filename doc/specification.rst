@@ -1,0 +1,439 @@
+Aerial-image engine
+===================
+
+The aerial-image engine computes the reference image of a photomask by Abbe
+summation. You stream it a kernel set of 16 illumination source points and then
+jobs of mask rows 64 samples wide. For every 16 consecutive mask rows it
+returns one row of intensities, ``8 LANES`` pixels wide. The engine runs on
+ASAP7 with a core clock of 1.125 GHz (888.8 ps) and an APB clock of 100 MHz.
+
+It is built as a top level, ``aerial_engine``, with its own logic and eight
+SRAMs, and eight copies of one hardened tile, ``lane_tile``. The tiles stand in
+two rows of four beside an east-west spine that carries the kernel taps, the
+mask windows and the results. The ports, packet formats and registers are
+specified in the interface description. This document specifies what the
+engine computes, how work flows through it, and how it is laid out.
+
+Function
+--------
+
+Samples and kernels
+~~~~~~~~~~~~~~~~~~~
+
+A mask sample ``m(r, c)`` is a signed 8-bit transmission, with row ``r`` and
+column ``c`` from 0 to 63. Columns outside 0 to 63 read as 0.
+
+Each source point ``s`` (0 to 15) has a pupil kernel ``h_s(a, b)`` of 16 by 16
+complex taps, with signed 16-bit real and imaginary parts, and an unsigned
+16-bit weight ``w_s``, which is a fraction with 16 bits (``w_s / 65536``).
+
+The engine stores the kernel reversed. The stored tap ``K_s(i, j)`` is
+``h_s(15 - i, 15 - j)``, and you must load the kernel packet in that order.
+With the stored taps the engine computes a true convolution of the mask with
+the pupil kernel, so an asymmetric pupil (coma, for example) is imaged the
+right way round. Loading ``h_s`` in its natural order gives the image mirrored
+in both rows and columns.
+
+The tap index is ``n = 16 i + j``. Taps are applied in index order, 0 to 255.
+
+Field
+~~~~~
+
+For output row ``y`` and pixel ``x``, the field of source point ``s`` is
+accumulated over the taps in index order::
+
+    F(0)   = m(y + i0, x + j0) * K_s(i0, j0)                 with n = 0
+    F(n)   = sat28( F(n - 1) + m(y + i, x + j) * K_s(i, j) )  for n = 1 to 255
+
+where the product is a complex number times a real sample, done separately for
+the real and the imaginary part, and ``sat28`` clamps each part to the signed
+28-bit range -2^27 to 2^27 - 1. The product of an 8-bit sample and a 16-bit
+tap lies between -2^22 and 2^22, so the first tap cannot saturate. The
+field is ``F = F(255)``. Because the clamp acts after every tap, the order of
+the taps changes the result, and the engine never reorders them.
+
+With the stored taps, ``F`` equals the convolution ``(m * h_s)`` at mask
+position ``(y + 15, x + 15)``, clamped as above. Output row ``y`` therefore
+lies 15 rows and 15 columns into the mask, in the region where the kernel
+fits completely.
+
+Intensity
+~~~~~~~~~
+
+The squared magnitude ``P = Re(F)^2 + Im(F)^2`` is unsigned and at most 2^55,
+which the extreme field ``Re(F) = Im(F) = -2^27`` reaches. It is rounded to
+nearest, ties to even, dropping 24 bits::
+
+    Q = rne(P, 24)          at most 2^31
+    T = rne(Q * w_s, 16)    at most 2^31 - 2^15
+
+where ``rne(v, k)`` is ``floor(v / 2^k)``, plus one if the remainder is more
+than half of 2^k, or exactly half and ``floor(v / 2^k)`` is odd. ``Q`` needs 32
+unsigned bits and ``Q * w_s`` 48 bits. Neither ``Q`` nor ``T`` can overflow, so
+neither has saturation logic.
+
+The intensity of a pixel is the sum of ``T`` over the 16 source points, in
+point order, with a 32-bit unsigned saturating accumulator::
+
+    I(0) = T(0)
+    I(s) = min( I(s - 1) + T(s), 2^32 - 1 )   for s = 1 to 15
+
+Only the field accumulators and the intensity accumulator saturate.
+
+The reference model (``model/aerial_model.py``) computes exactly these
+formulas with integer arithmetic. It is the reference for every output word
+that the testbench checks.
+
+Passes and throughput
+---------------------
+
+A pass computes one output row. Tile ``t`` computes pixels ``x = LANES t + k``
+for lanes ``k = 0`` to ``LANES - 1``, so it reads mask columns ``LANES t`` to
+``LANES t + LANES + 14`` of rows ``y`` to ``y + 15``. A pass applies 16 source
+points of 256 taps, which takes 4096 cycles, and passes follow each other with
+no idle cycle when their rows are in the mask buffer and the output is not
+stalled. Each lane then gives one pixel per source point every 256 cycles.
+
+A job of ``R`` rows gives ``R - 15`` output rows, for ``y = 0`` to ``R - 16``
+counted from the job's first row. A job therefore needs at least 16 rows.
+
+``LANES`` is a parameter of both levels. It is 4, 5 or 6, chosen by the cell
+count of the tile at trial synthesis. The value built is recorded in the ID
+register and in the README.
+
+Work flow
+---------
+
+Packets
+~~~~~~~
+
+The input stream carries packets, each a header beat followed by payload
+beats, the last of which has TLAST. A kernel packet carries the 16 weights in
+two beats and the 4096 stored taps in 1024 beats, 1027 beats in all. A job
+packet carries the row count ``R`` in its header and 4 beats for each of its
+rows. The beat layouts are in the interface description.
+
+After a core reset the first beat taken is read as a header. After each TLAST
+the next beat taken is a header.
+
+Jobs
+~~~~
+
+A job is outstanding from the cycle its header is taken until the sequencer
+issues the last tap of its last pass. At most two jobs are outstanding: the
+active one and one that waits behind it. A job header is taken when fewer than
+two jobs are outstanding, so that the next job's rows are in the mask buffer
+before the active job ends, and the window feeder loads the next job's first
+window during the active job's last pass. Jobs then follow each other with no
+idle pass.
+
+A job header is taken only while a valid kernel set is loaded. A job header
+that arrives while no valid kernel set is loaded is dropped up to its TLAST
+and sets the flag NO_KERNEL. This keeps the next kernel packet from waiting
+behind a job that waits for it.
+
+A job whose packet ends early (TLAST before ``4 R`` payload beats) keeps the
+complete rows that arrived, ``R'`` of them, drops a partial last row, runs its
+passes ``0`` to ``R' - 16`` and ends. It sets JOB_SHORT. With ``R'`` under 16
+it runs no pass and is not counted as done. Beats after the ``4 R``-th payload
+beat are dropped up to TLAST and set JOB_LONG.
+
+Kernel sets
+~~~~~~~~~~~
+
+A kernel header waits until no job is outstanding, so the kernel store and the
+weights are never written while a pass reads them. Taking the header clears
+the kernel set's valid bit. The set becomes valid when the packet ends with
+TLAST on exactly its 1027th beat. A packet that ends earlier leaves the set
+invalid. One with no TLAST on its 1027th beat also leaves it invalid, and its
+further beats are dropped up to TLAST. Both set KERNEL_LENGTH.
+
+Flow control and stalls
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``s_axis_tready`` is low in these cases, and in no others:
+
+* while the core is in reset, and for the first cycles after it (see Resets);
+* while a header waits: ENABLE is 0, a kernel header waits for the
+  outstanding jobs, or a job header waits for a free job slot;
+* while the mask buffer holds 128 rows that are still needed and the next
+  beat would start a new row.
+
+A mask row is needed until the window of the last pass that reads it has been
+sent to the tiles. Because a waiting header always has every row of the jobs
+ahead of it in the buffer, neither wait can deadlock.
+
+When the output is stalled, results stay in the output FIFO, then in each
+tile's result buffer, then in the tiles' intensity accumulators. A tile whose
+result buffer still holds a pass lowers ``tap_accept``, and the sequencer
+starts no pass until every tile accepts. A pass is never stopped once it has
+started, and no result is overwritten. Once the output drains, passes resume
+and the stream input takes rows again.
+
+ENABLE
+~~~~~~
+
+ENABLE gates only the taking of a header. A packet whose header has been taken
+is received to its end, and accepted jobs run to their end, whatever ENABLE
+does. With ENABLE at 0 the engine finishes all accepted work and then holds
+``s_axis_tready`` low at the next header.
+
+Errors
+~~~~~~
+
+Each malformed case is dropped as described and sets a sticky flag in the
+ERROR register. The engine carries on with the next header.
+
+==============  ===========================================================
+flag            set when
+==============  ===========================================================
+HEADER          a header's signature or packet type is wrong
+JOB_ROWS        a job header gives fewer than 16 rows
+JOB_SHORT       a job packet ends before its last row
+JOB_LONG        a job packet runs on after its last row
+KERNEL_LENGTH   a kernel packet is not exactly 1027 beats long
+NO_KERNEL       a job header arrives while no valid kernel set is loaded
+==============  ===========================================================
+
+A header with TLAST is a packet of one beat. As a job header it has no rows,
+so it sets JOB_SHORT when its row count is 16 or more and JOB_ROWS otherwise.
+As a kernel header it sets KERNEL_LENGTH.
+
+Resets
+~~~~~~
+
+The engine has two reset domains. Both resets are active low, asynchronous at
+the pins, and reach the logic through two-stage synchronisers, after which
+every flip-flop that has a reset takes it synchronously.
+
+``rst_n`` alone resets the core: the stream input, job queue, kernel valid bit,
+mask buffer pointers, sequencer, feeders, tiles, result collector, output FIFO,
+error flags and the row and job counts. A packet in flight on the input is cut,
+and its remaining beats are read as headers after the reset, so they are
+dropped with HEADER set. A row in flight on the output is cut without TLAST.
+The SRAM contents are kept but are not read again until rewritten. ENABLE is in
+the APB domain and keeps its value.
+
+``presetn`` alone resets the APB domain: ENABLE returns to 0 and a pending
+flag clear is abandoned. The core keeps running. Work already accepted
+finishes, and because ENABLE is 0 no new header is taken until software sets
+ENABLE again. Flags and counts are core state, so they keep their values and
+read correctly again once the APB domain is out of reset.
+
+No port accepts a transfer while the logic behind it is in reset:
+``s_axis_tready`` and ``m_axis_tvalid`` are low during a core reset, and
+``apb_pready`` is low during an APB reset. The interface description gives the
+first cycle in which each port takes a transfer again.
+
+Architecture
+------------
+
+Top
+~~~
+
+================  =============================================================
+unit              function
+================  =============================================================
+stream input      A two-entry skid buffer on the 128-bit input, the header
+                  parser and the packet state. It writes kernel beats to the
+                  kernel store and weights, and mask beats to the ring.
+kernel store      Four 256x128 SRAMs. Tap ``n`` of point ``s`` is in SRAM
+                  ``s / 4`` at address ``64 (s mod 4) + n / 4``, in 32-bit field
+                  ``n mod 4``, real part in the low half.
+weights           Sixteen 16-bit registers, written from the kernel packet.
+mask ring         Four 256x64 SRAMs holding 128 rows of 64 samples. Word ``k``
+                  (8 samples) of row slot ``r`` is in SRAM ``k mod 4`` at address
+                  ``2 r + k / 4``. A beat of 16 samples writes two SRAMs at once.
+sequencer         Starts a pass when the window feeder has loaded the pass's
+                  window and every tile asserts ``tap_accept``, then issues
+                  4096 taps on consecutive cycles.
+tap feeder        Reads one kernel word every fourth tap, registers it beside
+                  the SRAM, selects the tap and drives the single tap register
+                  in the middle of the spine, which drives all eight tiles.
+window feeder     For the next pass, reads two adjacent ring words for each
+                  4-sample beat and cuts the tile's samples with a funnel
+                  shift. It sends each tile 16 rows of ``ceil((LANES + 15) / 4)``
+                  beats while the current pass runs, and the first window of
+                  the next job during the active job's last pass.
+result collector  Requests each tile's results in tile order when the output
+                  FIFO has room for all of them, assembles the bytes into
+                  intensities, packs four per beat and sets TLAST on the last
+                  beat of each row.
+output FIFO       Holds output beats while ``m_axis_tready`` is low.
+APB registers     In the ``pclk`` domain. Every signal that crosses between the
+                  domains passes through a synchroniser wrapper.
+================  =============================================================
+
+A stream write to the ring and a window-feeder read of the same SRAM can meet
+in one cycle, since each SRAM has a single port. The write goes first and the
+feeder reads in a later cycle. The feeder needs 1536 word reads per pass of
+16,384 SRAM cycles, so this costs no throughput.
+
+Tile
+~~~~
+
+The tap path takes five cycles from the tile's pin to the field accumulators,
+against the limit of six:
+
+======  =====================================================================
+cycle   stage
+======  =====================================================================
+0       port registers on every input
+1       lane copy of the tap, and the row shifter's output
+2       first multiplier stage: two partial products for each multiplier
+3       product register
+4       field accumulator, a saturating carry-propagate add with its clear
+======  =====================================================================
+
+The mask window has two buffers of 16 rows by ``LANES + 15`` samples. The
+window feeder writes the shadow buffer, and the buffers swap when the first tap
+of a pass (point 0, index 0) leaves the port register. The row read in that
+same cycle already takes the new buffer. The top must deliver the first window
+beat for the next pass at least one cycle after that first tap, so that it
+lands in the new shadow buffer. ``win_last`` marks the window complete.
+
+The row shifter loads window row ``i`` when the tap in the port register has
+``j = 0``, and shifts by one sample on every other tap, so lane ``k`` reads
+sample ``k + j`` of row ``i``.
+
+Each lane has its own copy of the tap, two 8x16 multipliers in two stages and
+two 28-bit field accumulators. The first tap of a point clears an accumulator
+by loading the product. The loop from the accumulator through the adder and
+the clamp back to the accumulator closes in one cycle. There are
+``2 LANES`` of these loops in a tile and ``16 LANES`` in the engine, and no
+timing exception covers them.
+
+When the last tap of a point has been added, each lane's field is copied to a
+snapshot register, and the point's weight with it. The tile's single magnitude
+unit takes the snapshots one lane a cycle, computes ``T`` and adds it into that
+lane's 32-bit intensity accumulator, which the point 0 result loads. After
+point 15 the intensities are copied to the result buffer as soon as it is empty,
+and the accumulators hold their values until then.
+
+``tap_accept`` is high when the shadow window is complete, the result buffer is
+empty and no copy waits. The sequencer reads it only when it is about to start
+a pass. ``res_full`` says that the buffer holds a pass. A one-cycle
+``res_request`` makes the tile send ``4 LANES`` bytes on consecutive cycles, a
+fixed number of cycles later.
+
+Each lane's pipeline has its own ICGx1 clock gate. It is enabled while a valid
+tap enters or is inside the lane, while the snapshot waits to be taken, and
+during reset. Each row of each window buffer has a gate, enabled when the
+feeder writes that row. Valid bits and control flags stay on the free clock,
+and every gate's test enable is ``scan_en``.
+
+Clocking
+--------
+
+``clk`` enters on the west edge at the spine and runs as a trunk along the
+spine. Its sinks are the eight tiles' clock pins, the top's registers and the
+SRAM clock pins, which hang on the register tree. The top's tree is balanced
+so that the tiles' registers, after the tile's own insertion delay, meet the
+top's registers. ``pclk`` has a small tree of its own in the north-west corner
+beside the APB pins.
+
+The two clocks are asynchronous. Crossings:
+
+=======================  =============  ========================================
+signal                   direction      scheme
+=======================  =============  ========================================
+``rst_n``                pin to core    two-stage synchroniser
+``presetn``              pin to APB     two-stage synchroniser
+ENABLE                   APB to core    two-stage synchroniser, a level
+core status and flags    core to APB    two-stage synchroniser per bit, levels
+row and job counts       core to APB    Gray-coded counters, two stages per bit
+flag clear               APB to core    toggle with held mask, acknowledged
+=======================  =============  ========================================
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The period is 888.8 ps, with 27 ps of setup and 8 ps of hold uncertainty, 5%
+on-chip variation on cells and nets, and 10% on the SRAMs, whose view is
+typical only. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF.
+
+====================================  =====================  ===============
+path                                  outside the block      inside
+====================================  =====================  ===============
+tile ``tap_*`` inputs, ``tap_accept``  578 ps (65%)           311 ps
+other tile ports                      578 ps                 311 ps
+top ``s_axis_`` inputs                400 ps                 489 ps
+top ``m_axis_`` outputs               445 ps                 444 ps
+``s_axis_tready``                     445 ps                 444 ps
+``m_axis_tready``                     400 ps                 489 ps
+APB                                   4 ns of 10 ns          6 ns
+====================================  =====================  ===============
+
+Because every tile port is registered at the pin, 311 ps covers the input
+buffer, the wire to the port register and its setup. The kernel tap leaves
+the top's single tap register in the middle of the spine and reaches the
+farthest tile pin about 160 um away within its 578 ps, and inside the tile it
+fans out from the port register to the ``LANES`` lane copies.
+
+Floorplan
+---------
+
+The first sizes below come from the planned cell counts. Trial synthesis
+redoes them, and the flow computes the outlines from the synthesized area.
+
+Tile
+~~~~
+
+At ``LANES = 6`` a tile holds about 7,500 scan flip-flops, the window alone
+5,376 of them, and about 16,500 other cells, about 4,400 um2 of cells with scan
+and repair. At 58% utilization that is about 7,600 um2 of core, which at 1.5:1
+is about 71 um by 107 um. The short edge faces the spine and holds every pin,
+on M5, grouped by interface with the tap pins in the middle. The port
+registers line the pin edge, the lanes and the magnitude unit lie next to them,
+and the window buffers fill the far half. The tile routes on M1 to M6 and has
+its supply pins on M6.
+
+Top
+~~~
+
+The top is a 2:1 rectangle. The spine is a 12 um channel between the two rows
+of tiles, the widest that the channel limit allows, running the full width at
+mid-height. At its busiest point it carries about 230 wires (taps 61,
+window 48, results 96, tap accepts, scan and reset) on about 440 tracks of M4
+and M6. The tiles stand in the east part with channels of 8 um between them,
+and the result collector and output FIFO lie east of them. The north row is
+placed as drawn with its pins facing south, and the south row is mirrored about
+the x axis so that its pins face north.
+
+The kernel store lies north-west of the spine and the mask ring south-west,
+each a row of four SRAMs with their pins facing east and channels of at least
+12 um for pin access and hold buffers. The input stream and ``clk`` enter on
+the west edge at the spine, the output stream leaves on the east edge at the
+spine, and the APB ports and ``pclk`` are on the north edge above the kernel
+store. The tap register sits at the middle of the tile rows, so that the
+farthest tile pin is about 160 um away. The top routes signals up to M7.
+
+Width follows from the tile rows: four tiles of width ``W`` and three 8 um
+channels, plus the SRAM block (four SRAMs of 16.7 um with 12 um channels) and
+the collector. Height follows from two tiles of height ``H``, the 12 um spine
+and the core margins. The flow derives both from the synthesized tile and
+keeps the die at 2:1.
+
+Power
+-----
+
+The tile has M1 rails with M2 followpins and straps on M5 and M6, and its
+supply pins on M6. The top has a mesh on M8 and M9 over the whole die, M7
+straps down to the tiles' M6 pins, and macro grids on M5 over the SRAMs' M4
+pins.
+
+The static drop budget of 3% is shared out as 0.8% inside a tile and 2.2% at
+the top, since the drops add. The SRAMs put about 2.8 W/mm2 on the west end,
+against about 1 W/mm2 over the die, so the top's analysis is fed where an
+assumed chip grid crosses the M9 straps, every 25 um along each strap. The
+analysis takes 6 mW for each 256x128 SRAM and 4 mW for each 256x64 SRAM.
+
+Test
+----
+
+Every register is scanned with SDFHx1, which has only an inverted output, so
+chains invert. A tile has four chains. The top has eight ``clk`` chains, which
+pass through the tiles row by row, and one ``pclk`` chain. ``scan_en`` has its
+own buffer tree and drives the test enable of every clock gate. Mode ``func``
+holds ``scan_en`` at 0, and mode ``shift`` holds it at 1 with both clocks at
+100 MHz. No chain ends on a synchroniser's first stage.
