@@ -195,9 +195,12 @@ KERNEL_LENGTH   a kernel packet is not exactly 1027 beats long
 NO_KERNEL       a job header arrives while no valid kernel set is loaded
 ==============  ===========================================================
 
-A header with TLAST is a packet of one beat. As a job header it has no rows,
-so it sets JOB_SHORT when its row count is 16 or more and JOB_ROWS otherwise.
-As a kernel header it sets KERNEL_LENGTH.
+A job header is checked in this order, and only the first failing check sets
+its flag: the signature and type (HEADER), the row count (JOB_ROWS), then the
+kernel set (NO_KERNEL). A header with TLAST is a packet of one beat. As a job
+header that passes these checks it has no rows, so it sets JOB_SHORT and runs
+no pass. As a kernel header it sets KERNEL_LENGTH, and the kernel set is left
+invalid. KERNEL_LENGTH is set on the 1027th beat when that beat has no TLAST.
 
 Resets
 ~~~~~~

@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later by a second reading of the plan.
+Each finding below gives the case that failed, its severity, the change made
+and the bench run, assertion or flow run that covers it. Bench runs are named
+by their plusargs (``test=workload`` and so on). A cover marked "not run yet"
+belongs to a flow step that has not been built.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The shifter loads row 0 while the first tap is in the port register, but the buffer select toggled only at
+       the end of that cycle, so every row after the first read mask row ``y`` for the first 16 taps.
+     - high
+     - The row read in that cycle takes the new buffer, and the first window beat for the next pass reaches the
+       tile at least one cycle after the first tap.
+     - ``test=workload`` (multi-row jobs checked word for word)
+   * - R2
+     - A lane gate enabled only by the incoming tap stops the clock as the last tap enters, so taps 4093 to 4095
+       never reach the accumulators and the next job deadlocks.
+     - high
+     - The gate is enabled while a tap enters or is inside the lane, while the snapshot waits, and in reset.
+       Valid bits stay on the free clock.
+     - ``test=workload`` (each job ends with the output idle); four-state simulation after reset (not run yet)
+   * - R3
+     - Waiting for the end of the active job before taking the next header cost about 400 idle cycles at each job
+       boundary, 281 cycles per source point on 16-row jobs.
+     - medium
+     - Two jobs may be outstanding, and the next job's first window is sent during the last pass.
+     - ``test=workload`` (crosses a job boundary; FIGURE cycles_per_source_point)
+   * - R4
+     - A valid-ready result handshake through pin registers saw ready one or two cycles late and took a beat twice
+       or lost one on short stalls.
+     - medium
+     - A one-cycle ``res_request`` asks for the whole buffer, sent a fixed time later, and the collector asks only
+       with room for all of it.
+     - ``test=backpressure``
+   * - R5
+     - The throughput rule could be read as 256, 256.02 or 341 cycles for one run.
+     - low
+     - The figure is counted over TLAST handshakes of output rows, and 256 is exact.
+     - ``test=workload``
+   * - R6
+     - An output stall of about one pass let the end-of-pass copy overwrite unread results.
+     - high
+     - The copy waits for an empty buffer, the intensities hold meanwhile, and ``tap_accept`` stays low.
+     - ``test=backpressure`` (a stall longer than two passes)
+   * - R7
+     - A short job packet never ended and blocked the next header; a late TLAST or a core reset in mid-packet
+       framed later beats as headers.
+     - high
+     - TLAST ends every packet, short jobs run their complete passes, bad headers and excess beats are dropped to
+       TLAST with a sticky flag, and headers carry a signature.
+     - ``test=malformed``, ``test=core_reset``
+   * - R8
+     - Flags behind a closed lane gate stay unknown after reset (R2 seen from reset).
+     - medium
+     - As R2.
+     - four-state simulation after reset (not run yet)
+   * - R9
+     - The result handshake of R4, seen from a stall.
+     - medium
+     - As R4.
+     - ``test=backpressure``
+   * - R10
+     - Two 32-bit saturations after the rounding points could never act, and a signed squarer wrapped at
+       ``-2^27``.
+     - low
+     - Both rounded values are unsigned with no saturation. Only the field and intensity accumulators saturate.
+     - ``test=saturation``
+   * - R11
+     - At four or five lanes a pass gives 32 or 40 pixels while the cadence goal still reads 256.
+     - high
+     - The bench prints ``pixels_per_pass``, the top's limits record it, and the README states it against 48.
+     - ``test=workload`` (FIGURE pixels_per_pass)
+   * - R12
+     - The planned tile outline could not hold 7,500 scan flops and 16,500 other cells at 58%.
+     - high
+     - Outlines are computed from the synthesized area, at 58% and 1.5:1.
+     - floorplan check in CI
+   * - R13
+     - The cell limits were read as the planned size.
+     - medium
+     - None. The limit is a ceiling at twice the estimate, and the planned sizes stay in the specification.
+     - size check of the sign-off command (not run yet)
+   * - R14
+     - With feeds every 50 um the SRAM end drops 2.4 to 4.7%, over a 2% share.
+     - medium
+     - The top's share is 2.2% and the tile's 0.8%, and the top is fed every 25 um along each M9 strap.
+     - drop check at each level (not run yet)
+   * - R15
+     - A 20 um spine is a channel between tiles and breaks the 12 um limit.
+     - medium
+     - The spine is 12 um, with a 32-bit window bus and an 8-bit result port.
+     - floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A kernel packet one beat short, then a job, then a good kernel packet: the job waits for a valid kernel set,
+       and the kernel header waits for the job, so only a reset ends it. A job that is the first packet after a core
+       reset does the same.
+     - high
+     - A job header that arrives with no valid kernel set is dropped to TLAST and sets NO_KERNEL.
+     - ``test=malformed`` (the sequence as described, then a job that must complete)
+   * - S2
+     - The field sum ``m(y + i, x + j) K(i, j)`` is a correlation, so a pupil loaded in its natural order gives an
+       image mirrored in rows and columns, and a bit-exact bench cannot see it.
+     - high
+     - The stored tap is ``h(15 - i, 15 - j)``, the interface gives the loading order, and the model starts from
+       the natural kernel.
+     - ``test=impulse`` (an asymmetric two-tap kernel on a single mask sample)
+   * - S3
+     - The effect of ENABLE on accepted work was undefined, so ``presetn`` alone had no defined result.
+     - medium
+     - ENABLE gates only the taking of a header. ``presetn`` alone clears ENABLE and leaves core work, flags and
+       counts as they are.
+     - ``test=apb_reset``

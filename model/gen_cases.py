@@ -1,0 +1,228 @@
+# Testbench case generator
+
+import argparse
+import pathlib
+import random
+import time
+
+import aerial_model as model
+from aerial_model import Beat, header, job_packet, kernel_packet
+
+FULL_SCALE = 32767
+
+
+def random_tap(generator):
+    return (generator.randint(-FULL_SCALE - 1, FULL_SCALE), generator.randint(-FULL_SCALE - 1, FULL_SCALE))
+
+
+def random_kernel(generator):
+    return [[random_tap(generator) for b in range(model.KERNEL_SIZE)] for a in range(model.KERNEL_SIZE)]
+
+
+def random_set(generator):
+    kernels = [random_kernel(generator) for s in range(model.POINTS)]
+    weights = [generator.randint(0, 65535) for s in range(model.POINTS)]
+    return kernels, weights
+
+
+def constant_kernel(tap):
+    return [[tap] * model.KERNEL_SIZE for a in range(model.KERNEL_SIZE)]
+
+
+def random_rows(generator, count, low=-128, high=127):
+    return [[generator.randint(low, high) for c in range(model.MASK_WIDTH)] for r in range(count)]
+
+
+def random_beats(generator, count):
+    return [Beat(generator.getrandbits(128), False) for n in range(count)]
+
+
+def with_last(beats):
+    return beats[:-1] + [beats[-1]._replace(last=True)]
+
+
+def without_last(beats):
+    return beats[:-1] + [beats[-1]._replace(last=False)]
+
+
+def workload(generator):
+    kernels, weights = random_set(generator)
+
+    # pin the tap range ends on point 0
+    kernels[0][0][0] = (-FULL_SCALE - 1, FULL_SCALE)
+    kernels[0][15][15] = (FULL_SCALE, -FULL_SCALE - 1)
+
+    # bias point 15 so a few fields beside a bright edge clamp
+    kernels[15] = [[(generator.randint(24576, FULL_SCALE), generator.randint(-4096, 4095))
+                    for b in range(model.KERNEL_SIZE)] for a in range(model.KERNEL_SIZE)]
+    first = random_rows(generator, 17)
+    for row in first:
+        row[56:] = [127] * 8
+    second = random_rows(generator, 17)
+    return kernel_packet(kernels, weights) + job_packet(first) + job_packet(second)
+
+
+def stall(generator):
+    return kernel_packet(*random_set(generator)) + job_packet(random_rows(generator, 20))
+
+
+def gaps(generator):
+    return kernel_packet(*random_set(generator)) + job_packet(random_rows(generator, 18))
+
+
+def reload(generator):
+    first = kernel_packet(*random_set(generator)) + job_packet(random_rows(generator, 16))
+    second = kernel_packet(*random_set(generator)) + job_packet(random_rows(generator, 17))
+    return first + second
+
+
+def impulse(generator):
+    # Give every point real taps h(0, 0) and h(0, 1) = 2 h(0, 0), distinct between points.
+    kernels = []
+    for point in range(model.POINTS):
+        kernel = constant_kernel((0, 0))
+        kernel[0][0] = (4096 + 512 * point, 0)
+        kernel[0][1] = (8192 + 1024 * point, 0)
+        kernels.append(kernel)
+    weights = [65535] * model.POINTS
+
+    # Put the samples on row 15, the only row that meets h(0, *) in a 16-row job. The sample
+    # at column 20 lands on pixels 5 and 6, the one at column 3 only on a mirrored image.
+    rows = [[0] * model.MASK_WIDTH for r in range(16)]
+    rows[15][20] = 100
+    rows[15][3] = 60
+    return kernel_packet(kernels, weights) + job_packet(rows)
+
+
+def malformed(generator):
+    beats = []
+
+    # send a wrong signature, then an unknown type
+    beats.append(Beat(header("job", 17).data ^ 0x100, True))
+    beats.append(header(0x4C))
+    beats += with_last([Beat(generator.getrandbits(128), False), header("job", 16),
+                        Beat(generator.getrandbits(128), False)])
+
+    # send too few rows, then a short kernel with a job behind it
+    beats += [header("job", 15)] + with_last(random_beats(generator, 60))
+    beats += with_last(kernel_packet(*random_set(generator))[:-1])
+    beats += job_packet(random_rows(generator, 17))
+
+    # load a kernel set and send an empty job
+    beats += kernel_packet(*random_set(generator))
+    beats.append(header("job", 16, last=True))
+
+    # cut a job two beats into row 16
+    beats += with_last(job_packet(random_rows(generator, 17))[:1 + 4 * 16 + 2])
+
+    # run a job on by five beats, one shaped like a kernel header
+    extra = random_beats(generator, 2) + [header("kernel")] + random_beats(generator, 2)
+    beats += without_last(job_packet(random_rows(generator, 16))) + with_last(extra)
+
+    # finish with a correct job
+    beats += job_packet(random_rows(generator, 16))
+    return beats
+
+
+def midkernel(generator):
+    first = kernel_packet(*random_set(generator)) + job_packet(random_rows(generator, 18))
+    second = kernel_packet(*random_set(generator)) + job_packet(random_rows(generator, 16))
+    return first + second
+
+
+def saturation(generator):
+    # Clamp both parts low on point 0, high and low on point 1, high on point 2.
+    kernels = [constant_kernel((FULL_SCALE, FULL_SCALE)),
+               constant_kernel((-FULL_SCALE - 1, FULL_SCALE)),
+               constant_kernel((-FULL_SCALE - 1, -FULL_SCALE - 1))]
+    kernels += [random_kernel(generator) for s in range(3, model.POINTS)]
+    weights = [65535] * model.POINTS
+
+    # fill columns 0 to 27 with -128 and the rest with small samples
+    rows = random_rows(generator, 16, -16, 15)
+    for row in rows:
+        row[:28] = [-128] * 28
+    return kernel_packet(kernels, weights) + job_packet(rows)
+
+
+def reset_after(generator):
+    return kernel_packet(*random_set(generator)) + job_packet(random_rows(generator, 16))
+
+
+def presetn(generator):
+    beats = kernel_packet(*random_set(generator))
+    return beats + job_packet(random_rows(generator, 17)) + job_packet(random_rows(generator, 17))
+
+
+def lengths(generator):
+    beats = kernel_packet(*random_set(generator)) + job_packet(random_rows(generator, 16))
+
+    # clear the set with a one-beat kernel packet
+    beats.append(header("kernel", last=True))
+    beats += job_packet(random_rows(generator, 16))
+
+    # overrun a kernel packet by two beats, one shaped like a job header
+    beats += without_last(kernel_packet(*random_set(generator)))
+    beats += [header("job", 16), Beat(generator.getrandbits(128), True)]
+    beats += job_packet(random_rows(generator, 16))
+
+    # load a set and send job headers with too few rows
+    beats += kernel_packet(*random_set(generator))
+    beats.append(header("job", 3, last=True))
+    beats += [header("job", 0)] + with_last(random_beats(generator, 8))
+
+    # cut one job inside row 11 and one inside row 17
+    beats += with_last(job_packet(random_rows(generator, 20))[:1 + 4 * 11 + 2])
+    beats += with_last(job_packet(random_rows(generator, 20))[:1 + 4 * 17 + 3])
+
+    # finish with a correct job
+    beats += job_packet(random_rows(generator, 16))
+    return beats
+
+
+CASES = [workload, stall, gaps, reload, impulse, malformed, midkernel, saturation, reset_after,
+         presetn, lengths]
+
+
+def beat_line(beat):
+    return f"{int(beat.last):01x}{beat.data:032x}"
+
+
+def write(path, title, lines):
+    path.write_text("\n".join([title] + lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench's stream cases.")
+    parser.add_argument("--lanes", type=int, choices=(4, 5, 6), default=6)
+    parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("tests/cases"))
+    arguments = parser.parse_args()
+
+    start = time.time()
+    for seed, case in enumerate(CASES, 1):
+        begin = time.time()
+        stream = case(random.Random(seed))
+        result = model.run(stream, arguments.lanes)
+        title = f"// Generated by model/gen_cases.py --lanes {arguments.lanes}, case {case.__name__}"
+
+        # write the four files
+        folder = arguments.out / case.__name__
+        folder.mkdir(parents=True, exist_ok=True)
+        write(folder / "stream.hex", title, [beat_line(beat) for beat in stream])
+        write(folder / "expect.hex", title, [beat_line(beat) for beat in result.beats])
+        write(folder / "regs.hex", title,
+              [f"{value:08x}" for value in (result.error, result.rows_done, result.jobs_done)])
+        write(folder / "count.hex", title, [f"{len(stream):08x}", f"{len(result.beats):08x}"])
+
+        # report the case
+        saturated = sum(1 for beat in result.beats for f in range(4)
+                        if beat.data >> (32 * f) & model.INTENSITY_MAX == model.INTENSITY_MAX)
+        print(f"{case.__name__:12} {len(stream):5} beats in {len(result.beats):4} out "
+              f"{result.rows_done:2} rows {result.jobs_done} jobs ERROR {result.error:02x} "
+              f"clamped pixels {saturated:3}  {time.time() - begin:.1f} s", flush=True)
+    print(f"wrote {len(CASES)} cases for LANES {arguments.lanes} to {arguments.out} "
+          f"in {time.time() - start:.1f} s")
+
+
+if __name__ == "__main__":
+    main()
