@@ -192,10 +192,12 @@ case                                               outcome
 kernel store written while read                    cannot happen: a kernel header waits until no job is
                                                    outstanding
 ring write and window read on one SRAM             the write goes first, the read follows in a later cycle
-ring full                                          ``s_axis_tready`` low before a beat that starts a new row,
-                                                   until a window has been sent and a row freed
-header waiting                                     held in the skid buffer with ``s_axis_tready`` low until
-                                                   taken; its beat is not read again
+ring full                                          the beat that would start a new row waits in the skid
+                                                   buffer, and ``s_axis_tready`` falls once the buffer is full,
+                                                   until a window has been sent and rows freed
+header waiting                                     held in the skid buffer, which takes at most one more
+                                                   beat, then ``s_axis_tready`` is low until the header is
+                                                   taken
 job header with no valid kernel set                dropped to TLAST, NO_KERNEL set, the next header is read
 kernel packet during a job                         its header waits until the outstanding jobs have issued
                                                    their last tap; jobs behind it use the new set
@@ -216,8 +218,9 @@ first beat after a core reset                      ``s_axis_tready`` rises betwe
 first APB access after an APB reset                an access whose setup phase is in the first cycle after
                                                    ``presetn`` is sampled high gets wait states until the
                                                    domain leaves reset, at most 4 cycles, then completes
-output during a core reset                         ``m_axis_tvalid`` low from the second cycle of the reset;
-                                                   a cut row has no TLAST
+output during a core reset                         ``m_axis_tvalid`` and ``s_axis_tready`` are low from the
+                                                   third rising edge of ``clk`` after ``rst_n`` is sampled
+                                                   low; a cut row has no TLAST
 result request while a transfer runs               ignored
 window beat in the cycle of the first tap          forbidden to the top (see Window)
 =================================================  ==============================================================

@@ -151,13 +151,17 @@ further beats are dropped up to TLAST. Both set KERNEL_LENGTH.
 Flow control and stalls
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``s_axis_tready`` is low in these cases, and in no others:
+The input has a two-entry skid buffer, and ``s_axis_tready`` is high while
+it has room. The buffer stops draining in these cases, so ``s_axis_tready``
+falls once it holds two beats:
 
-* while the core is in reset, and for the first cycles after it (see Resets);
 * while a header waits: ENABLE is 0, a kernel header waits for the
   outstanding jobs, or a job header waits for a free job slot;
 * while the mask buffer holds 128 rows that are still needed and the next
   beat would start a new row.
+
+``s_axis_tready`` is also low while the core is in reset and for the first
+cycles after it (see Resets).
 
 A mask row is needed until the window of the last pass that reads it has been
 sent to the tiles. Because a waiting header always has every row of the jobs

@@ -1,8 +1,6 @@
 // Aerial-image engine top
 
-module aerial_engine #(
-  parameter int LANES = 6
-) (
+module aerial_engine (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         pclk,
@@ -35,6 +33,8 @@ module aerial_engine #(
   input  logic [8:0]   scan_in,
   output logic [8:0]   scan_out
 );
+
+  localparam int LANES = engine_config::LANES;
 
   localparam int ROOM = (LANES + 3) / 4;
 
@@ -276,9 +276,7 @@ module aerial_engine #(
   );
 
   // Lane tiles, north row 0 to 3 and south row 4 to 7, west to east
-  lane_tile #(
-    .LANES(LANES)
-  ) u_tile0 (
+  lane_tile u_tile0 (
     .clk         (clk),
     .rst_n       (tile_reset_n[0]),
     .tap_valid   (tap_valid),
@@ -303,9 +301,7 @@ module aerial_engine #(
     .scan_out    ()
   );
 
-  lane_tile #(
-    .LANES(LANES)
-  ) u_tile1 (
+  lane_tile u_tile1 (
     .clk         (clk),
     .rst_n       (tile_reset_n[1]),
     .tap_valid   (tap_valid),
@@ -330,9 +326,7 @@ module aerial_engine #(
     .scan_out    ()
   );
 
-  lane_tile #(
-    .LANES(LANES)
-  ) u_tile2 (
+  lane_tile u_tile2 (
     .clk         (clk),
     .rst_n       (tile_reset_n[2]),
     .tap_valid   (tap_valid),
@@ -357,9 +351,7 @@ module aerial_engine #(
     .scan_out    ()
   );
 
-  lane_tile #(
-    .LANES(LANES)
-  ) u_tile3 (
+  lane_tile u_tile3 (
     .clk         (clk),
     .rst_n       (tile_reset_n[3]),
     .tap_valid   (tap_valid),
@@ -384,9 +376,7 @@ module aerial_engine #(
     .scan_out    ()
   );
 
-  lane_tile #(
-    .LANES(LANES)
-  ) u_tile4 (
+  lane_tile u_tile4 (
     .clk         (clk),
     .rst_n       (tile_reset_n[4]),
     .tap_valid   (tap_valid),
@@ -411,9 +401,7 @@ module aerial_engine #(
     .scan_out    ()
   );
 
-  lane_tile #(
-    .LANES(LANES)
-  ) u_tile5 (
+  lane_tile u_tile5 (
     .clk         (clk),
     .rst_n       (tile_reset_n[5]),
     .tap_valid   (tap_valid),
@@ -438,9 +426,7 @@ module aerial_engine #(
     .scan_out    ()
   );
 
-  lane_tile #(
-    .LANES(LANES)
-  ) u_tile6 (
+  lane_tile u_tile6 (
     .clk         (clk),
     .rst_n       (tile_reset_n[6]),
     .tap_valid   (tap_valid),
@@ -465,9 +451,7 @@ module aerial_engine #(
     .scan_out    ()
   );
 
-  lane_tile #(
-    .LANES(LANES)
-  ) u_tile7 (
+  lane_tile u_tile7 (
     .clk         (clk),
     .rst_n       (tile_reset_n[7]),
     .tap_valid   (tap_valid),

@@ -1,7 +1,7 @@
 // Lane tile
 
 module lane_tile #(
-  parameter int LANES = 6
+  parameter int LANES = engine_config::LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,0 +1,8 @@
+// Engine configuration
+
+package engine_config;
+
+  // Lanes per tile
+  localparam int LANES = 6;
+
+endpackage

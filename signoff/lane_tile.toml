@@ -1,0 +1,24 @@
+# Lane tile
+
+include = "signoff/lane_tile.limits.toml"
+design = "designs/lane_tile.json"
+patience = 2
+
+[files]
+synth = "build/lane_tile/1_synth.v"
+def = "build/lane_tile/final.def"
+gds = "build/lane_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane_tile/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after synthesis"
