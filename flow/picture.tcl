@@ -25,4 +25,12 @@ foreach net {VDD VSS} {
 }
 
 # Draw cells, macros and pins at 0.1 um a pixel, so that rows stay apart
-save_image -resolution 0.1 -display_option {Misc/Instances/Names true} $build/reports/6_detail_place.png
+set resolution 0.1
+if {[info exists env(PICTURE_RESOLUTION)]} {
+    set resolution $env(PICTURE_RESOLUTION)
+}
+set picture $build/reports/6_detail_place.png
+if {[info exists env(PICTURE)]} {
+    set picture $env(PICTURE)
+}
+save_image -resolution $resolution -display_option {Misc/Instances/Names true} $picture

@@ -22,3 +22,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after synthesis"
+
+# Every other port of the tile takes the same 65% share of the period outside
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.578]
+output_ns = [0.0, 0.578]
+
+# Scan shift budgets, half the shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
