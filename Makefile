@@ -45,6 +45,7 @@ build/stamps/%.sha: FORCE
 
 include tools/tools.mk
 include flow/stages.mk
+-include flow/scan.mk flow/checks.mk
 
 # Synthesis
 SYNTH_INPUTS = tools/synth.tcl tools/tools.mk

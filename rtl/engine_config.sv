@@ -3,6 +3,6 @@
 package engine_config;
 
   // Lanes per tile
-  localparam int LANES = 6;
+  localparam int LANES = 4;
 
 endpackage
