@@ -117,9 +117,12 @@ findings-lane_tile: $(TILE_PLACED_DEF)
 cases:
 	python3 model/gen_cases.py --lanes $(LANES) --out tests/cases
 
-# Sign-off of the sources and the bench
+# Sign-off of the sources and the bench, with mutants
+SIGNOFF_JOBS ?= 8
+
 bench:
-	signoff run signoff/aerial_engine.toml --only lock,design,bench
+	signoff run signoff/lane_tile.toml --only lock,design
+	signoff run signoff/aerial_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
 
 # Constraints and taps before routing, the tile placed and the top synthesized
 early-lane_tile: $(TILE_PLACED_DEF)
