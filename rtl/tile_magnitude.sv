@@ -24,10 +24,10 @@ module tile_magnitude #(
   logic [27:0]            absolute_im;
   logic [139:0]           square_terms_re;
   logic [139:0]           square_terms_im;
-  logic [54:0]            square_sum_re;
-  logic [54:0]            square_sum_im;
-  logic [54:0]            square_re;
-  logic [54:0]            square_im;
+  logic [54:0]            square_sum_re [2];
+  logic [54:0]            square_sum_im [2];
+  logic [54:0]            square_re [2];
+  logic [54:0]            square_im [2];
   logic [55:0]            power;
   logic [31:0]            power_rounded;
   logic                   round_up;
@@ -86,14 +86,18 @@ module tile_magnitude #(
         square_terms_im[pair(high, low)*14 +: 14] <= 14'(absolute_im[high*7 +: 7]) * 14'(absolute_im[low*7 +: 7]);
       end
 
-  // Sum the squares, counting cross products twice
+  // Sum the squares in two halves, counting cross products twice
+  // Ten terms in one sum missed the period at placement, so the halves are
+  // registered and the last add takes four operands.
   always_comb begin
-    square_sum_re = '0;
-    square_sum_im = '0;
+    square_sum_re[0] = '0;
+    square_sum_re[1] = '0;
+    square_sum_im[0] = '0;
+    square_sum_im[1] = '0;
     for (int high = 0; high < 4; high++)
       for (int low = 0; low <= high; low++) begin
-        square_sum_re = square_sum_re + (55'(square_terms_re[pair(high, low)*14 +: 14]) << shift(high, low));
-        square_sum_im = square_sum_im + (55'(square_terms_im[pair(high, low)*14 +: 14]) << shift(high, low));
+        square_sum_re[pair(high, low) / 5] = square_sum_re[pair(high, low) / 5] + (55'(square_terms_re[pair(high, low)*14 +: 14]) << shift(high, low));
+        square_sum_im[pair(high, low) / 5] = square_sum_im[pair(high, low) / 5] + (55'(square_terms_im[pair(high, low)*14 +: 14]) << shift(high, low));
       end
   end
 
@@ -104,7 +108,7 @@ module tile_magnitude #(
 
   // Add the squares
   always_ff @(posedge clk)
-    power <= 56'(square_re) + 56'(square_im);
+    power <= 56'(square_re[0]) + 56'(square_re[1]) + 56'(square_im[0]) + 56'(square_im[1]);
 
   // Round off 24 bits
   // The increment enters the next stage as one more row of the weight, which
