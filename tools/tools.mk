@@ -2,7 +2,10 @@
 
 SYNTH_THREADS ?= 6
 PNR_THREADS ?= 6
-EQCHECK_THREADS ?= 6
+EQUIVALENCE_THREADS ?= 6
+
+# Files whose change redoes an equivalence run
+EQUIVALENCE_INPUTS = tools/tools.mk tools/eqcheck_job.py
 
 # Synthesis: $(call SYNTH,DESIGN,FOLDER,PARAMETERS) writes FOLDER/1_synth.v, PARAMETERS such as LANES=4
 # Constraints that fail or match nothing are only warnings in synthesis, so the log is searched for them.
@@ -34,16 +37,20 @@ define PNR_NETLIST
 	|| { tail -20 $(2:.v=.log); exit 1; }
 endef
 
-# Equivalence of a netlist with the RTL: $(call EQCHECK,DESIGN,NETLIST,STAGES,FOLDER)
+# Equivalence of a netlist with the RTL: $(call EQUIVALENCE,DESIGN,NETLIST,STAGES,FOLDER)
 # eqcheck refuses links and inputs beside its job, so FOLDER must be a real path and the inputs go one below.
-define EQCHECK
+define EQUIVALENCE
 @rm -rf $(4) && mkdir -p $(4)/in
 @gatesyn ref --top $(1) $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
 	--findings $(4)/in/ref.findings -o $(4)/in/ref.v $(RTL_$(1)) > $(4)/ref.log 2>&1 || { tail -20 $(4)/ref.log; exit 1; }
 @python3 tools/eqcheck_job.py --folder $(4) --top $(1) --netlist $(2) --stages $(3) \
-	--clock clk --constant scan_en=0 --remove-port scan_out --threads $(EQCHECK_THREADS) $(SS_LIBS)
+	--clock clk --constant scan_en=0 --remove-port scan_out --threads $(EQUIVALENCE_THREADS) $(SS_LIBS)
 @cd $(4) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; grep -h 'Verdict' run.log; exit $$status
 endef
 
 # Simulation
 SIM = poppy sim --threads 2 --build-threads 2
+
+# Simulator options: a bench top with its time scale, and netlists without their cells' delays
+SIM_TOP = --top $(1) --timescale 1ns/1ps
+SIM_NETLIST = -nospecify
