@@ -4,7 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 DESIGNS = lane_tile aerial_engine
 
-.PHONY: synth-lane_tile synth-aerial_engine count eqcheck-lane_tile findings-lane_tile floorplan-lane_tile ci cases bench early-lane_tile early-aerial_engine FORCE
+.PHONY: synth-lane_tile synth-aerial_engine count equivalence-lane_tile findings-lane_tile floorplan-lane_tile ci cases bench early-lane_tile early-aerial_engine FORCE
 .DELETE_ON_ERROR:
 
 # Slow corner in three flavours, and the SRAMs
@@ -95,14 +95,14 @@ count: build/counts.txt
 # Equivalence of the tile's placed netlist with its RTL
 TILE_PLACED_DEF = build/lane_tile/$(TILE_PLACED).def
 
-build/lane_tile/eqcheck.v: $(TILE_PLACED_DEF) $(call CONTENT,tools/netlist.tcl)
+build/lane_tile/equivalence.v: $(TILE_PLACED_DEF) $(call CONTENT,tools/netlist.tcl)
 	$(call PNR_NETLIST,$<,$@)
 
-build/lane_tile/eqcheck.ok: build/lane_tile/eqcheck.v build/lane_tile/synth.sha $(call CONTENT,tools/tools.mk tools/eqcheck_job.py)
-	$(call EQCHECK,lane_tile,$<,build/lane_tile/stages,$(realpath build)/lane_tile/eqcheck)
+build/lane_tile/equivalence.ok: build/lane_tile/equivalence.v build/lane_tile/synth.sha $(call CONTENT,$(EQUIVALENCE_INPUTS))
+	$(call EQUIVALENCE,lane_tile,$<,build/lane_tile/stages,$(realpath build)/lane_tile/equivalence)
 	@touch $@
 
-eqcheck-lane_tile: build/lane_tile/eqcheck.ok
+equivalence-lane_tile: build/lane_tile/equivalence.ok
 
 # Findings of the tile's stages: unconstrained endpoints, unmatched constraints, macros and supplies
 TILE_STAGES = floorplan power_grid scan global_place
@@ -122,7 +122,7 @@ SIGNOFF_JOBS ?= 8
 
 bench:
 	signoff run signoff/lane_tile.toml --only lock,design
-	signoff run signoff/aerial_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
+	signoff run signoff/aerial_engine.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
 # Constraints and taps before routing, the tile placed and the top synthesized
 early-lane_tile: $(TILE_PLACED_DEF)
@@ -135,7 +135,7 @@ floorplan-lane_tile: $(TILE_PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
 # Continuous integration: each step runs, and the summary counts them
-CI_STEPS = bench synth-lane_tile findings-lane_tile eqcheck-lane_tile floorplan-lane_tile synth-aerial_engine early-lane_tile early-aerial_engine
+CI_STEPS = bench synth-lane_tile findings-lane_tile equivalence-lane_tile floorplan-lane_tile synth-aerial_engine early-lane_tile early-aerial_engine
 
 ci:
 	@passed=0; failed=0; \
