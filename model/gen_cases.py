@@ -9,6 +9,9 @@ import aerial_model as model
 from aerial_model import Beat, header, job_packet, kernel_packet
 
 FULL_SCALE = 32767
+SMALL_WEIGHT = 4095
+ROUNDING_HALF = 1 << 23
+RING_JOB_ROWS = 136
 
 
 def random_tap(generator):
@@ -66,8 +69,75 @@ def stall(generator):
     return kernel_packet(*random_set(generator)) + job_packet(random_rows(generator, 20))
 
 
+def biased(generator, chance, top):
+    if generator.random() < chance:
+        return generator.randint(0, top)
+    return generator.randint(-top - 1, -1)
+
+
+def square_root(value, bits):
+    # lift an odd root one bit at a time, the value being 1 modulo 8
+    root = 1
+    for bit in range(3, bits):
+        if (root * root - value) % (1 << (bit + 1)):
+            root += 1 << (bit - 1)
+    return root
+
+
+def near_tie(generator, offset):
+    """Tap whose power lies offset above half of 2^24, the offset being 2 modulo 8."""
+    while True:
+        real = generator.randrange(-FULL_SCALE, FULL_SCALE + 1, 2)
+        root = square_root((ROUNDING_HALF + offset - real * real) % (1 << 24), 24)
+        for candidate in (root, -root, root + ROUNDING_HALF, ROUNDING_HALF - root):
+            imaginary = model.signed(candidate, 24)
+            if -FULL_SCALE - 1 <= imaginary <= FULL_SCALE:
+                return real, imaginary
+
+
+def exact_tie(generator):
+    # Parts of 2048 times an odd number give a power of exactly 2^23 modulo 2^24.
+    return 2048 * generator.randrange(-15, 16, 2), 2048 * generator.randrange(-15, 16, 2)
+
+
 def gaps(generator):
-    return kernel_packet(*random_set(generator)) + job_packet(random_rows(generator, 18))
+    # Skew the tap signs of each point and the sample signs along the row, so that fields
+    # reach every top digit and some clamp. Small weights keep the intensities low.
+    real_chance = [point / 15 for point in range(model.POINTS)]
+    imaginary_chance = real_chance[:]
+    generator.shuffle(real_chance)
+    generator.shuffle(imaginary_chance)
+    kernels = [[[(biased(generator, real_chance[point], FULL_SCALE),
+                  biased(generator, imaginary_chance[point], FULL_SCALE))
+                 for b in range(model.KERNEL_SIZE)] for a in range(model.KERNEL_SIZE)]
+               for point in range(model.POINTS)]
+    weights = [generator.randint(0, SMALL_WEIGHT) for point in range(model.POINTS)]
+    chance = [abs(c % 48 - 24) / 24 for c in range(model.MASK_WIDTH)]
+    rows = [[biased(generator, chance[c], 127) for c in range(model.MASK_WIDTH)] for r in range(18)]
+    beats = kernel_packet(kernels, weights) + job_packet(rows)
+
+    # Put powers just above, at and just below the rounding point in the taps K(0, j), and
+    # zero the rest, so that every field is one tap. Full weights carry a change of one in
+    # the rounded power through to the intensity.
+    kernels = [constant_kernel((0, 0)) for point in range(model.POINTS)]
+    for point in range(model.POINTS):
+        for j in range(model.KERNEL_SIZE):
+            kind = (point + j) % 3
+            if kind == 0:
+                tap = near_tie(generator, 2)
+            elif kind == 1:
+                tap = exact_tie(generator)
+            else:
+                tap = near_tie(generator, -6)
+            kernels[point][model.KERNEL_SIZE - 1][model.KERNEL_SIZE - 1 - j] = tap
+
+    # Give each pixel one sample of 1 or -1 in rows 0 and 1, 16 columns apart and offset
+    # by 8 in row 1, so that each lane meets two taps of every point.
+    rows = [[0] * model.MASK_WIDTH for r in range(17)]
+    for c in range(0, model.MASK_WIDTH, 16):
+        rows[0][c] = 1 if c % 32 else -1
+        rows[1][c + 8] = -1 if c % 32 else 1
+    return beats + kernel_packet(kernels, [65535] * model.POINTS) + job_packet(rows)
 
 
 def reload(generator):
@@ -180,8 +250,12 @@ def lengths(generator):
     return beats
 
 
+def ringfull(generator):
+    return kernel_packet(*random_set(generator)) + job_packet(random_rows(generator, RING_JOB_ROWS))
+
+
 CASES = [workload, stall, gaps, reload, impulse, malformed, midkernel, saturation, reset_after,
-         presetn, lengths]
+         presetn, lengths, ringfull]
 
 
 def beat_line(beat):

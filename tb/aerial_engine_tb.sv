@@ -33,8 +33,9 @@ module aerial_engine_tb;
 
   localparam int SKID_DEPTH = 2;
   localparam int RING_ROWS = 128;
-  localparam int LONG_JOB_ROWS = 200;
   localparam int RING_FILL_CYCLES = 3000;
+  localparam int RING_GAPS = 80;
+  localparam int RING_CHECK_ROWS = 2;
   localparam int LONG_STALL = 8600;
   localparam int QUIET_CYCLES = 600;
 
@@ -897,29 +898,37 @@ module aerial_engine_tb;
 
   task automatic fill_ring();
     int header;
-    int payload;
     int job_rows;
     longint taken_before;
     longint payload_taken;
     int fewest;
     int most;
-    header = stream_count;
-    payload = packet_start(1) + 1;
-    job_rows = int'(stream_beats[payload - 1][47:32]);
 
-    // Build a long job from the last job's rows
-    stream_beats[header] = {4'h0, 80'd0, 16'(LONG_JOB_ROWS), SIGNATURE, TYPE_JOB};
-    for (int beat = 0; beat < 4 * LONG_JOB_ROWS; beat++) begin
-      stream_beats[header + 1 + beat] = {4'h0, stream_beats[payload + beat % (4 * job_rows)][127:0]};
+    // Switch to the long job
+    load_case("ringfull");
+    if (failed) begin
+      return;
     end
-    stream_beats[header + 4 * LONG_JOB_ROWS][128] = 1'b1;
+    header = packet_start(1);
+    job_rows = int'(stream_beats[header][47:32]);
+    if (!is_job_header(header) || job_rows < RING_ROWS + 4) begin
+      fail("ringfull case has no job longer than the mask ring");
+      return;
+    end
+    out_index = 0;
+    rows_out = 0;
+    row_beat = 0;
 
-    // Stream it with the output held
+    // Load its kernel set
+    drive_stream(0, header - 1, 0);
+    idle_stream();
+    note("ringfull kernel set sent");
+
+    // Stream the job with gaps and the output held
     ready_mode = READY_LOW;
     taken_before = beats_taken;
-    stream_stop = 1'b0;
     fork
-      drive_stream(header, header + 4 * LONG_JOB_ROWS, 0);
+      drive_stream(header, stream_count - 1, RING_GAPS);
     join_none
     repeat (RING_FILL_CYCLES) @(posedge clk);
     while (s_axis_tready) begin
@@ -927,15 +936,26 @@ module aerial_engine_tb;
     end
 
     // Check where the input stopped
-    // The two windows sent during the first pass free up to two rows, and the skid buffer fills before the input stops.
+    // The two windows sent during the first pass free up to two rows. The parser stops on the
+    // first beat of a row, so the skid buffer holds exactly two beats past a whole row, also
+    // when a gap had emptied it.
     payload_taken = beats_taken - taken_before - 1;
-    note($sformatf("mask ring full with the output held: %0d beats of a %0d-row job taken", payload_taken, LONG_JOB_ROWS));
+    note($sformatf("mask ring full with the output held: %0d beats of a %0d-row job taken", payload_taken, job_rows));
     fewest = 4 * RING_ROWS + SKID_DEPTH;
     most = 4 * (RING_ROWS + 2) + SKID_DEPTH;
     if (payload_taken < longint'(fewest) || payload_taken > longint'(most)) begin
       fail($sformatf("input stopped after %0d beats of the long job, expected %0d to %0d", payload_taken, fewest, most));
       return;
     end
+    if (payload_taken % 4 != SKID_DEPTH) begin
+      fail($sformatf("input stopped %0d beats past a whole row, expected %0d in the skid buffer", payload_taken % 4, SKID_DEPTH));
+      return;
+    end
+
+    // Release the output and check the first rows
+    ready_mode = READY_RANDOM;
+    wait (rows_out >= RING_CHECK_ROWS);
+    note($sformatf("first %0d rows of the long job correct, %0d beats taken", rows_out, beats_taken - taken_before));
 
     // Cut the job with a core reset
     @(negedge clk);
