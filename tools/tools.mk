@@ -51,6 +51,9 @@ endef
 # Simulation
 SIM = poppy sim --threads 2 --build-threads 2
 
+# Simulator front end that takes Verilator's options, for harnesses of its own
+SIM_VERILATE = poppy verilate
+
 # Simulator options: a bench top with its time scale, and netlists without their cells' delays
 SIM_TOP = --top $(1) --timescale 1ns/1ps
 SIM_NETLIST = -nospecify
