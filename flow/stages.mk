@@ -1,13 +1,15 @@
 # Layout stages
 
 LAYOUT_DESIGNS = lane_tile aerial_engine
-TILE_VIEWS = build/lane_tile/lane_tile.lef build/lane_tile/lane_tile_ss.lib build/lane_tile/lane_tile_ff.lib
+TILE_VIEWS = build/lane_tile/lane_tile.lef build/lane_tile/lane_tile_ss.lib build/lane_tile/lane_tile_ff.lib \
+	build/lane_tile/lane_tile_tt.lib
 
 # Name the tile stage that CI reads, and the check that CI runs on it
 TILE_PLACED = 5_global_place
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py lane_tile build/lane_tile/$(TILE_PLACED).def
 
-.PHONY: $(LAYOUT_DESIGNS:%=place-%) abstract-lane_tile $(LAYOUT_DESIGNS:%=picture-%) check-floorplan layout
+.PHONY: $(LAYOUT_DESIGNS:%=place-%) abstract-lane_tile $(LAYOUT_DESIGNS:%=picture-%) check-floorplan layout \
+	$(LAYOUT_DESIGNS:%=route-%) $(LAYOUT_DESIGNS:%=gds-%) views-lane_tile pictures
 
 # Run each stage on the one before it, writing its database and DEF
 $(LAYOUT_DESIGNS:%=build/%/2_floorplan.odb): build/%/2_floorplan.odb: build/%/1_synth.v \
@@ -30,21 +32,59 @@ $(LAYOUT_DESIGNS:%=build/%/6_detail_place.odb): build/%/6_detail_place.odb: buil
 		$(call CONTENT,flow/detail_place.tcl)
 	$(call PNR_RUN,$*,detail_place)
 
-# Build the top on the placed tile's views
+$(LAYOUT_DESIGNS:%=build/%/7_clock_tree.odb): build/%/7_clock_tree.odb: build/%/6_detail_place.odb \
+		$(call CONTENT,flow/clock_tree.tcl)
+	$(call PNR_RUN,$*,clock_tree)
+
+$(LAYOUT_DESIGNS:%=build/%/8_global_route.odb): build/%/8_global_route.odb: build/%/7_clock_tree.odb \
+		$(call CONTENT,flow/global_route.tcl)
+	$(call PNR_RUN,$*,global_route)
+
+$(LAYOUT_DESIGNS:%=build/%/9_detail_route.odb): build/%/9_detail_route.odb: build/%/8_global_route.odb \
+		$(call CONTENT,flow/detail_route.tcl)
+	$(call PNR_RUN,$*,detail_route)
+
+$(LAYOUT_DESIGNS:%=build/%/final.odb): build/%/final.odb: build/%/9_detail_route.odb \
+		$(call CONTENT,flow/finish.tcl)
+	$(call PNR_RUN,$*,finish)
+
+# Build the top on the routed tile's views
 build/aerial_engine/2_floorplan.odb: $(TILE_VIEWS)
 
 # Take each DEF with its database
-$(foreach stage,2_floorplan 3_power_grid 4_scan 5_global_place 6_detail_place,$(LAYOUT_DESIGNS:%=build/%/$(stage).def)): %.def: %.odb
+LAYOUT_STAGES = 2_floorplan 3_power_grid 4_scan 5_global_place 6_detail_place 7_clock_tree 8_global_route 9_detail_route final
+$(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_DESIGNS:%=build/%/$(stage).def)): %.def: %.odb
 	@test -f $@
 
-# Write the tile's views one corner a session, the slow one first, since it also writes the LEF
+# Report the insertion delay and skew of a finished level, one corner a session. The report runs as a layout
+# stage from scripts/, so its log lands in scripts/ beside logs/ and is kept there by corner.
+define CLOCK_REPORT
+@mkdir -p build/$(1)/scripts
+$(call PNR_RUN,$(1),../scripts/clock_report)
+@mv build/$(1)/scripts/clock_report.log build/$(1)/logs/clock_report_$(2).log
+endef
+$(LAYOUT_DESIGNS:%=build/%/reports/clock_ss.rpt): export CORNER = SS
+$(LAYOUT_DESIGNS:%=build/%/reports/clock_ff.rpt): export CORNER = FF
+$(LAYOUT_DESIGNS:%=build/%/reports/clock_ss.rpt): build/%/reports/clock_ss.rpt: build/%/final.odb \
+		$(call CONTENT,flow/common.tcl scripts/clock_report.tcl)
+	$(call CLOCK_REPORT,$*,ss)
+$(LAYOUT_DESIGNS:%=build/%/reports/clock_ff.rpt): build/%/reports/clock_ff.rpt: build/%/final.odb \
+		$(call CONTENT,flow/common.tcl scripts/clock_report.tcl) | build/%/reports/clock_ss.rpt
+	$(call CLOCK_REPORT,$*,ff)
+build/aerial_engine/reports/clock_ss.rpt: build/lane_tile/reports/clock_ss.rpt
+build/aerial_engine/reports/clock_ff.rpt: build/lane_tile/reports/clock_ff.rpt
+
+# Write the routed tile's views one corner a session, the slow one first, since it also writes the LEF.
+# The typical view serves sign-off's typical corner at the top.
 build/lane_tile/lane_tile_ss.lib: export CORNER = SS
 build/lane_tile/lane_tile_ff.lib: export CORNER = FF
-build/lane_tile/lane_tile_%.lib: build/lane_tile/6_detail_place.odb build/lane_tile/views.sdc \
+build/lane_tile/lane_tile_tt.lib: export CORNER = TT
+build/lane_tile/lane_tile_%.lib: build/lane_tile/final.odb build/lane_tile/views.sdc \
 		$(call CONTENT,flow/common.tcl flow/abstract.tcl)
 	$(call PNR_RUN,lane_tile,abstract)
 	cp build/lane_tile/logs/abstract.log build/lane_tile/logs/abstract_$*.log
 build/lane_tile/lane_tile_ff.lib: | build/lane_tile/lane_tile_ss.lib
+build/lane_tile/lane_tile_tt.lib: | build/lane_tile/lane_tile_ff.lib
 build/lane_tile/lane_tile.lef: build/lane_tile/lane_tile_ss.lib
 	@test -f $@
 
@@ -53,6 +93,35 @@ $(LAYOUT_DESIGNS:%=build/%/reports/6_detail_place.png): build/%/reports/6_detail
 		$(call CONTENT,flow/picture.tcl)
 	DESIGN=$* BUILD_DIR=build/$* QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -log build/$*/logs/picture.log -exit flow/picture.tcl > /dev/null
+
+# Merge the kit's cell layouts into each finished level, and at the top the tile's.
+# The SRAMs have no layout in the kit and stay black boxes.
+CELL_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CELL_GDS = $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_LEFS_lane_tile = $(CELL_LEFS)
+GDS_LEFS_aerial_engine = $(CELL_LEFS) $(SRAMS:%=$(PLATFORM)/lef/%.lef) build/lane_tile/lane_tile.lef
+GDS_BLOCKS_aerial_engine = build/lane_tile/final.gds
+
+$(LAYOUT_DESIGNS:%=build/%/final.gds): build/%/final.gds: build/%/final.def $(call CONTENT,flow/gds.py)
+	@echo "gds: $*"
+	@python3 flow/gds.py --def $< --top $* --tech $(PLATFORM)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS_$*)) \
+		$(addprefix --gds ,$(GDS_BLOCKS_$*) $(CELL_GDS)) --black-box 'fakeram_*' --out $@ \
+		> build/$*/logs/gds.log 2>&1 || { tail -20 build/$*/logs/gds.log; exit 1; }
+	@grep -h '^gds: wrote' build/$*/logs/gds.log
+build/aerial_engine/final.gds: $(GDS_BLOCKS_aerial_engine)
+
+# Draw a routed level with the placement's picture script, which reads 6_detail_place.def in its folder:
+# the final DEF is linked in under that name, and the tile's LEF beside it
+PICTURE_RESOLUTION_lane_tile = 0.24
+PICTURE_RESOLUTION_aerial_engine = 0.43
+
+$(LAYOUT_DESIGNS:%=runs/pictures/%_routed.png): runs/pictures/%_routed.png: build/%/final.def $(TILE_VIEWS) \
+		$(call CONTENT,flow/picture.tcl)
+	@mkdir -p build/pictures/$* build/pictures/lane_tile $(@D)
+	ln -sf $(CURDIR)/build/$*/final.def build/pictures/$*/6_detail_place.def
+	ln -sf $(CURDIR)/build/lane_tile/lane_tile.lef build/pictures/lane_tile/lane_tile.lef
+	DESIGN=$* BUILD_DIR=build/pictures/$* PICTURE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -log build/$*/logs/picture_routed.log -exit flow/picture.tcl > /dev/null
 
 # Check both levels against the floorplan and scan targets
 check-floorplan: build/lane_tile/6_detail_place.def build/aerial_engine/6_detail_place.def $(TILE_VIEWS)
@@ -65,3 +134,11 @@ abstract-lane_tile: $(TILE_VIEWS)
 picture-lane_tile: build/lane_tile/reports/6_detail_place.png
 picture-aerial_engine: build/aerial_engine/reports/6_detail_place.png
 layout: check-floorplan picture-lane_tile picture-aerial_engine
+
+# Routed levels, their layouts, the tile's views and the pictures
+route-lane_tile: build/lane_tile/final.def build/lane_tile/reports/clock_ss.rpt build/lane_tile/reports/clock_ff.rpt
+route-aerial_engine: build/aerial_engine/final.def build/aerial_engine/reports/clock_ss.rpt build/aerial_engine/reports/clock_ff.rpt
+gds-lane_tile: build/lane_tile/final.gds
+gds-aerial_engine: build/aerial_engine/final.gds
+views-lane_tile: $(TILE_VIEWS)
+pictures: $(LAYOUT_DESIGNS:%=runs/pictures/%_routed.png)
