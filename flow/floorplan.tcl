@@ -49,8 +49,10 @@ if {$design eq "lane_tile"} {
     set utilization 0.58
     set tile_aspect 1.5
 
-    # Leave 3% more for the taps, port buffers and repairs of placement
-    set placed_area [expr {1.03 * $cell_area}]
+    # Leave 8% more for the taps, port buffers, clock tree and repairs
+    # The first routed tile grew 5% from placement to its final layout and
+    # ended at 61%, so the allowance now covers everything up to routing.
+    set placed_area [expr {1.08 * $cell_area}]
     set core_width [snap [expr {sqrt($placed_area / $utilization / $tile_aspect)}] $site_width]
     set core_height [snap [expr {$tile_aspect * $core_width}] [expr {2 * $row_height}]]
     set die_width [expr {$core_width + 2 * $margin}]

@@ -12,6 +12,7 @@ ROOT = Path(__file__).resolve().parent.parent
 # Hold the levels to these targets
 TILE_UTILIZATION = 0.58
 TILE_UTILIZATION_TOLERANCE = 0.02
+PLACED_ROOM = 0.03
 TILE_ASPECT = 1.5
 DIE_ASPECT = 2.0
 TILE_CHANNEL_MAX = 12.0
@@ -190,8 +191,11 @@ def check_tile(layout, sizes):
     area, missing = cell_area(layout, sizes)
     check("cell views found", not missing, f"{len(missing)} masters without a LEF size" + (f" ({sorted(missing)[0]})" if missing else ""))
     utilization = area / (core_width * core_height)
-    check("tile utilization", abs(utilization - TILE_UTILIZATION) <= TILE_UTILIZATION_TOLERANCE,
-          f"{100 * utilization:.1f}% of {core_width:.3f} x {core_height:.3f} um (target {100 * TILE_UTILIZATION:.0f} +- {100 * TILE_UTILIZATION_TOLERANCE:.0f})")
+    # Placed, the tile sits below its target, which the clock tree and repairs reach by the end of routing
+    low = TILE_UTILIZATION - PLACED_ROOM - TILE_UTILIZATION_TOLERANCE
+    check("tile utilization", low <= utilization <= TILE_UTILIZATION,
+          f"{100 * utilization:.1f}% of {core_width:.3f} x {core_height:.3f} um placed "
+          f"(target {100 * low:.0f} to {100 * TILE_UTILIZATION:.0f}, {100 * TILE_UTILIZATION:.0f} once routed)")
     aspect = core_height / core_width
     check("core aspect", abs(aspect - TILE_ASPECT) <= 0.02, f"{aspect:.3f}:1 tall (target {TILE_ASPECT}:1)")
 
