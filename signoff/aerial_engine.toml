@@ -1,6 +1,6 @@
 # Engine top
 
-include = "signoff/aerial_engine.limits.toml"
+include = ["signoff/aerial_engine.limits.toml", "signoff/aerial_engine.sources.toml"]
 design = "design.json"
 patience = 4
 
