@@ -60,3 +60,35 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# Levels that cross between clk and pclk, each through a two-stage synchroniser
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers.clear_request", "u_apb_registers.enable", "u_error_flags.clear_ack", "u_error_flags.flags", "u_jobs_done.gray", "u_rows_done.gray", "u_stream_input.job_active", "u_stream_input.kernel_valid", "core_reset_n"]
+reason = "ENABLE, the status and flag levels, the clear toggle and its acknowledge, Gray-coded counts and the core-ready status, as the specification's crossing table gives them"
+
+# Reset pins into their synchronisers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage"]
+reason = "asynchronous core reset pin, synchronised before it acts"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage"]
+reason = "asynchronous APB reset pin, synchronised before it acts"
+
+# Clear mask held while its request crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers.clear_mask"]
+to = ["u_error_flags.flags"]
+reason = "the mask is held from the write until the acknowledge returns, and the core applies it only on the synchronised clear toggle"
+
+# APB inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pwdata[*]"]
+reason = "the registers decide the access in its setup phase, so PENABLE is not needed, and no register has write bits above bit 5"
