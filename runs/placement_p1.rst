@@ -2,7 +2,7 @@ Placement P1, both levels at LANES = 4
 ======================================
 
 The first placement of both levels at LANES = 4, from ``make layout`` on
-commit e709a98. The tile's outline came out at 74.5 by 111.8 um of core from
+commit 281ae73. The tile's outline came out at 74.5 by 111.8 um of core from
 its synthesized area at 58% and 1.5:1. The top, on the placed tile's views,
 is a 2:1 die with the SRAMs at the west end.
 

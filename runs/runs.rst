@@ -33,7 +33,7 @@ paths, the diagnosis and what followed.
      - 4158, 4497, 4931
      - ``trial_synthesis.rst``
    * - P1
-     - e709a98
+     - 281ae73
      - ``lane_tile``
      - detailed placement
      - -12.5
@@ -44,7 +44,7 @@ paths, the diagnosis and what followed.
      - 4831 (58%)
      - ``placement_p1.rst``
    * - P1
-     - e709a98
+     - 281ae73
      - ``aerial_engine``
      - detailed placement
      - +20.0
@@ -65,3 +65,47 @@ paths, the diagnosis and what followed.
      - \-
      - 4913 (58%)
      - ``placement_p2.rst``
+   * - R0
+     - 3002c01
+     - ``lane_tile``
+     - GDS, sign-off subsets
+     - +18.3
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 5081 (61%)
+     - ``routed_r1.rst``
+   * - R1
+     - 7a00698
+     - ``lane_tile``
+     - GDS, full sign-off
+     - +18.0
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 5097 (58%)
+     - ``routed_r1.rst``
+   * - R1
+     - 7a00698
+     - ``aerial_engine``
+     - GDS, full sign-off
+     - +59.0
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 84957 with macros (70%)
+     - ``routed_r1.rst``
+   * - F1
+     - 7a00698
+     - flat, both levels
+     - flat timing
+     - +12.8
+     - 0
+     - +4.5 (FF)
+     - \-
+     - \-
+     - \-
+     - ``routed_r1.rst``

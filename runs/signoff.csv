@@ -1,0 +1,30 @@
+name,figure,value
+aerial_engine,bench_cycles_per_source_point,256
+aerial_engine,bench_pixels_per_pass,32
+aerial_engine,cell_area_um2,2232.21
+aerial_engine,core_area_um2,122067
+aerial_engine,die_area_um2,123674
+aerial_engine,excepted_endpoints,336
+aerial_engine,exceptions,18
+aerial_engine,hold_slack_ns,0.005642
+aerial_engine,max_delays_ns,0.8888
+aerial_engine,period_ns,0.8888
+aerial_engine,power_mw,72.4646
+aerial_engine,setup_slack_ns,0.066014
+aerial_engine,synth_cells,10656
+aerial_engine,timed_endpoints,15812
+aerial_engine,wire_length_um,180883
+lane_tile,bench_cycles_per_source_point,256
+lane_tile,bench_pixels_per_pass,32
+lane_tile,cell_area_um2,5053.52
+lane_tile,core_area_um2,8838.37
+lane_tile,die_area_um2,9257.45
+lane_tile,excepted_endpoints,0
+lane_tile,exceptions,2
+lane_tile,hold_slack_ns,0.006042
+lane_tile,period_ns,0.8888
+lane_tile,power_mw,7.67481
+lane_tile,setup_slack_ns,0.023454
+lane_tile,synth_cells,29220
+lane_tile,timed_endpoints,29040
+lane_tile,wire_length_um,135258
