@@ -261,9 +261,10 @@ if {$design eq "aerial_engine"} {
         }
     }
 
-    # Stitch each chain QN to SI: chain c takes one flop of its west band, its four tile chains, its east
-    # band and the rest of its west band, so that both ends lie near the scan pins in the north-west and
-    # the mission-mode paths from scan_in and to scan_out stay short. The pclk chain is one snake.
+    # Stitch each chain QN to SI: chain c takes its four tile chains, its east band and its west band, so
+    # that it ends near the scan pins in the north-west. The RTL wires the tile chains from scan_in
+    # through the row, so that the tiles' scan inputs keep their RTL drivers: a tile pin that this would
+    # move is a finding. The pclk chain is one snake.
     # Every SDFHx1 inverts, so the QN of the flop at position i (from 0) shows scan_in inverted when i is
     # even, and scan_out shows scan_in after N shifts, inverted when the chain's length N is odd.
     for {set chain 0} {$chain <= $chains} {incr chain} {
@@ -277,23 +278,19 @@ if {$design eq "aerial_engine"} {
             set row [lindex $rows [expr {$chain / $tile_chains}]]
             set tile_chain [expr {$chain % $tile_chains}]
             set tail [plain_ends [concat [lindex $bands(east) $chain] [lindex $bands(west) $chain]]]
-            set index [lindex [lsearch -all [lmap unit [lrange $tail 0 end-1] {llength $unit}] 1] end]
-            set head [lrange $tail $index $index]
-            set tail [lreplace $tail $index $index]
         } else {
             set row {}
-            set head {}
             set tail [plain_ends [snake $units(pclk) 2.16]]
         }
         if {[llength [lindex $tail end]] > 1} {
             lappend findings "scan: chain $chain ends on a synchronizer"
         }
-        foreach inst [concat {*}$head] {
-            join_chain [$inst findITerm SI] $previous
-            set previous [[$inst findITerm QN] getNet]
-        }
         foreach tile $row {
-            join_chain [$tile findITerm "scan_in\[$tile_chain\]"] $previous
+            set input [$tile findITerm "scan_in\[$tile_chain\]"]
+            if {[$input getNet] ne $previous} {
+                lappend findings "scan: [$tile getName]/scan_in\[$tile_chain\] is not wired by the RTL as chain $chain passes it"
+            }
+            join_chain $input $previous
             set output [$tile findITerm "scan_out\[$tile_chain\]"]
             set previous [$output getNet]
             if {$previous eq "NULL"} {
@@ -306,14 +303,18 @@ if {$design eq "aerial_engine"} {
             set previous [[$inst findITerm QN] getNet]
         }
 
-        # Drive scan_out from the chain's end
+        # Drive scan_out from the chain's end. The net that the RTL ran from the row's last tile to the port
+        # keeps the port's name, so that the netlist would drive the port twice: it takes the tile pin's name.
         set port [$block findBTerm "scan_out\[$chain\]"]
         set dead [$port getNet]
         $port disconnect
         $port connect $previous
+        if {$dead ne "NULL" && $dead ne $previous && [$dead getName] eq [$port getName] && [llength $row]} {
+            $dead rename "[[lindex $row end] getName]_scan_out\[$tile_chain\]"
+        }
         drop_dead_drivers $dead
         if {$chain < $chains} {
-            puts "scan: chain $chain holds tile chain $tile_chain of [join [lmap tile $row {$tile getName}] {, }] and [flop_count [concat $head $tail]] top flops"
+            puts "scan: chain $chain holds tile chain $tile_chain of [join [lmap tile $row {$tile getName}] {, }] and [flop_count $tail] top flops"
         } else {
             puts "scan: chain $chain holds [flop_count $tail] pclk flops"
         }

@@ -275,7 +275,11 @@ module aerial_engine (
     .win_last      (win_last)
   );
 
-  // Lane tiles, north row 0 to 3 and south row 4 to 7, west to east
+  // Lane tiles, north row 0 to 3 and south row 4 to 7, west to east. Core scan chain c passes tile
+  // chain c mod 4 of each tile in row c / 4, west to east; the top's own flops join the chains at
+  // layout, after the row's last tile.
+  logic [3:0] tile_scan_out [8];
+
   lane_tile u_tile0 (
     .clk         (clk),
     .rst_n       (tile_reset_n[0]),
@@ -297,8 +301,8 @@ module aerial_engine (
     .res_data    (res_data[0]),
     .res_last    (res_last[0]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
-    .scan_out    ()
+    .scan_in     (scan_in[3:0]),
+    .scan_out    (tile_scan_out[0])
   );
 
   lane_tile u_tile1 (
@@ -322,8 +326,8 @@ module aerial_engine (
     .res_data    (res_data[1]),
     .res_last    (res_last[1]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
-    .scan_out    ()
+    .scan_in     (tile_scan_out[0]),
+    .scan_out    (tile_scan_out[1])
   );
 
   lane_tile u_tile2 (
@@ -347,8 +351,8 @@ module aerial_engine (
     .res_data    (res_data[2]),
     .res_last    (res_last[2]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
-    .scan_out    ()
+    .scan_in     (tile_scan_out[1]),
+    .scan_out    (tile_scan_out[2])
   );
 
   lane_tile u_tile3 (
@@ -372,8 +376,8 @@ module aerial_engine (
     .res_data    (res_data[3]),
     .res_last    (res_last[3]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
-    .scan_out    ()
+    .scan_in     (tile_scan_out[2]),
+    .scan_out    (tile_scan_out[3])
   );
 
   lane_tile u_tile4 (
@@ -397,8 +401,8 @@ module aerial_engine (
     .res_data    (res_data[4]),
     .res_last    (res_last[4]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
-    .scan_out    ()
+    .scan_in     (scan_in[7:4]),
+    .scan_out    (tile_scan_out[4])
   );
 
   lane_tile u_tile5 (
@@ -422,8 +426,8 @@ module aerial_engine (
     .res_data    (res_data[5]),
     .res_last    (res_last[5]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
-    .scan_out    ()
+    .scan_in     (tile_scan_out[4]),
+    .scan_out    (tile_scan_out[5])
   );
 
   lane_tile u_tile6 (
@@ -447,8 +451,8 @@ module aerial_engine (
     .res_data    (res_data[6]),
     .res_last    (res_last[6]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
-    .scan_out    ()
+    .scan_in     (tile_scan_out[5]),
+    .scan_out    (tile_scan_out[6])
   );
 
   lane_tile u_tile7 (
@@ -472,8 +476,8 @@ module aerial_engine (
     .res_data    (res_data[7]),
     .res_last    (res_last[7]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
-    .scan_out    ()
+    .scan_in     (tile_scan_out[6]),
+    .scan_out    (tile_scan_out[7])
   );
 
   // Result collector
@@ -553,7 +557,8 @@ module aerial_engine (
     .clear_mask    (clear_mask)
   );
 
-  // Tie off the scan outputs until scan insertion
-  assign scan_out = 9'd0;
+  // Scan outputs: each core chain leaves its row's last tile, and the APB chain is tied off until
+  // scan insertion, which also puts the top's flops ahead of these outputs
+  assign scan_out = {1'b0, tile_scan_out[7], tile_scan_out[3]};
 
 endmodule
