@@ -140,7 +140,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair limits, setup and hold at both corners
-repair_design
+repair_limits
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
@@ -174,8 +174,7 @@ foreach scene {SS FF} {
         lappend findings [format "timing: hold misses by %.1f ps at %s" [expr {-$hold}] $scene]
     }
 }
-foreach {limit count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
-        fanout [sta::max_fanout_violation_count]] {
+foreach {limit count} [limit_violations] {
     if {$count} {
         lappend findings "electrical: $count pins over their $limit limit"
     }

@@ -188,3 +188,19 @@ proc save_stage {stage} {
     write_db $build/$stage.odb
     write_def $build/$stage.def
 }
+
+# Under the mission mode's case analysis the timer takes the scan enable's net as a constant, which
+# repair_design then neither buffers nor repairs, and whose slew the limit counts leave out. Sign-off
+# checks its slew in both modes, so these two run with the enable free.
+proc repair_limits {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+}
+proc limit_violations {} {
+    unset_case_analysis [get_ports scan_en]
+    set counts [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count]]
+    set_case_analysis 0 [get_ports scan_en]
+    return $counts
+}

@@ -107,8 +107,13 @@ foreach scene {SS FF} {
     puts [format "finish: %s setup %.1f ps, TNS %.1f ps, hold %.1f ps" $scene \
         [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
-puts [format "finish: %d slew, %d capacitance and %d fanout violations" [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+set limits [limit_violations]
+puts [format "finish: %d slew, %d capacitance and %d fanout violations" {*}[dict values $limits]]
+dict for {limit count} $limits {
+    if {$count} {
+        lappend findings "electrical: $count pins over their $limit limit"
+    }
+}
 
 # Check constraints, macros and supplies, and report findings
 lappend findings {*}[check_tree_constraints finish]

@@ -117,7 +117,7 @@ if {$design eq "lane_tile"} {
 # Buffer the ports, and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_limits
 global_connect
 report_stage_timing global_place
 

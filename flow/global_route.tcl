@@ -95,7 +95,7 @@ if {$overflow eq ""} {
 }
 
 # Repair setup and hold on the routes at both corners, and route the changes
-repair_design
+repair_limits
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 global_route -start_incremental
@@ -120,8 +120,7 @@ foreach scene {SS FF} {
         lappend findings [format "timing: hold misses by %.1f ps at %s" [expr {-$hold}] $scene]
     }
 }
-foreach {limit count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
-        fanout [sta::max_fanout_violation_count]] {
+foreach {limit count} [limit_violations] {
     if {$count} {
         lappend findings "electrical: $count pins over their $limit limit"
     }
