@@ -45,10 +45,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 if {$design eq "aerial_engine"} {
-    # Add straps down to the tiles, and the mesh over the die
+    # Add straps down to the tiles, and the mesh over the die. The mesh has the M7 straps' pitch, since the
+    # SRAMs at the west end draw about four times the die's mean density: at twice this pitch the M7 straps
+    # between M8 crossings and the M8 and M9 straps over the SRAMs dropped 2.6% of the supply (run R1).
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.7
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
 
     # Space the V6, V7 and V8 cuts out, since at pdngen's own pitch they break the deck's cut spacing
     # and the GDS wires check

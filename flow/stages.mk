@@ -142,3 +142,8 @@ gds-lane_tile: build/lane_tile/final.gds
 gds-aerial_engine: build/aerial_engine/final.gds
 views-lane_tile: $(TILE_VIEWS)
 pictures: $(LAYOUT_DESIGNS:%=runs/pictures/%_routed.png)
+
+# Write the top's supply feed points from its routed DEF into the sign-off configuration
+.PHONY: feed-points
+feed-points: build/aerial_engine/final.def
+	python3 scripts/feed_points.py $< signoff/aerial_engine.sources.toml
