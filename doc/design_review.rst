@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again later by a second reading of the plan.
 Each finding below gives the case that failed, its severity, the change made
 and the bench run, assertion or flow run that covers it. Bench runs are named
-by their plusargs (``test=workload`` and so on). A cover marked "not run yet"
-belongs to a flow step that has not been built.
+by their plusargs (``test=workload`` and so on); flow runs by their make target
+or sign-off check, with the run in the project's run table that showed them.
 
 First review
 ------------
@@ -33,7 +33,8 @@ First review
      - high
      - The gate is enabled while a tap enters or is inside the lane, while the snapshot waits, and in reset.
        Valid bits stay on the free clock.
-     - ``test=workload`` (each job ends with the output idle); four-state simulation after reset (not run yet)
+     - ``test=workload`` (each job ends with the output idle); ``make four-state`` (no control output of the top
+       or the tiles unknown after reset, RTL and synthesized netlists, runs R1 and R2)
    * - R3
      - Waiting for the end of the active job before taking the next header cost about 400 idle cycles at each job
        boundary, 281 cycles per source point on 16-row jobs.
@@ -68,7 +69,7 @@ First review
      - Flags behind a closed lane gate stay unknown after reset (R2 seen from reset).
      - medium
      - As R2.
-     - four-state simulation after reset (not run yet)
+     - ``make four-state`` (runs R1 and R2)
    * - R9
      - The result handshake of R4, seen from a stall.
      - medium
@@ -94,12 +95,13 @@ First review
      - The cell limits were read as the planned size.
      - medium
      - None. The limit is a ceiling at twice the estimate, and the planned sizes stay in the specification.
-     - size check of the sign-off command (not run yet)
+     - sign-off's ``size`` check at both levels (runs R1 and R2)
    * - R14
      - With feeds every 50 um the SRAM end drops 2.4 to 4.7%, over a 2% share.
      - medium
      - The top's share is 2.2% and the tile's 0.8%, and the top is fed every 25 um along each M9 strap.
-     - drop check at each level (not run yet)
+     - sign-off's ``ir`` check at both levels: 0.29% in the tile, 1.58% at the top in run R2, after run R1 had
+       the top at 2.65% with half the M8 and M9 straps
    * - R15
      - A 20 um spine is a channel between tiles and breaks the 12 um limit.
      - medium

@@ -7,6 +7,12 @@ clock tree. Figures in picoseconds and square micrometres. A dash means the
 stage did not produce the figure. The records beside this table give the
 paths, the diagnosis and what followed.
 
+RTL freeze: the RTL is frozen at commit 5897797, after the changes that the
+runs called for: the magnitude unit's squares registered in two halves
+(commit 0bb08b7, after placement P1) and the tiles' scan chains wired in the
+top's RTL (commit 5897797, after the sign-off of R1). A later RTL change needs
+a reason from a report, a review or a failing test.
+
 .. list-table::
    :header-rows: 1
 
@@ -109,3 +115,36 @@ paths, the diagnosis and what followed.
      - \-
      - \-
      - ``routed_r1.rst``
+   * - R2
+     - 7de3828
+     - ``lane_tile``
+     - GDS, full sign-off
+     - +18.0
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 5097 (58%)
+     - ``routed_r2.rst``
+   * - R2
+     - 7de3828
+     - ``aerial_engine``
+     - GDS, full sign-off
+     - +90.9
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0
+     - 84979 with macros (70%)
+     - ``routed_r2.rst``
+   * - F2
+     - 7de3828
+     - flat, both levels
+     - flat timing
+     - +12.8
+     - 0
+     - +2.5 (FF)
+     - \-
+     - \-
+     - \-
+     - ``routed_r2.rst``

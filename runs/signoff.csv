@@ -1,19 +1,19 @@
 name,figure,value
 aerial_engine,bench_cycles_per_source_point,256
 aerial_engine,bench_pixels_per_pass,32
-aerial_engine,cell_area_um2,2232.21
+aerial_engine,cell_area_um2,2254.93
 aerial_engine,core_area_um2,122067
 aerial_engine,die_area_um2,123674
 aerial_engine,excepted_endpoints,336
 aerial_engine,exceptions,18
-aerial_engine,hold_slack_ns,0.005642
+aerial_engine,hold_slack_ns,0.001867
 aerial_engine,max_delays_ns,0.8888
 aerial_engine,period_ns,0.8888
-aerial_engine,power_mw,72.4646
-aerial_engine,setup_slack_ns,0.066014
-aerial_engine,synth_cells,10656
+aerial_engine,power_mw,133.95
+aerial_engine,setup_slack_ns,0.101362
+aerial_engine,synth_cells,10486
 aerial_engine,timed_endpoints,15812
-aerial_engine,wire_length_um,180883
+aerial_engine,wire_length_um,185881
 lane_tile,bench_cycles_per_source_point,256
 lane_tile,bench_pixels_per_pass,32
 lane_tile,cell_area_um2,5053.52
