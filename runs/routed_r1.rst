@@ -66,5 +66,5 @@ simulation of the RTL and of the synthesized netlists with every control
 output known after reset; the scan shift simulation through the tile's four
 chains and the top's nine.
 
-Not run on R1: a second seed of the DRC windows. The sign-off results are in
+Not run on R1: a second draw of the DRC windows. The sign-off results are in
 ``signoff_r1.rst``.

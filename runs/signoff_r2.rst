@@ -9,8 +9,9 @@ list. The console output of each run is copied below as it was printed; the
 reports themselves stay in the build folder.
 
 Each level's DRC deck ran on a sample of windows (36 of the tile's 96, 250 of
-the top's 1,250). A second draw (``--only drc --seed 2``) on the tile found no
-violation in another 36 windows. @TOPSEED@
+the top's 1,250). A second draw of each (``--only drc --seed 2``) found no
+violation in its 36 and 250 windows; the draws may overlap, and the die's
+other windows were not run.
 
 The top's timing figures come from the tile's Liberty views, as the command
 notes; flat timing of the whole engine is the project's own run F2
