@@ -427,7 +427,8 @@ Power
 The tile has M1 rails with M2 followpins and straps on M5 and M6, and its
 supply pins on M6. The top has a mesh on M8 and M9 over the whole die, M7
 straps down to the tiles' M6 pins, and macro grids on M5 over the SRAMs' M4
-pins.
+pins. The M7, M8 and M9 straps share a pitch of 10.8 um, since at twice that
+pitch for M8 and M9 the SRAM end dropped 2.65% (the project's run R1).
 
 The static drop budget of 3% is shared out as 0.8% inside a tile and 2.2% at
 the top, since the drops add. The SRAMs put about 2.8 W/mm2 on the west end,
@@ -440,7 +441,12 @@ Test
 
 Every register is scanned with SDFHx1, which has only an inverted output, so
 chains invert. A tile has four chains. The top has eight ``clk`` chains, which
-pass through the tiles row by row, and one ``pclk`` chain. ``scan_en`` has its
+pass through the tiles row by row, and one ``pclk`` chain. Core chain c runs
+from ``scan_in[c]`` through tile chain c mod 4 of each tile of row c / 4 (the
+north row first), west to east, and then through a share of the top's ``clk``
+flops to ``scan_out[c]``. The RTL wires the tile part of each chain, so that
+the tiles' scan inputs have the same drivers in the RTL and in the layout;
+the top's flops join at layout. ``scan_en`` has its
 own buffer tree and drives the test enable of every clock gate. Mode ``func``
 holds ``scan_en`` at 0, and mode ``shift`` holds it at 1 with both clocks at
 100 MHz. No chain ends on a synchroniser's first stage.
