@@ -359,17 +359,17 @@ The period is 888.8 ps, with 27 ps of setup and 8 ps of hold uncertainty, 5%
 on-chip variation on cells and nets, and 10% on the SRAMs, whose view is
 typical only. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF.
 
-====================================  =====================  ===============
-path                                  outside the block      inside
-====================================  =====================  ===============
-tile ``tap_*`` inputs, ``tap_accept``  578 ps (65%)           311 ps
-other tile ports                      578 ps                 311 ps
-top ``s_axis_`` inputs                400 ps                 489 ps
-top ``m_axis_`` outputs               445 ps                 444 ps
-``s_axis_tready``                     445 ps                 444 ps
-``m_axis_tready``                     400 ps                 489 ps
-APB                                   4 ns of 10 ns          6 ns
-====================================  =====================  ===============
+======================================  =====================  ===============
+path                                    outside the block      inside
+======================================  =====================  ===============
+tile ``tap_*`` inputs, ``tap_accept``   578 ps (65%)           311 ps
+other tile ports                        578 ps                 311 ps
+top ``s_axis_`` inputs                  400 ps                 489 ps
+top ``m_axis_`` outputs                 445 ps                 444 ps
+``s_axis_tready``                       445 ps                 444 ps
+``m_axis_tready``                       400 ps                 489 ps
+APB                                     4 ns of 10 ns          6 ns
+======================================  =====================  ===============
 
 Because every tile port is registered at the pin, 311 ps covers the input
 buffer, the wire to the port register and its setup. The kernel tap leaves
