@@ -186,41 +186,41 @@ whenever the result buffer is full or a copy waits.
 Outcomes where requests meet
 ----------------------------
 
-=================================================  ==============================================================
-case                                               outcome
-=================================================  ==============================================================
-kernel store written while read                    cannot happen: a kernel header waits until no job is
-                                                   outstanding
-ring write and window read on one SRAM             the write goes first, the read follows in a later cycle
-ring full                                          the beat that would start a new row waits in the skid
-                                                   buffer, and ``s_axis_tready`` falls once the buffer is full,
-                                                   until a window has been sent and rows freed
-header waiting                                     held in the skid buffer, which takes at most one more
-                                                   beat, then ``s_axis_tready`` is low until the header is
-                                                   taken
-job header with no valid kernel set                dropped to TLAST, NO_KERNEL set, the next header is read
-kernel packet during a job                         its header waits until the outstanding jobs have issued
-                                                   their last tap; jobs behind it use the new set
-enable cleared during a packet                     the packet and every accepted job finish; the next header
-                                                   waits
-APB access during a core reset                     completes with no wait state; STATUS reads CORE_READY 0,
-                                                   ERROR and the counts read 0 once the reset has reached them
-APB access during an APB reset                     ``apb_pready`` is low, so no access completes
-write to ERROR while the previous clear is pending  wait states until the previous clear has been applied
-flag set and cleared in the same core cycle        the set wins, and the flag stays 1
-ERROR write followed by a read                     the write ends only after the core has cleared the flags,
-                                                   so the read shows the clear
-count read while a core reset starts               may return a value mixing the old count and 0, for at most
-                                                   two ``pclk`` cycles; then 0
-first beat after a core reset                      ``s_axis_tready`` rises between the 3rd and the 6th rising
-                                                   edge of ``clk`` after ``rst_n`` is sampled high; the first
-                                                   beat taken is a header
-first APB access after an APB reset                an access whose setup phase is in the first cycle after
-                                                   ``presetn`` is sampled high gets wait states until the
-                                                   domain leaves reset, at most 4 cycles, then completes
-output during a core reset                         ``m_axis_tvalid`` and ``s_axis_tready`` are low from the
-                                                   third rising edge of ``clk`` after ``rst_n`` is sampled
-                                                   low; a cut row has no TLAST
-result request while a transfer runs               ignored
-window beat in the cycle of the first tap          forbidden to the top (see Window)
-=================================================  ==============================================================
+===================================================  ==============================================================
+case                                                 outcome
+===================================================  ==============================================================
+kernel store written while read                      cannot happen: a kernel header waits until no job is
+                                                     outstanding
+ring write and window read on one SRAM               the write goes first, the read follows in a later cycle
+ring full                                            the beat that would start a new row waits in the skid
+                                                     buffer, and ``s_axis_tready`` falls once the buffer is full,
+                                                     until a window has been sent and rows freed
+header waiting                                       held in the skid buffer, which takes at most one more
+                                                     beat, then ``s_axis_tready`` is low until the header is
+                                                     taken
+job header with no valid kernel set                  dropped to TLAST, NO_KERNEL set, the next header is read
+kernel packet during a job                           its header waits until the outstanding jobs have issued
+                                                     their last tap; jobs behind it use the new set
+enable cleared during a packet                       the packet and every accepted job finish; the next header
+                                                     waits
+APB access during a core reset                       completes with no wait state; STATUS reads CORE_READY 0,
+                                                     ERROR and the counts read 0 once the reset has reached them
+APB access during an APB reset                       ``apb_pready`` is low, so no access completes
+write to ERROR while the previous clear is pending   wait states until the previous clear has been applied
+flag set and cleared in the same core cycle          the set wins, and the flag stays 1
+ERROR write followed by a read                       the write ends only after the core has cleared the flags,
+                                                     so the read shows the clear
+count read while a core reset starts                 may return a value mixing the old count and 0, for at most
+                                                     two ``pclk`` cycles; then 0
+first beat after a core reset                        ``s_axis_tready`` rises between the 3rd and the 6th rising
+                                                     edge of ``clk`` after ``rst_n`` is sampled high; the first
+                                                     beat taken is a header
+first APB access after an APB reset                  an access whose setup phase is in the first cycle after
+                                                     ``presetn`` is sampled high gets wait states until the
+                                                     domain leaves reset, at most 4 cycles, then completes
+output during a core reset                           ``m_axis_tvalid`` and ``s_axis_tready`` are low from the
+                                                     third rising edge of ``clk`` after ``rst_n`` is sampled
+                                                     low; a cut row has no TLAST
+result request while a transfer runs                 ignored
+window beat in the cycle of the first tap            forbidden to the top (see Window)
+===================================================  ==============================================================
