@@ -69,13 +69,14 @@ the tile's views and 2.5 ps flat, which leaves little for a later change.
 
 Known weaknesses, none of them a failing check:
 
-- Two mutants survive in the tile's draw (run R2). One holds bit 1 of the
-  window's write-beat compare at 0 for the last four samples of one row,
-  which differs only for beats 6 and 7, which the feeder never sends at
-  LANES = 4. The other holds the magnitude unit's `pending` at 1, which keeps
-  the lane clock gates open longer and changes power only. Neither is visible
-  at the engine's ports, and the bench checks only ports, since it also runs
-  on the netlists.
+- Two mutants survive in the tile's draw and one in the top's (run R2). One
+  holds bit 1 of the window's write-beat compare at 0 for the last samples of
+  one row, which differs only for beats 6 and 7, which the feeder never sends
+  at LANES = 4. The other two change the magnitude unit's `pending` (held at
+  1 in the tile's draw, `step[3]` inverted in its term in the top's), which
+  sets how long the lane clock gates stay open and so changes power only.
+  None is visible at the engine's ports, and the bench checks only ports,
+  since it also runs on the netlists.
 - The drop analysis assumes a chip grid that feeds the top every 25 um along
   each M9 strap, and the SRAMs at the plan's 6 mW and 4 mW; the integration
   must provide at least that.
