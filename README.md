@@ -74,7 +74,8 @@ Known weaknesses, none of them a failing check:
   one row, which differs only for beats 6 and 7, which the feeder never sends
   at LANES = 4. The other two change the magnitude unit's `pending` (held at
   1 in the tile's draw, `step[3]` inverted in its term in the top's), which
-  sets how long the lane clock gates stay open and so changes power only.
+  sets how long the lane clock gates stay open; read from the RTL, that
+  changes power only (no proof was run).
   None is visible at the engine's ports, and the bench checks only ports,
   since it also runs on the netlists.
 - The drop analysis assumes a chip grid that feeds the top every 25 um along
