@@ -73,3 +73,8 @@ max = 256.0
 # Pixels in each output row, recorded against the planned 48
 [[goal]]
 figure = "bench_pixels_per_pass"
+
+# Outline at RTL freeze: two tile rows beside a 12 um spine, at 2:1, with its margins
+[[goal]]
+figure = "die_area_um2"
+max = 124300.0

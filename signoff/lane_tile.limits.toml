@@ -46,3 +46,8 @@ output_ns = [0.0, 0.578]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# Outline at RTL freeze: the core sized for 58% utilization at 1.5:1, with its margins
+[[goal]]
+figure = "die_area_um2"
+max = 9300.0
