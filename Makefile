@@ -45,7 +45,7 @@ build/stamps/%.sha: FORCE
 
 include tools/tools.mk
 include flow/stages.mk
--include flow/scan.mk flow/checks.mk
+-include flow/scan.mk flow/checks.mk flow/handoff.mk tests/lane_gates/lane_gates.mk
 
 # Synthesis
 SYNTH_INPUTS = tools/synth.tcl tools/tools.mk
@@ -147,3 +147,12 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Full sign-off: both levels rebuilt to GDS at a pinned thread count, the sign-off command on each, the own checks
+# on the same layouts, and one summary of every verdict in build/signoff_run/summary.txt
+SIGNOFF_THREADS = 8
+SIGNOFF_FLAGS ?= --record
+
+.PHONY: signoff
+signoff:
+	PNR_THREADS=$(SIGNOFF_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_run.sh

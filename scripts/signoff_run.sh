@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# Full sign-off run
+set -u
+cd "$(dirname "$0")/.."
+
+run=build/signoff_run
+threads=${PNR_THREADS:-8}
+signoff_jobs=${SIGNOFF_JOBS:-8}
+signoff_flags=${SIGNOFF_FLAGS:-}
+own_steps="scan-lane_tile scan-aerial_engine four-state flat-timing targets lane-gates handoff"
+
+# Start the run folder with the commit it builds
+rm -rf "$run"
+mkdir -p "$run"
+git rev-parse HEAD > "$run/commit"
+git status --porcelain --untracked-files=no > "$run/changes"
+echo "signoff-run: commit $(cat "$run/commit")$(test -s "$run/changes" && echo ', with uncommitted changes')"
+
+# Run one step into its log, keeping its exit status and time
+step() {
+    local name=$1
+    shift
+    local start
+    start=$(date +%s)
+    echo "signoff-run: $name started at $(date +%T)"
+    "$@" > "$run/$name.log" 2>&1
+    local status=$?
+    echo "$status $(($(date +%s) - start))" > "$run/$name.status"
+    echo "signoff-run: $name ended with exit $status after $(($(date +%s) - start)) s"
+    return $status
+}
+
+# Mark steps that could not start
+skip() {
+    for name in "$@"; do
+        echo "not run: an earlier step failed" > "$run/$name.log"
+        echo "skipped 0" > "$run/$name.status"
+    done
+}
+
+# Build both levels to GDS at a pinned thread count, the tile's views between them
+if step layout make --no-print-directory route-lane_tile gds-lane_tile views-lane_tile route-aerial_engine \
+        gds-aerial_engine pictures PNR_THREADS="$threads"; then
+
+    # Check that the committed feed points are those of this layout
+    step feed-points bash -c "make --no-print-directory feed-points && git diff --exit-code signoff/aerial_engine.sources.toml"
+
+    # Sign off the tile and then the top, whose levels check reads the tile's run
+    (
+        step signoff-lane_tile signoff run signoff/lane_tile.toml -j "$signoff_jobs" $signoff_flags
+        step signoff-aerial_engine signoff run signoff/aerial_engine.toml -j "$signoff_jobs" $signoff_flags
+    ) &
+    signoff_chain=$!
+
+    # Run the project's own checks on the same layouts meanwhile
+    step scan-lane_tile make --no-print-directory scan-check-lane_tile PNR_THREADS=4
+    step scan-aerial_engine make --no-print-directory scan-check-aerial_engine PNR_THREADS=4
+    step four-state make --no-print-directory four-state
+    step flat-timing make --no-print-directory flat-timing PNR_THREADS=4
+    step targets make --no-print-directory targets
+    step lane-gates make --no-print-directory lane-gates
+    step handoff make --no-print-directory handoff handoff-check PNR_THREADS=4
+    wait $signoff_chain
+else
+    skip feed-points signoff-lane_tile signoff-aerial_engine $own_steps
+fi
+
+# Summarize every verdict
+python3 scripts/signoff_summary.py "$run"
