@@ -243,7 +243,7 @@ def main():
     parse_flat(summary)
     parse_targets(summary)
     parse_plain(summary, "lane-gates", r"^lane-gates: all checks passed")
-    parse_plain(summary, "handoff", r"^handoff-check: passed")
+    parse_plain(summary, "handoff", r"^handoff check: passed")
     if not commit.exists():
         summary.verdict("run", False, f"{commit} is missing")
 
