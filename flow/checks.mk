@@ -75,3 +75,33 @@ four-state: build/four_state/cells.v build/lane_tile/1_synth.v build/aerial_engi
 	$(call FOUR_STATE,rtl,$(call SIM_TOP,four_state_tb) $(RTL_aerial_engine) -f tests/four_state/sim.f)
 	$(call FOUR_STATE,netlist,$(call SIM_TOP,four_state_tb) $(SIM_NETLIST) build/four_state/cells.v build/lane_tile/1_synth.v \
 		build/aerial_engine/1_synth.v -f tests/four_state/sim.f)
+
+# Time tile paths alone, on the tile's view at the top, and in the flat engine, to compare the three:
+# $(call CONTEXT_RUN,NAME,CONTEXT,CORNER,PARASITICS[,SETTINGS])
+define CONTEXT_RUN
+@mkdir -p build/context/scripts build/context/logs
+@CONTEXT_NAME=$(1) CONTEXT_MODE=$(2) CORNER=$(3) CONTEXT_PARASITICS=$(4) $(if $(5),CONTEXT_SETTINGS=$(5)) \
+	$(MAKE) --no-print-directory context-stage
+@mv build/context/scripts/tile_context.log build/context/logs/$(1).log
+@grep -h '^context: ' build/context/logs/$(1).log | sed 's/^/$(1) /' >> build/context/summary.txt
+endef
+
+.PHONY: tile-context context-stage
+context-stage:
+	$(call PNR_RUN,context,../scripts/tile_context)
+
+# The sign-off runs of both levels give the netlists and parasitics that sign-off read
+tile-context: build/lane_tile/flat/netlist.v build/aerial_engine/flat/netlist.v
+	@test -f build/signoff/lane_tile/parasitics/SS.spef && test -f build/signoff/aerial_engine/parasitics/FF.spef
+	@rm -f build/context/summary.txt
+	$(call CONTEXT_RUN,tile_flow_ss,tile,SS,flow)
+	$(call CONTEXT_RUN,engine_flow_ss,engine,SS,flow)
+	$(call CONTEXT_RUN,tile_signoff_ss,tile,SS,signoff)
+	$(call CONTEXT_RUN,engine_signoff_ss,engine,SS,signoff)
+	$(call CONTEXT_RUN,engine_signoff_separate_ss,engine,SS,signoff,tools/separate_inputs.tcl)
+	$(call CONTEXT_RUN,view_signoff_ss,view,SS,signoff)
+	$(call CONTEXT_RUN,tile_signoff_ff,tile,FF,signoff)
+	$(call CONTEXT_RUN,engine_signoff_ff,engine,FF,signoff)
+	$(call CONTEXT_RUN,engine_signoff_separate_ff,engine,FF,signoff,tools/separate_inputs.tcl)
+	$(call CONTEXT_RUN,view_signoff_ff,view,FF,signoff)
+	@cat build/context/summary.txt
