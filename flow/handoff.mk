@@ -12,7 +12,9 @@ HANDOFF_SPEFS = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)_ss.spef $(
 HANDOFF_SDCS = $(HANDOFF_NAMES:%=$(HANDOFF)/%.sdc)
 HANDOFF_SDC_CHECKS = $(HANDOFF_NAMES:%=$(HANDOFF)/work/%.checked)
 HANDOFF_LIBS = $(HANDOFF)/aerial_engine_ss.lib $(HANDOFF)/aerial_engine_ff.lib $(HANDOFF)/aerial_engine_tt.lib
-HANDOFF_FILES = $(HANDOFF_GDS) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF)/aerial_engine.lef $(HANDOFF_LIBS)
+HANDOFF_TILE_VIEWS = $(HANDOFF)/lane_tile.lef $(HANDOFF)/lane_tile_ss.lib $(HANDOFF)/lane_tile_ff.lib $(HANDOFF)/lane_tile_tt.lib
+HANDOFF_FILES = $(HANDOFF_GDS) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF)/aerial_engine.lef $(HANDOFF_LIBS) \
+	$(HANDOFF_TILE_VIEWS)
 
 .PHONY: handoff handoff-check handoff-check-broken
 
@@ -34,6 +36,11 @@ endef
 $(HANDOFF_GDS): $(HANDOFF)/%.gds: $(HANDOFF)/work/layouts.sha
 	@mkdir -p $(@D)
 	cp build/$*/final.gds $@
+
+# Copy the tile's views, which the top was built and signed off on
+$(HANDOFF_TILE_VIEWS): $(HANDOFF)/%: $(HANDOFF)/work/layouts.sha
+	@mkdir -p $(@D)
+	cp build/lane_tile/$* $@
 
 # Netlists and parasitics, one session a level
 $(HANDOFF_LEVELS:%=$(HANDOFF)/%.v): export LEVEL = $*
