@@ -1,0 +1,595 @@
+Integrating the aerial-image engine
+===================================
+
+The aerial-image engine, ``aerial_engine``, computes the reference image of a
+photomask by Abbe summation. It takes kernel sets and mask rows on a 128-bit
+AXI4-Stream input, returns rows of 32-bit intensities on a 128-bit AXI4-Stream
+output, and has APB registers for control and status. It is built on ASAP7
+with a core clock ``clk`` of 1.125 GHz (888.8 ps) and an APB clock ``pclk`` of
+100 MHz. You receive it as a hard block. Eight copies of the lane tile,
+``lane_tile``, stand in two rows of four beside an east-west spine, and the
+top's own logic and eight SRAMs (four ``fakeram_256x128`` for the kernels and
+four ``fakeram_256x64`` for the mask rows) lie at the west end. What the engine
+computes and how it is driven are given in the specification and in the
+interface description.
+
+Both levels are signed off on the layouts of run R2, and the figures in this
+guide are taken from that run.
+
+Views
+-----
+
+``make handoff`` writes the views below into ``build/handoff/``, and
+``make handoff-check`` reads the top's LEF and Liberty back as a consumer would
+and times one path into the block and one out of it. The tile's LEF and
+Liberty views are the ones that the top was built and signed off on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - content
+   * - ``aerial_engine.gds``
+     - layout of the top with the tiles merged. The SRAMs are black boxes,
+       since the kit holds only their abstracts, and you must merge your SRAM
+       layouts into them.
+   * - ``lane_tile.gds``
+     - layout of the tile
+   * - ``aerial_engine.v``
+     - final netlist of the top, with the tiles as instances
+   * - ``aerial_engine_power.v``
+     - final netlist of the top with supply pins
+   * - ``lane_tile.v``
+     - final netlist of the tile
+   * - ``aerial_engine_ss.spef``, ``aerial_engine_ff.spef``
+     - parasitics of the top at the slow and the fast corner
+   * - ``lane_tile_ss.spef``, ``lane_tile_ff.spef``
+     - parasitics of the tile at the slow and the fast corner
+   * - ``aerial_engine_func.sdc``, ``aerial_engine_shift.sdc``
+     - constraints of the top in mission mode and in scan shift, each standing
+       alone, with the port delays written as numbers resolved at SS
+   * - ``lane_tile_func.sdc``, ``lane_tile_shift.sdc``
+     - constraints of the tile in the same two modes
+   * - ``aerial_engine.lef``
+     - outline, signal pins on the edges, VDD and VSS on M8 and M9,
+       obstructions from M1 to M7
+   * - ``lane_tile.lef``
+     - outline, signal pins on M5, VDD and VSS on M6, obstructions from M1 to
+       M6
+   * - ``aerial_engine_ss.lib``, ``aerial_engine_ff.lib``,
+       ``aerial_engine_tt.lib``
+     - timing views of the top at SS, FF and TT in mode ``func``, with the
+       clocks ``clk`` and ``pclk``
+   * - ``lane_tile_ss.lib``, ``lane_tile_ff.lib``, ``lane_tile_tt.lib``
+     - timing views of the tile at SS, FF and TT
+   * - ``MANIFEST.txt``
+     - the files in ``build/handoff/`` with their sizes and checksums
+
+The slow and the fast SPEF hold the same extraction, because the kit has one
+set of RC rules for both corners. The netlists leave out the tap, filler and
+decap cells.
+
+Outline and layers
+------------------
+
+==================  ========================================================
+die                 497.34 x 248.67 um (2:1)
+die area            123,673.5 um2 (0.124 mm2)
+core                495.18 x 246.51 um, 1.08 um inside the die on each side
+placed cells        15,823 in the top, 69.6% of the core with the macros
+==================  ========================================================
+
+These are the figures of run R2. The die is 9,210 placement sites (0.054 um)
+wide and 921 rows (0.27 um) high, so it falls on the kit's placement grid.
+Twelve engines take 1.484 mm2.
+
+The block was built, timed and analysed in orientation R0 only. The M8 straps
+run east-west and the M9 straps north-south, and the pins are on M4 and M6 on
+the west and east edges and on M5 and M7 on the north edge. Do not rotate the
+block by 90 degrees, because its pins and straps would then run across their
+layers' directions. A mirrored placement keeps the directions but moves the
+streams or the APB pins to the opposite edge, and was not checked.
+
+The top routes its signals on M2 to M7 and has no signal wire on M8 or M9. The
+LEF blocks M1 to M7, and the vias between them, over the whole die. On M8 and
+M9 it holds only the supply straps (see Power). Wires of the chip over the
+engine were not part of its extraction.
+
+Pins
+----
+
+The engine has 366 signal pins, all on the die's edge, and the supply pins VDD
+and VSS. The input stream and ``clk`` enter on the west edge at the spine, the
+output stream leaves on the east edge at the spine, and the APB and scan pins
+are on the north edge above the kernel store. The south edge has no pin.
+
+==================  ====  ==================================
+interface           pins  edge
+==================  ====  ==================================
+AXI4-Stream input   131   west
+AXI4-Stream output  131   east
+APB                 81    north
+clocks and resets   4     west and north
+scan                19    north
+all                 366
+==================  ====  ==================================
+
+In the tables below, positions are pin centres in um from the die's
+south-west corner, measured along the edge (y on the west and east edges, x
+on the north edge), as the DEF of run R2 places them. Where a bus uses two
+layers, the number of pins on each is given in parentheses.
+
+AXI4-Stream input
+~~~~~~~~~~~~~~~~~
+
+========================  ====  =====  ====  =================  ==================
+port                      dir   width  edge  layer              position (um)
+========================  ====  =====  ====  =================  ==================
+``s_axis_tdata[127:0]``   in    128    west  M4 (74), M6 (54)   y 119.29 to 129.23
+``s_axis_tvalid``         in    1      west  M6                 y 127.18
+``s_axis_tlast``          in    1      west  M6                 y 126.67
+``s_axis_tready``         out   1      west  M4                 y 127.26
+========================  ====  =====  ====  =================  ==================
+
+AXI4-Stream output
+~~~~~~~~~~~~~~~~~~
+
+========================  ====  =====  ====  =================  ==================
+port                      dir   width  edge  layer              position (um)
+========================  ====  =====  ====  =================  ==================
+``m_axis_tdata[127:0]``   out   128    east  M4 (76), M6 (52)   y 119.29 to 129.23
+``m_axis_tvalid``         out   1      east  M4                 y 125.53
+``m_axis_tlast``          out   1      east  M4                 y 125.44
+``m_axis_tready``         in    1      east  M4                 y 125.72
+========================  ====  =====  ====  =================  ==================
+
+APB
+~~~
+
+========================  ====  =====  =====  =================  ==================
+port                      dir   width  edge   layer              position (um)
+========================  ====  =====  =====  =================  ==================
+``apb_psel``              in    1      north  M5                 x 65.53
+``apb_penable``           in    1      north  M5                 x 3.61
+``apb_pwrite``            in    1      north  M5                 x 65.72
+``apb_paddr[11:0]``       in    12     north  M5 (9), M7 (3)     x 66.77 to 68.12
+``apb_pwdata[31:0]``      in    32     north  M5 (18), M7 (14)   x 2.17 to 63.06
+``apb_prdata[31:0]``      out   32     north  M5 (19), M7 (13)   x 66.26 to 74.94
+``apb_pready``            out   1      north  M7                 x 66.00
+``apb_pslverr``           out   1      north  M5                 x 68.51
+========================  ====  =====  =====  =================  ==================
+
+The registers decide an access in its setup phase, so ``apb_penable`` and the
+bits of ``apb_pwdata`` above bit 5 are not read.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+========================  ====  =====  =====  =================  ==================
+port                      dir   width  edge   layer              position (um)
+========================  ====  =====  =====  =================  ==================
+``clk``                   in    1      west   M4                 y 122.65
+``rst_n``                 in    1      west   M4                 y 124.19
+``pclk``                  in    1      north  M5                 x 69.76
+``presetn``               in    1      north  M7                 x 63.44
+========================  ====  =====  =====  =================  ==================
+
+Scan pins
+~~~~~~~~~
+
+========================  ====  =====  =====  =================  ==================
+port                      dir   width  edge   layer              position (um)
+========================  ====  =====  =====  =================  ==================
+``scan_en``               in    1      north  M7                 x 103.50
+``scan_in[7:0]``          in    8      north  M5 (5), M7 (3)     x 103.07 to 103.45
+``scan_in[8]``            in    1      north  M7                 x 2.13
+``scan_out[7:0]``         out   8      north  M5 (5), M7 (3)     x 103.55 to 103.93
+``scan_out[8]``           out   1      north  M5                 x 98.94
+========================  ====  =====  =====  =================  ==================
+
+Clocks
+------
+
+``clk`` has a period of 888.8 ps and ``pclk`` of 10 ns. The two are unrelated,
+and you must time them as asynchronous. Each signal that crosses between them
+passes a two-stage synchroniser or a Gray-coded counter (the specification,
+section Clocking), and the block's constraints bound each crossing to one
+``clk`` period.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The clock arrivals below are measured from the clock pin on the extracted
+layout of run R2, each midway between its early and late value with the
+derates applied, in ps.
+
+========================  =====  =====  =====  =====  =====  =====  =====
+sinks                     count  SS     SS     SS     FF     FF     FF
+                                 min    mean   max    min    mean   max
+========================  =====  =====  =====  =====  =====  =====  =====
+top registers on ``clk``  2,824  315.6  327.1  353.6  208.4  215.0  227.4
+tile registers            8      349.1  350.7  351.7  228.2  230.6  234.8
+SRAM clock pins           8      336.6  345.2  353.6  218.9  223.5  227.4
+registers on ``pclk``     194    57.7   58.9   60.0   35.9   37.0   39.0
+========================  =====  =====  =====  =====  =====  =====  =====
+
+The tile registers are counted once for each tile, as the arrival at its
+``clk`` pin plus the tile's mean insertion delay (178.3 ps at SS and
+112.1 ps at FF). They arrive 23.6 ps (SS) and 15.6 ps (FF) after the mean of
+the top's registers.
+
+What the port budgets count from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port budget counts from the mean arrival of its clock at the top's
+registers, not from the clock pin. An input delay of 400 ps on
+``s_axis_tdata`` means that a beat may reach the pin up to 400 ps after the
+clock edge reaches the engine's registers, which at SS is itself 327 ps after
+the edge at the ``clk`` pin. In the delivered views this mean is the one in
+the table above, 327.1 ps at SS and 215.0 ps at FF for ``clk``, and 58.9 ps
+and 37.0 ps for ``pclk``. The stand-alone SDC resolves the budgets at SS
+against a register whose clock arrives at that mean.
+
+The sign-off of run R2, with an extraction of its own, measured the
+mean as follows, in ps:
+
+==========  =====  =====  =====
+clock       SS     TT     FF
+==========  =====  =====  =====
+``clk``     337.8  264.3  225.1
+``pclk``    58.8   44.4   37.0
+==========  =====  =====  =====
+
+Its ``clk`` mean is about 10 ps later than that of the delivered views, and
+the difference was not analysed. The registers on port paths (407 on ``clk``
+and 43 on ``pclk``) lie within 14.4 ps of the sign-off's mean at SS.
+
+To use the budgets as written, balance your clock tree so that the registers
+that drive and capture the engine's ports see each clock edge at the same time
+as the engine's registers. In clock tree synthesis this means giving the
+``clk`` pin an insertion delay of 327 ps at SS (215 ps at FF) and the ``pclk``
+pin one of 59 ps (37 ps), so that your tree reaches these pins that much
+earlier than your own registers. Your tree and the engine's need not scale
+alike from SS to FF, so check hold at FF after balancing at SS. The Liberty
+views of the top include its clock tree, so a timing run with them sees the
+insertion delay at every corner.
+
+Port budgets
+~~~~~~~~~~~~
+
+In mode ``func`` the ports have these budgets, in ps against the mean arrival
+above. The maximum delay is the share of the period outside the engine, and
+the minimum of 0 means that hold was checked against an outside path of no
+delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 15 15 16
+
+   * - ports
+     - clock
+     - input delay, max and min
+     - output delay, max and min
+     - left inside
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``
+     - ``clk``
+     - 400, 0
+     -
+     - 489
+   * - ``s_axis_tready``
+     - ``clk``
+     -
+     - 445, 0
+     - 444
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
+     - ``clk``
+     -
+     - 445, 0
+     - 444
+   * - ``m_axis_tready``
+     - ``clk``
+     - 400, 0
+     -
+     - 489
+   * - ``scan_en``, ``scan_in[7:0]``
+     - ``clk``
+     - 400, 0
+     -
+     - 489
+   * - ``scan_out[7:0]``
+     - ``clk``
+     -
+     - 445, 0
+     - 444
+   * - APB inputs, ``scan_in[8]``
+     - ``pclk``
+     - 4,000, 0
+     -
+     - 6,000
+   * - APB outputs, ``scan_out[8]``
+     - ``pclk``
+     -
+     - 4,000, 0
+     - 6,000
+
+Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output has a load
+of 10 fF. Both clocks have 27 ps of setup and 8 ps of hold uncertainty, with
+5% on-chip variation on cells and nets and 10% on the SRAMs. ``rst_n`` and
+``presetn`` are bounded only to 888.8 ps from the pin to their synchronisers,
+with no hold check. In mode ``shift`` both clocks run at 10 ns and each port
+has 5 ns outside the engine, in and out.
+
+The sign-off of run R2 gives these worst slacks in mode ``func``, in ps:
+
+======  =======  ===============================  =====  ====================================
+corner  setup    worst setup path                 hold   worst hold path
+======  =======  ===============================  =====  ====================================
+SS      +101.4   ``s_axis_tdata[22]`` to the      +19.6  ``scan_in[8]`` to the scan input of
+                 input skid buffer                       an APB read-data register
+TT      +202.2   ``m_axis_tready`` to the         +9.4   the same
+                 output FIFO
+FF      +250.9   ``m_axis_tready`` to the         +1.9   the same
+                 output FIFO
+======  =======  ===============================  =====  ====================================
+
+The worst paths start at ports, so these margins are what the engine leaves
+beyond its budgets. The hold margin of 1.9 ps at FF on ``scan_in[8]`` holds
+only if that pin changes no earlier than the ``pclk`` edge at the engine's
+registers, which a balanced tree gives you.
+
+Resets
+------
+
+Both resets are active low and may change at any time relative to the clocks.
+``rst_n`` resets the core, in the ``clk`` domain, and ``presetn`` resets the
+APB registers, in the ``pclk`` domain. Each pin enters a two-stage synchroniser
+on its clock, whose stages have no reset. Assertion and release therefore
+both take effect on clock edges, and each clock must run while its reset is
+low. Behind its synchroniser the core reset is registered
+once more, and once again for each tile, and each flip-flop that has a reset
+takes it synchronously (the specification, section Resets).
+
+The specification gives no minimum reset length. The shortest core reset that
+the testbench applies is 10 ``clk`` cycles, and at start-up it holds both
+resets low for at least four ``pclk`` cycles.
+
+No order is required between the two resets. Each domain can be reset alone:
+
+* ``rst_n`` alone resets the stream input, job queue, kernel set, mask buffer
+  pointers, sequencer, feeders, tiles, result collector, output FIFO, error
+  flags and counts. A packet in flight on the input is cut, and its remaining
+  beats are dropped as bad headers (flag HEADER). A row in flight on the
+  output is cut without TLAST. The SRAMs keep their contents but are not read
+  again until rewritten. ENABLE keeps its value.
+* ``presetn`` alone returns ENABLE to 0 and abandons a pending flag clear. The
+  core keeps running and finishes the work it has accepted, but takes no new
+  header until ENABLE is set again. Flags and counts keep their values.
+
+The interface description (section Outcomes where requests meet) gives the
+latencies of both resets:
+
+=====================================  =========================================================
+event                                  behaviour
+=====================================  =========================================================
+``rst_n`` sampled low                  ``m_axis_tvalid`` and ``s_axis_tready`` are low from the
+                                       third rising edge of ``clk``
+``rst_n`` sampled high                 ``s_axis_tready`` rises between the third and the sixth
+                                       rising edge of ``clk``, and the first beat taken is a
+                                       header
+APB access during a core reset         completes with no wait state, STATUS reads CORE_READY 0,
+                                       and ERROR and the counts read 0 once the reset has
+                                       reached them
+``presetn`` low                        ``apb_pready`` is low, so no access completes
+first APB access after ``presetn``     an access whose setup phase is in the first cycle after
+                                       ``presetn`` is sampled high gets at most 4 wait states,
+                                       then completes
+=====================================  =========================================================
+
+After both resets ENABLE is 0, so the engine takes no header until software
+writes 1 to CONTROL.ENABLE (address ``0x004``). STATUS.CORE_READY (bit 2) shows
+when the core is out of reset. Send a kernel packet before the first job,
+since a job header that arrives with no valid kernel set is dropped and sets
+NO_KERNEL.
+
+Power
+-----
+
+The top has one supply pair, VDD and VSS, on a mesh of M8 and M9 straps over
+the whole die, with M7 straps down to the tiles' M6 pins and M5 grids over the
+SRAMs. The LEF gives the M8 and M9 straps as the supply pins. In run R2 they
+are:
+
+=====  ===========  ======  =========  =======  ===============================
+layer  direction    width   per net    pitch    first centre line
+=====  ===========  ======  =========  =======  ===============================
+M9     north-south  1.6 um  46 straps  10.8 um  VDD at x 9.68 um, VSS at x 6.48 um
+M8     east-west    1.6 um  23 straps  10.8 um  VDD at y 9.68 um, VSS at y 6.48 um
+=====  ===========  ======  =========  =======  ===============================
+
+The VDD and VSS straps of a pair are 1.6 um apart, 3.2 um between centres.
+The M9 straps run from y 1.07 um to 248.08 um and the M8 straps from about
+x 3.5 um to 496.5 um.
+
+Feed points
+~~~~~~~~~~~
+
+The static drop analysis of run R2 fed each net with ideal sources at 414
+points, nine on each of the net's 46 M9 straps, every 25 um along the strap
+from about y 24.5 um to y 224.5 um. They stand for a chip grid that crosses
+each M9 strap every 25 um. Your grid must connect to all M9 straps at least
+that densely, and its drop counts against what is left of the budget below.
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off of run R2 computed the power at TT (0.7 V) on the testbench's
+workload, 17,093 ns at the signed-off periods, with activity from a simulation
+without cell delays, so glitch power is left out.
+
+=============================  ===========
+part                           power (mW)
+=============================  ===========
+eight tiles, 7.67 mW each      61.4
+eight SRAMs                    65.6
+the top's own cells            7.0
+engine                         134.0
+=============================  ===========
+
+The SRAMs' power is an estimate. The analysis takes for each SRAM its
+Liberty's power on the workload, about 3.2 mW, plus the specification's
+figure (the specification, section Power), 6 mW for each ``fakeram_256x128``
+and 4 mW for each ``fakeram_256x64``. That makes about 9.2 mW and 7.2 mW for
+each, 65.6 mW for the eight. Twelve engines draw about 1.6 W on this
+workload.
+
+Static drop
+~~~~~~~~~~~
+
+At that power the static drop of run R2 was:
+
+=====  ========  ===============  ================  ==============
+level  net       drop             budget            worst place
+=====  ========  ===============  ================  ==============
+top    VDD       11.1 mV, 1.58%   2.2% (15.4 mV)    a clock buffer at (49.1, 85.1) um
+top    VSS       9.5 mV, 1.36%    2.2% (15.4 mV)    an SRAM clock buffer at (49.0, 118.3) um
+tile   VDD       2.0 mV, 0.29%    0.8% (5.6 mV)     a clock buffer at (24.3, 53.7) um in the tile
+tile   VSS       2.0 mV, 0.28%    0.8% (5.6 mV)     the same buffer
+=====  ========  ===============  ================  ==============
+
+The tile's analysis feeds it with ideal supplies at its M6 pins, and the top's
+at the feed points above. Only static drop was analysed.
+
+The specification sets a static drop budget of 3% in all and shares it out
+as 0.8% inside a tile and 2.2% at the top, since the drops add (the
+specification, section Power). The budget left for your grid above the engine
+is the total minus both shares, 3.0% - 0.8% - 2.2% = 0%, so by the
+specification's shares nothing is left for the chip. The drops reached in run
+R2 leave more. Adding each level's worst drop, as the specification does,
+leaves 3.0% - 0.29% - 1.58% = 1.13% (7.9 mV) on VDD and 3.0% - 0.28% - 1.36% =
+1.36% (9.5 mV) on VSS.
+
+Scan
+----
+
+All registers are scanned with ``SDFHx1``. A tile has four chains. The top has
+eight chains on ``clk`` and one on ``pclk``. Chain c (0 to 7) runs from
+``scan_in[c]`` through tile chain c mod 4 of each tile in row c / 4, the north
+row first and each row from west to east, and then through a share of the
+top's ``clk`` registers to ``scan_out[c]``. Chain 8 holds the ``pclk``
+registers. No chain ends on the first stage of a synchroniser.
+
+Hold ``scan_en`` at 0 in mission mode. Through a buffer tree of its own, it
+drives the scan enable of all scan registers and the test enable of all clock
+gates. In mode ``func`` the scan pins are timed like the stream ports (see Port
+budgets). Mode ``shift`` holds ``scan_en`` at 1 and runs both clocks at 10 ns
+(100 MHz), with 5 ns outside the engine on each port. Chains 0 to 7 shift on
+``clk`` and chain 8 on ``pclk``.
+
+The chains of run R2 hold these flops, as traced in the stitched netlists:
+
+=====  ==========  ============  ==========  =====  ======================
+chain  clock       in the tiles  in the top  total  ``scan_out``
+=====  ==========  ============  ==========  =====  ======================
+0      ``clk``     4 x 1,820     352         7,632  not inverted
+1      ``clk``     4 x 1,820     352         7,632  not inverted
+2      ``clk``     4 x 1,820     352         7,632  not inverted
+3      ``clk``     4 x 1,818     351         7,623  inverted
+4      ``clk``     4 x 1,820     353         7,633  inverted
+5      ``clk``     4 x 1,820     352         7,632  not inverted
+6      ``clk``     4 x 1,820     352         7,632  not inverted
+7      ``clk``     4 x 1,818     352         7,624  not inverted
+8      ``pclk``                  194         194    not inverted
+=====  ==========  ============  ==========  =====  ======================
+
+The tile's chains 0 to 2 hold 1,820 flops and its chain 3 holds 1,818. The
+scan shift simulation of run R2 shifted a pattern through every chain of both
+levels in order.
+
+``SDFHx1`` has only an inverted output, and no chain has an inverter between
+its flops, so a chain of N flops inverts N times. ``scan_out`` shows
+``scan_in`` after N shift cycles, inverted when N is odd, which is the case
+for chains 3 and 4 of the top. The output of the flop at position i, counted
+from 0 at ``scan_in``, shows the shifted bit inverted when i is even. The longest chain
+takes 7,633 shift cycles, 76.3 us at 100 MHz. No test patterns and no fault
+coverage are delivered.
+
+What rests on estimates
+-----------------------
+
+* The SRAMs have only a typical timing view. Each corner takes it with twice
+  the cell derate, 10% in place of 5%, and the sign-off counts the paths that
+  touch the SRAMs as estimates.
+* The static drop assumes a chip grid that feeds each M9 strap every 25 um,
+  with no drop in the grid itself (see Feed points).
+* The SRAMs' power in the power and drop figures is their Liberty's power plus
+  the specification's 6 mW and 4 mW (see Power on the workload).
+
+The sign-off of run R2 also checked some things only in part. The DRC deck ran
+on two draws of 250 of the top's 1,250 windows and of 36 of the tile's 96,
+which may overlap. The kit has no LVS deck, so the GDS's metal and vias were
+traced to the cells' pins and no device was extracted. The SRAMs have no
+layout in either check.
+
+Reusing the tile
+----------------
+
+The tile can be placed on its own, with the views listed under Views (LEF,
+Liberty at SS, FF and TT, GDS, netlist, SPEF and SDC). Its function and ports
+are given in the interface description, section Tile ports. In run R2 its
+outline is:
+
+==================  =============================================================
+die                 79.002 x 117.18 um (9,257.5 um2)
+core                76.842 x 115.02 um (1.497:1), 57.7% used, margin 1.08 um
+signal pins         126, all on M5 on the south edge, which is the short edge
+supplies            VDD and VSS on M6, 22 east-west straps of each, 0.288 um
+                    wide, 5.4 um apart within a net, from x 1.08 to 77.92 um
+blocked layers      M1 to M6 over the whole tile
+==================  =============================================================
+
+In the engine the north row is placed as drawn, with its pins facing south to
+the spine, and the south row is mirrored about the x axis so that its pins
+face north. The pins lie in four groups, west to east, with the positions of
+their shapes in the LEF:
+
+===================  ===================================================  ====  ================
+group                ports                                                pins  x (um)
+===================  ===================================================  ====  ================
+window               ``win_valid``, ``win_last``, ``win_row[3:0]``,       41    3.36 to 24.48
+                     ``win_beat[2:0]``, ``win_data[31:0]``
+taps, clock, reset   ``rst_n``, ``tap_valid``, ``tap_point[3:0]``,        64    27.12 to 60.38
+                     ``tap_index[7:0]``, ``tap_re[15:0]``, ``clk``,
+                     ``tap_im[15:0]``, ``tap_weight[15:0]``,
+                     ``tap_accept``
+results              ``res_request``, ``res_full``, ``res_valid``,        12    63.02 to 68.83
+                     ``res_last``, ``res_data[7:0]``
+scan                 ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``     9     71.47 to 75.70
+===================  ===================================================  ====  ================
+
+Each tile port is registered at the pin. The tile's sign-off configuration
+gives each port 65% of the period outside the tile in mode ``func``, 578 ps
+of input or output delay with a minimum of 0, which leaves 311 ps inside. The
+budgets count from the mean clock arrival at the tile's registers, as at the
+top, and mode ``shift`` gives each port 5 ns. ``rst_n`` of the tile is
+synchronous and must come from a register on ``clk``, as the top drives it.
+
+The insertion delay from the tile's ``clk`` pin to its 7,278 registers in run
+R2, in ps:
+
+======  =====  =====  =====  ======
+corner  min    mean   max    spread
+======  =====  =====  =====  ======
+SS      171.1  178.3  190.2  19.1
+FF      106.3  112.1  119.6  13.3
+======  =====  =====  =====  ======
+
+The tile's sign-off of run R2 has +23.5 ps of setup at SS and +6.0 ps of hold
+at FF, 7.67 mW on the workload at TT, and the drops given under Static drop.
+
+The tile's Liberty views were written from the routed tile one corner per
+session, on the built clock tree, so that their arcs carry its insertion
+delay. The session read the tile's mission-mode constraints without their
+input drivers, so the arcs leave out the ``BUFx4_ASAP7_75t_R`` that those
+constraints put on every input, and your own driver counts in full. The LEF
+was written in the SS session.
