@@ -434,7 +434,9 @@ The static drop budget of 3% is shared out as 0.8% inside a tile and 2.2% at
 the top, since the drops add. The SRAMs put about 2.8 W/mm2 on the west end,
 against about 1 W/mm2 over the die, so the top's analysis is fed where an
 assumed chip grid crosses the M9 straps, every 25 um along each strap. The
-analysis takes 6 mW for each 256x128 SRAM and 4 mW for each 256x64 SRAM.
+analysis adds 6 mW to each 256x128 SRAM and 4 mW to each 256x64 SRAM, on top
+of the power that their Liberty views give on the workload (about 3.2 mW
+each).
 
 Test
 ----
