@@ -148,3 +148,36 @@ a reason from a report, a review or a failing test.
      - \-
      - \-
      - ``routed_r2.rst``
+   * - R3
+     - 7532e66
+     - ``lane_tile``
+     - ``make signoff`` from a clean clone
+     - +18.0
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 5097 (58%)
+     - ``clean_r3.rst``
+   * - R3
+     - 7532e66
+     - ``aerial_engine``
+     - ``make signoff`` from a clean clone
+     - +90.9
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0
+     - 84979 with macros (70%)
+     - ``clean_r3.rst``
+   * - F3
+     - 7532e66
+     - flat, both levels
+     - flat timing in ``make signoff``
+     - +12.8
+     - 0
+     - +2.5 (FF)
+     - \-
+     - \-
+     - \-
+     - ``clean_r3.rst``

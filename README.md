@@ -11,78 +11,97 @@ logic and eight SRAMs, 272,783 cells placed in all.
 
 ![routed top level](runs/pictures/aerial_engine_routed.png)
 
-Both levels are **signed off**: the sign-off command's full runs on the
-routed layouts of commit 7de3828 end in `SIGNOFF PASS` for `lane_tile` (27
-checks passed) and for `aerial_engine` (29 checks passed, with the tile's run
-read by its `levels` check), with nothing on a pending list. The layouts, GDS
-and the tile's views are handed over as built from that commit.
+Both levels are **signed off** on one clean build: `make signoff` on a fresh
+clone of commit 7532e66 with an empty build folder (run R3) rebuilt both
+levels to GDS and ended in `SIGNOFF PASS` for `lane_tile` (27 checks passed)
+and for `aerial_engine` (29 checks passed, with the tile's run read by its
+`levels` check), with nothing on a pending list, and every check of the
+project's own passed on the same layouts. The hand-off views are built from
+that run's layouts by `make handoff`, and the integration notes are in
+[doc/integration.rst](doc/integration.rst).
 
 **RTL freeze** is declared at commit 5897797, the last RTL change, which wired
 the tiles' scan chains in the top's RTL after sign-off's equivalence checks
 failed on them (run R1). A later RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+review or a failing test.
 
 ## Targets and results
 
 Runs are named as in [runs/runs.rst](runs/runs.rst), where each decisive run
-has a record; R2 is the run on commit 7de3828, whose layouts the sign-off runs
-judged. Slack is at SS (0.63 V, 100 C) unless a corner is named, with 5%
-on-chip variation and 27 ps of setup uncertainty.
+has a record. Every figure below comes from run R3 (commit 7532e66), recorded
+in [runs/clean_r3.rst](runs/clean_r3.rst): its sign-off reports, its flat
+timing (F3) and its own checks. Slack is at SS (0.63 V, 100 C) unless a
+corner is named, with 5% on-chip variation and 27 ps of setup uncertainty.
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| core clock, tile | 888.8 ps at every corner, both modes | setup +23.5 ps, hold +6.0 ps at FF (sign-off) | R2, 7de3828 |
-| core clock, top | 888.8 ps at every corner, both modes | setup +101.4 ps, hold +1.9 ps at FF (sign-off, on the tile's views) | R2, 7de3828 |
-| core clock, flat | the engine timed flat | setup +12.8 ps; hold +20.3 ps at SS, +2.5 ps at FF | F2, 7de3828 |
-| accumulator loops | each tile's worst field-accumulator loop, no exception | setup +46.4 ps, hold +132.5 ps at SS and +59.1 ps at FF in each of the 8 tiles | F2, 7de3828 |
-| throughput | at most 256 cycles per source point | 256 (bench `test=workload`) | R2, 7de3828 |
-| pixels per pass | 48 planned (LANES = 6) | 32 (LANES = 4, chosen by the sizing rule) | R2, 7de3828; T1 |
-| bit-exact output | the model, word for word | 12 of 12 bench runs pass, on the RTL and on both levels' netlists | R2, 7de3828 |
-| tile size | about 24,000 cells (ceiling 48,000) | 29,220 cells at LANES = 4 | R2, 7de3828 |
-| top's own logic | about 12,000 cells (ceiling 24,000) | 10,486 cells | R2, 7de3828 |
-| tile utilization | 58% | 57.7% routed | R2, 7de3828 |
-| outlines | tile 1.5:1, top 2:1 | tile core 76.8 x 115.0 um (1.497:1), top die 486.5 x 243.3 um (2:1) | R2, 7de3828 |
-| channels between tiles | at most 12 um | 8.0 um between columns, 12.0 um spine | R2, 7de3828 |
-| SLVT share | at most 32% of cells | tile 6.4%, top 8.4%, engine 6.5% | R2, 7de3828 |
-| static IR drop | 0.8% in the tile, 2.2% at the top | tile 0.29%; top 1.58% (VDD), 1.36% (VSS) | R2, 7de3828 |
-| clock trees | tiles' registers meet the top's | tile insertion 178.3 ps at SS, 112.1 ps at FF (mean, spread 19.1 and 13.3 ps); at the top the tiles' registers arrive 23.6 ps (SS) and 15.6 ps (FF) after the top's mean | R2, 7de3828 |
-| scan | 4 chains in a tile; 8 `clk` chains through the tiles and 1 `pclk` chain at the top | tile chains of 1,818 to 1,820 flops; top chains of 7,624 to 7,633 flops and 194; every chain shifts in order | R2, 7de3828 |
-| coverage | 90% of lines and branches | 99.7% of lines and 99.2% of branches at the top, 100% and 100% of the tile's | R2, 7de3828 |
-| mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 95.0%; top 100% and 95.0% | R2, 7de3828 |
-| power | recorded | tile 7.67 mW, top 134.0 mW, 127.0 mW of it in the macros (eight tiles at 7.67 mW each, and the SRAMs), on the bench's workload | R2, 7de3828 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF PASS | R2, 7de3828 |
+| target | specification | measured in R3 |
+|---|---|---|
+| core clock, tile | 888.8 ps at every corner, both modes | setup +23.5 ps, hold +6.0 ps at FF (sign-off) |
+| core clock, top | 888.8 ps at every corner, both modes | setup +101.4 ps, hold +1.9 ps at FF (sign-off, on the tile's views) |
+| core clock, flat | the engine timed flat | setup +12.8 ps; hold +20.3 ps at SS, +2.5 ps at FF (F3) |
+| accumulator loops | each tile's worst field-accumulator loop, no exception | setup +46.4 ps, hold +132.5 ps at SS and +59.1 ps at FF in each of the 8 tiles (F3) |
+| throughput | at most 256 cycles per source point | 256 (bench `test=workload`) |
+| pixels per pass | 48 planned (LANES = 6) | 32 (LANES = 4, chosen by the sizing rule in run T1) |
+| bit-exact output | the model, word for word | every bench run passes on the RTL and on both levels' netlists |
+| tile size | about 24,000 cells (ceiling 48,000) | 29,220 cells at LANES = 4 |
+| top's own logic | about 12,000 cells (ceiling 24,000) | 10,486 cells |
+| outline, tile | 1.5:1, at most 9,300 um2 of die | die 79.002 x 117.180 um (9,257 um2), core 76.842 x 115.020 um (1.497:1) |
+| outline, top | 2:1, at most 124,300 um2 of die | die 497.34 x 248.67 um (123,674 um2), core 495.18 x 246.51 um |
+| tile utilization | 58% | 57.7% routed |
+| channels between tiles | at most 12 um | 8.0 um between columns, 12.0 um spine |
+| SLVT share | at most 32% of cells | tile 6.4%, top 8.4%, engine 6.5% |
+| static IR drop | 0.8% in the tile, 2.2% at the top | tile 0.29%; top 1.58% (VDD), 1.36% (VSS) |
+| clock trees | tiles' registers meet the top's | tile insertion 178.3 ps at SS, 112.1 ps at FF; at the top the tiles' registers arrive 23.6 ps (SS) and 15.6 ps (FF) after the top's mean |
+| scan | 4 chains in a tile; 8 `clk` chains through the tiles and 1 `pclk` chain at the top | tile chains of 1,818 to 1,820 flops; top chains of 7,623 to 7,633 flops and 194; every chain shifts in order on the finished netlists |
+| coverage | 90% of lines and branches | 99.7% of lines and 99.2% of branches at the top, 100% and 100% of the tile's |
+| mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 95.0%; top 100% and 95.0% |
+| power | recorded | tile 7.67 mW, top 134.0 mW, 127.0 mW of it in the tiles and SRAMs, on the bench's workload at TT |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF PASS |
 
-The sign-off command's reports are excerpted in
-[runs/signoff_r2.rst](runs/signoff_r2.rst).
+The clock-tree figures come from the routed layouts' clock reports
+(`make route-aerial_engine`), which R3 built. The sign-off command's console
+output of both levels is in [runs/signoff_r3.rst](runs/signoff_r3.rst).
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`), the interface
 (`doc/interface.rst`), the review table (`doc/design_review.rst`), the
-bit-exact reference model, the RTL at full size and its freeze, the
-self-checking testbench, the choice of LANES, the constraints of both modes,
-scan, clock trees, routing, fill and GDS at both levels, the tile's views,
-flat timing, the project's own target checks and the four-state simulation.
+integration notes (`doc/integration.rst`), the bit-exact reference model, the
+RTL at full size and its freeze, the self-checking testbench, the choice of
+LANES, the constraints of both modes, scan, clock trees, routing, fill and GDS
+at both levels, the hand-off views, flat timing with the loop report, the
+project's own target checks, the lane clock-gate test and the four-state
+simulation, all in one `make signoff` run.
 
-Open: nothing that a check fails. The top's hold margin at FF is 1.9 ps on
-the tile's views and 2.5 ps flat, which leaves little for a later change.
+Open: nothing that a check fails.
 
 Known weaknesses, none of them a failing check:
 
-- Two mutants survive in the tile's draw and one in the top's (run R2). One
-  holds bit 1 of the window's write-beat compare at 0 for the last samples of
-  one row, which differs only for beats 6 and 7, which the feeder never sends
-  at LANES = 4. The other two change the magnitude unit's `pending` (held at
-  1 in the tile's draw, `step[3]` inverted in its term in the top's), which
-  sets how long the lane clock gates stay open; read from the RTL, that
-  changes power only (no proof was run).
-  None is visible at the engine's ports, and the bench checks only ports,
-  since it also runs on the netlists.
+- The sign-off command counts three mutants as survivors. Two change the
+  magnitude unit's `pending` (held at 1 in the tile's draw, `step[3]`
+  inverted in its term in the top's), which keeps a lane's clock gate open
+  when the specification has it closed. No port shows that, so the sign-off
+  bench cannot, but the project's `make lane-gates` catches both on the RTL.
+  The third holds bit 1 of the window's write-beat compare at 0 for a
+  position of beat 4, which then also takes beat 6; the feeder sends only
+  beats 0 to 4 at LANES = 4, so nothing can see it.
+- The top's hold margin at FF is 1.9 ps, on the path from `scan_in[8]` into
+  the first flop of the `pclk` chain, which leaves little for a later change.
+- Flat timing runs in the layout tool's timer, which reads a tile's worst path
+  10.7 ps slower than the tile's sign-off: 5.2 ps come from the flow's own
+  extraction and the rest from the timer taking a gate's inputs as switching
+  together. Its port paths count their budgets from the engine's mean clock
+  arrival, tiles included, 22.8 ps later than the top's sign-off does.
+- The tile's views read the paths through the tiles' pins at most 3.2 ps
+  (setup) and 1.1 ps (hold) better than flat timing, on paths with 358 ps and
+  45 ps of slack.
+- The stand-alone SDC files of the hand-off are up to 40.7 ps pessimistic on
+  the top's outputs, since a number cannot carry the clock reconvergence
+  credit of a reference register.
 - The drop analysis assumes a chip grid that feeds the top every 25 um along
-  each M9 strap, and the SRAMs at the plan's 6 mW and 4 mW; the integration
-  must provide at least that.
+  each M9 strap, and adds 6 mW to each 256x128 SRAM and 4 mW to each 256x64
+  SRAM; the integration must provide at least that.
 - The SRAMs have only a typical timing view, so they take twice the cell
-  derate at every corner.
+  derate at every corner, and the figures that depend on them are estimates.
 
 ## Using it
 
@@ -105,15 +124,19 @@ RTL, holds the placed tile to the floorplan and scan targets, synthesizes the
 top, and runs the early sign-off checks at both levels. It takes about 12
 minutes on 15 cores. `.ci/run` installs what it needs and calls it.
 
-To build and sign off both levels from the committed files:
+To rebuild both levels from the committed files and sign them off:
 
-    make route-lane_tile gds-lane_tile views-lane_tile route-aerial_engine gds-aerial_engine pictures PNR_THREADS=8
-    signoff run signoff/lane_tile.toml -j 5
-    signoff run signoff/aerial_engine.toml -j 8
+    make signoff
 
-The layouts take a few minutes at 8 threads and repeat exactly at that thread
-count; each sign-off run takes 15 to 45 minutes, most of it in the DRC deck.
-The tile's run must pass before the top's, whose `levels` check reads it.
+It synthesizes both levels, builds the tile to GDS and its views and then the
+top on them, at 8 threads (the layouts repeat exactly at that count), runs
+the sign-off command on the tile and then on the top, each into its own
+folder under `build/signoff/`, and runs the project's own checks on the same
+layouts meanwhile. It ends with a summary of every verdict in
+`build/signoff_run/summary.txt` and fails on any failure, missing report or
+unparsed line. It takes about 35 minutes on 15 cores, most of it in the
+sign-off command's DRC deck. `SIGNOFF_FLAGS` passes options to the sign-off
+command: `--record` by default, `--release` for a release.
 
 Other targets:
 
@@ -123,10 +146,15 @@ Other targets:
 | `make count` | trial synthesis of the tile at LANES = 4, 5 and 6 and of the top |
 | `make layout` | both levels through detailed placement, their checks and pictures |
 | `make feed-points` | writes the top's supply feed points for the drop analysis from its routed DEF |
-| `make scan-check-lane_tile scan-check-aerial_engine` | simulates a shift through every scan chain |
+| `make route-lane_tile gds-lane_tile views-lane_tile route-aerial_engine gds-aerial_engine pictures PNR_THREADS=8` | both layouts, their GDS, the tile's views and the pictures, as `make signoff` builds them |
+| `make scan-check-lane_tile scan-check-aerial_engine` | simulates a shift through every scan chain of the finished netlists |
 | `make flat-timing` | flat timing of the engine with the loop report |
 | `make targets` | SLVT share, tile utilization and channels |
 | `make four-state` | four-state simulation: no control output unknown after reset |
+| `make lane-gates` | runs the bench on the RTL with a checker that every lane clock gate closes once its tile is idle, and sees it fail on two faults |
+| `make handoff` | writes the hand-off views and their manifest into `build/handoff/` |
+| `make handoff-check` | reads the top's LEF and Liberty as an integrator would, times a path into and out of the engine, and compares pins with the netlist; `make handoff-check-broken` runs it on a LEF with a pin removed, which must fail |
+| `make tile-context` | times tile paths alone, on the tile's view at the top and flat, after a sign-off run of each level |
 
 Build results go to `build/`, which may be a link to a cache folder. A stage is
 rebuilt when the content of its inputs changes.
@@ -136,11 +164,11 @@ rebuilt when the content of its inputs changes.
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `tb/`, `tests/` | the testbench, its SRAM and clock-gate models, the generated cases and the four-state test |
+| `tb/`, `tests/` | the testbench, its SRAM and clock-gate models, the generated cases, the four-state test and the lane clock-gate test |
 | `model/` | the reference model and the case generator |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
 | `flow/`, `scripts/` | the stage scripts and make rules, and the project's own checks |
 | `signoff/` | the sign-off configurations and the specification's limits |
-| `doc/` | specification, interface and review table |
+| `doc/` | specification, interface, review table and integration notes |
 | `runs/` | the run table, run records, report excerpts and pictures |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools |
