@@ -67,17 +67,16 @@ with the flow's extraction and with the sign-off command's parasitics
 (``parasitics/SS.spef`` and ``FF.spef`` of each level's sign-off run). It
 runs in the layout tool's timer, as flat timing does. Slack in ps at SS:
 
-=================================  ==========  ==========  ===========
-path                               tile alone  flat        flat, gate
-                                                           inputs one
-                                                           by one
-=================================  ==========  ==========  ===========
-``low_part[8]`` to ``product[23]``
-with the flow's extraction         +25.2       +12.8       \-
-with the sign-off's parasitics     +29.1       +17.0       +29.1
-worst setup, flow's extraction     +18.0       +12.8       \-
-worst setup, sign-off's            +23.2       +17.0       +23.4
-=================================  ==========  ==========  ===========
+=====================================  ==========  =====  ==========
+figure, parasitics                     tile alone  flat   flat, gate
+                                                          inputs one
+                                                          by one
+=====================================  ==========  =====  ==========
+``product[23]`` path, flow's           +25.2       +12.8  \-
+``product[23]`` path, sign-off's       +29.1       +17.0  +29.1
+worst setup, flow's                    +18.0       +12.8  \-
+worst setup, sign-off's                +23.2       +17.0  +23.4
+=====================================  ==========  =====  ==========
 
 Two causes add up to the 10.7 ps:
 

@@ -7,6 +7,8 @@ clock tree. Figures in picoseconds and square micrometres. A dash means the
 stage did not produce the figure. The records beside this table give the
 paths, the diagnosis and what followed.
 
+Release 1.0 is commit 4f503c3, signed off by run R4 from a clean clone.
+
 RTL freeze: the RTL is frozen at commit 5897797, after the changes that the
 runs called for: the magnitude unit's squares registered in two halves
 (commit 0bb08b7, after placement P1) and the tiles' scan chains wired in the
@@ -181,3 +183,36 @@ a reason from a report, a review or a failing test.
      - \-
      - \-
      - ``clean_r3.rst``
+   * - R4
+     - 4f503c3
+     - ``lane_tile``
+     - ``make signoff`` with the release bars, release 1.0
+     - +18.0
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 5097 (58%)
+     - ``release_r4.rst``
+   * - R4
+     - 4f503c3
+     - ``aerial_engine``
+     - ``make signoff`` with the release bars, release 1.0
+     - +90.9
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0
+     - 84979 with macros (70%)
+     - ``release_r4.rst``
+   * - F4
+     - 4f503c3
+     - flat, both levels
+     - flat timing in ``make signoff``
+     - +12.8
+     - 0
+     - +2.5 (FF)
+     - \-
+     - \-
+     - \-
+     - ``release_r4.rst``

@@ -11,13 +11,14 @@ logic and eight SRAMs, 272,783 cells placed in all.
 
 ![routed top level](runs/pictures/aerial_engine_routed.png)
 
-Both levels are **signed off** on one clean build: `make signoff` on a fresh
-clone of commit 7532e66 with an empty build folder (run R3) rebuilt both
-levels to GDS and ended in `SIGNOFF PASS` for `lane_tile` (27 checks passed)
-and for `aerial_engine` (29 checks passed, with the tile's run read by its
-`levels` check), with nothing on a pending list, and every check of the
-project's own passed on the same layouts. The hand-off views are built from
-that run's layouts by `make handoff`, and the integration notes are in
+**Release 1.0 is commit 4f503c3.** `make signoff SIGNOFF_FLAGS=--release` on
+a fresh clone of that commit with an empty build folder (run R4) rebuilt both
+levels to GDS and ended in `SIGNOFF PASS` with the sign-off command's release
+bars for `lane_tile` (28 checks passed) and for `aerial_engine` (30 checks
+passed, with the tile's run read by its `levels` check), with nothing on a
+pending list. Every check of the project's own passed on the same layouts,
+and `make handoff` wrote the hand-off views from them. Later commits change
+only documents. The integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
 **RTL freeze** is declared at commit 5897797, the last RTL change, which wired
@@ -28,17 +29,20 @@ review or a failing test.
 ## Targets and results
 
 Runs are named as in [runs/runs.rst](runs/runs.rst), where each decisive run
-has a record. Every figure below comes from run R3 (commit 7532e66), recorded
-in [runs/clean_r3.rst](runs/clean_r3.rst): its sign-off reports, its flat
-timing (F3) and its own checks. Slack is at SS (0.63 V, 100 C) unless a
+has a record. Every figure below comes from the release run R4 (commit
+4f503c3), recorded in [runs/release_r4.rst](runs/release_r4.rst): its
+sign-off reports, its flat timing (F4) and its own checks. Its layouts are
+byte for byte those of the clean run R3, whose record
+[runs/clean_r3.rst](runs/clean_r3.rst) gives the analysis behind the
+weaknesses below. Slack is at SS (0.63 V, 100 C) unless a
 corner is named, with 5% on-chip variation and 27 ps of setup uncertainty.
 
-| target | specification | measured in R3 |
+| target | specification | measured in R4 |
 |---|---|---|
 | core clock, tile | 888.8 ps at every corner, both modes | setup +23.5 ps, hold +6.0 ps at FF (sign-off) |
 | core clock, top | 888.8 ps at every corner, both modes | setup +101.4 ps, hold +1.9 ps at FF (sign-off, on the tile's views) |
-| core clock, flat | the engine timed flat | setup +12.8 ps; hold +20.3 ps at SS, +2.5 ps at FF (F3) |
-| accumulator loops | each tile's worst field-accumulator loop, no exception | setup +46.4 ps, hold +132.5 ps at SS and +59.1 ps at FF in each of the 8 tiles (F3) |
+| core clock, flat | the engine timed flat | setup +12.8 ps; hold +20.3 ps at SS, +2.5 ps at FF (F4) |
+| accumulator loops | each tile's worst field-accumulator loop, no exception | setup +46.4 ps, hold +132.5 ps at SS and +59.1 ps at FF in each of the 8 tiles (F4) |
 | throughput | at most 256 cycles per source point | 256 (bench `test=workload`) |
 | pixels per pass | 48 planned (LANES = 6) | 32 (LANES = 4, chosen by the sizing rule in run T1) |
 | bit-exact output | the model, word for word | every bench run passes on the RTL and on both levels' netlists |
@@ -58,8 +62,8 @@ corner is named, with 5% on-chip variation and 27 ps of setup uncertainty.
 | sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF PASS |
 
 The clock-tree figures come from the routed layouts' clock reports
-(`make route-aerial_engine`), which R3 built. The sign-off command's console
-output of both levels is in [runs/signoff_r3.rst](runs/signoff_r3.rst).
+(`make route-aerial_engine`), which R4 built. The sign-off command's console
+output of both levels is in [runs/signoff_r4.rst](runs/signoff_r4.rst).
 
 ## What is closed and what is open
 
@@ -70,7 +74,7 @@ RTL at full size and its freeze, the self-checking testbench, the choice of
 LANES, the constraints of both modes, scan, clock trees, routing, fill and GDS
 at both levels, the hand-off views, flat timing with the loop report, the
 project's own target checks, the lane clock-gate test and the four-state
-simulation, all in one `make signoff` run.
+simulation, all in one `make signoff` run with the release bars.
 
 Open: nothing that a check fails.
 
@@ -99,7 +103,10 @@ Known weaknesses, none of them a failing check:
   credit of a reference register.
 - The drop analysis assumes a chip grid that feeds the top every 25 um along
   each M9 strap, and adds 6 mW to each 256x128 SRAM and 4 mW to each 256x64
-  SRAM; the integration must provide at least that.
+  SRAM; the integration must provide at least that. The specification gives
+  the whole 3% drop budget to the tile and the top, so it leaves nothing for
+  the chip's grid above the feed points; the drops reached leave 1.13% on VDD
+  and 1.36% on VSS (`doc/integration.rst`, section Power).
 - The SRAMs have only a typical timing view, so they take twice the cell
   derate at every corner, and the figures that depend on them are estimates.
 
