@@ -96,6 +96,9 @@ tile-context: build/lane_tile/flat/netlist.v build/aerial_engine/flat/netlist.v
 	@rm -f build/context/summary.txt
 	$(call CONTEXT_RUN,tile_flow_ss,tile,SS,flow)
 	$(call CONTEXT_RUN,engine_flow_ss,engine,SS,flow)
+	$(call CONTEXT_RUN,view_flow_ss,view,SS,flow)
+	$(call CONTEXT_RUN,engine_flow_ff,engine,FF,flow)
+	$(call CONTEXT_RUN,view_flow_ff,view,FF,flow)
 	$(call CONTEXT_RUN,tile_signoff_ss,tile,SS,signoff)
 	$(call CONTEXT_RUN,engine_signoff_ss,engine,SS,signoff)
 	$(call CONTEXT_RUN,engine_signoff_separate_ss,engine,SS,signoff,tools/separate_inputs.tcl)

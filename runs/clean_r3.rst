@@ -99,29 +99,35 @@ removal credits 27.9 and 50.7 ps, which leaves 5.8 ps in both. Derates are the
 same 5% in both constraint files.
 
 The top's sign-off trusts the tile's Liberty view only on the paths through
-the tiles' pins. Timed flat and on the view, with the sign-off command's
-parasitics:
+the tiles' pins. These were timed flat and on the view, once with the flow's
+extraction at both levels, which is what the view was written from, and once
+with the sign-off command's parasitics, slack in ps:
 
-==============================  ======  ============  ===========  ===========
-paths                           corner  on the view   flat         view - flat
-==============================  ======  ============  ===========  ===========
-out of a tile, setup            SS      +361.3        +358.1       +3.2
-into a tile, setup              SS      +139.5        +118.3       see below
-out of a tile, hold             FF      +49.1         +49.8        -0.7
-into a tile, hold               FF      +46.0         +44.9        +1.1
-==============================  ======  ============  ===========  ===========
+==========================  ======  ===========  ===========  ===========  ===========
+paths                       corner  view, flow   flat, flow   view,        flat,
+                                                              sign-off     sign-off
+==========================  ======  ===========  ===========  ===========  ===========
+out of a tile, setup        SS      +341.1       +341.9       +361.3       +358.1
+into a tile, setup          SS      +135.1       +113.3       +139.5       +118.3
+out of a tile, hold         FF      +51.8        +51.8        +49.1        +49.8
+into a tile, hold           FF      +40.1        +40.2        +46.0        +44.9
+==========================  ======  ===========  ===========  ===========  ===========
 
 The setup into a tile starts at the port ``scan_in[2]``, whose budget counts
 from the mean clock arrival at the registers. The constraints find that mean
 among all registers of the linked design, so flat it includes the tiles'
 registers and lies 22.8 ps later than among the top's own, which is where the
 top's sign-off counts it from. With the same reference the flat path has
-+141.0 ps, 1.5 ps more than on the view. The view is therefore optimistic by
-at most 3.2 ps of setup and 1.1 ps of hold on the worst paths through the
-tiles' pins, which have 358 ps and 45 ps of slack. That is within the views'
-accuracy and changes no verdict, so the views and the flow that writes them
-are kept as they are. The views' arcs come from the flow's extraction, which
-is the more pessimistic of the two.
++136.1 ps with the flow's extraction and +141.0 ps with the sign-off's.
+
+With the extraction that it was written from, the view is never optimistic:
+it reads each of these paths between 0.03 and 1.1 ps worse than flat timing.
+Against the sign-off command's parasitics it reads the worst setup path out of
+a tile 3.2 ps better and the worst hold path into a tile 1.1 ps better than
+flat timing does, because the sign-off's extraction of the tile differs from
+the flow's by a few picoseconds on those paths. Those paths have 358 ps and
+45 ps of slack, so no verdict changes, and the views and the flow that writes
+them are kept as they are.
 
 Two weaknesses of flat timing remain, and are listed in the README: its
 port paths count their budgets from the engine's mean clock arrival rather

@@ -95,9 +95,11 @@ Known weaknesses, none of them a failing check:
   extraction and the rest from the timer taking a gate's inputs as switching
   together. Its port paths count their budgets from the engine's mean clock
   arrival, tiles included, 22.8 ps later than the top's sign-off does.
-- The tile's views read the paths through the tiles' pins at most 3.2 ps
-  (setup) and 1.1 ps (hold) better than flat timing, on paths with 358 ps and
-  45 ps of slack.
+- The tile's views are written from the flow's extraction, and with it they
+  read every path through the tiles' pins no better than flat timing. Against
+  the sign-off command's extraction they read the worst such paths at most
+  3.2 ps (setup) and 1.1 ps (hold) better, on paths with 358 ps and 45 ps of
+  slack.
 - The stand-alone SDC files of the hand-off are up to 40.7 ps pessimistic on
   the top's outputs, since a number cannot carry the clock reconvergence
   credit of a reference register.
