@@ -18,7 +18,8 @@ bars for `lane_tile` (28 checks passed) and for `aerial_engine` (30 checks
 passed, with the tile's run read by its `levels` check), with nothing on a
 pending list. Every check of the project's own passed on the same layouts,
 and `make handoff` wrote the hand-off views from them. Later commits change
-only documents. The integration notes are in
+only documents and the `make tile-context` comparison, which builds nothing
+that sign-off or the hand-off reads. The integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
 **RTL freeze** is declared at commit 5897797, the last RTL change, which wired
