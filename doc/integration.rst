@@ -72,6 +72,16 @@ The slow and the fast SPEF hold the same extraction, because the kit has one
 set of RC rules for both corners. The netlists leave out the tap, filler and
 decap cells.
 
+The stand-alone SDC files give each port delay as the budget plus the clock
+arrival at the block's reference register, resolved at SS. Input paths time
+exactly as under the block's own constraints. Output paths read up to 40.7 ps
+worse at the top and 8.7 ps worse in the tile, because a plain number cannot
+carry the clock reconvergence credit between the launching register and the
+reference register. The top's Liberty views leave out the exceptions between
+``clk`` and ``pclk`` (the crossings' maximum delays and hold false paths), so
+a port path that crosses between the clocks inside the engine can read
+tighter there than it is.
+
 Outline and layers
 ------------------
 
