@@ -22,11 +22,11 @@ endef
 # Layout stage: $(call PNR_RUN,DESIGN,STAGE) runs flow/STAGE.tcl on build/DESIGN
 define PNR_RUN
 @echo "layout: $(2) of $(1)"
-@mkdir -p build/$(1)/logs
-@DESIGN=$(1) LANES=$(LANES) BUILD_DIR=build/$(1) \
-	laypnr -no_init -no_splash -threads $(PNR_THREADS) -log build/$(1)/logs/$(2).log -exit flow/$(2).tcl > /dev/null \
-	|| { tail -20 build/$(1)/logs/$(2).log; exit 1; }
-@grep -h '^$(2):' build/$(1)/logs/$(2).log || true
+@mkdir -p $(B)/$(1)/logs
+@DESIGN=$(1) LANES=$(LANES) BUILD_DIR=$(B)/$(1) \
+	laypnr -no_init -no_splash -threads $(PNR_THREADS) -log $(B)/$(1)/logs/$(2).log -exit flow/$(2).tcl > /dev/null \
+	|| { tail -20 $(B)/$(1)/logs/$(2).log; exit 1; }
+@grep -h '^$(2):' $(B)/$(1)/logs/$(2).log || true
 endef
 
 # Netlist of a layout, without taps and fill: $(call PNR_NETLIST,DEF,NETLIST)
