@@ -1,7 +1,7 @@
 # Integration check of the hand-off views
 
 set platform $env(FLOW_HOME)/platforms/asap7
-set handoff build/handoff
+set handoff $env(HANDOFF_DIR)
 set scratch $env(BUILD_DIR)
 set lef $handoff/aerial_engine.lef
 if {[info exists env(HANDOFF_LEF)]} {

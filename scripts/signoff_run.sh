@@ -3,7 +3,11 @@
 set -u
 cd "$(dirname "$0")/.."
 
-run=build/signoff_run
+# Variant: none is release 1.0 in build/, l6 the six-lane derivative in build/l6/
+variant=${VARIANT:-}
+build=build${variant:+/$variant}
+suffix=${variant:+_$variant}
+run=$build/signoff_run
 threads=${PNR_THREADS:-8}
 signoff_jobs=${SIGNOFF_JOBS:-8}
 signoff_flags=${SIGNOFF_FLAGS:-}
@@ -39,16 +43,17 @@ skip() {
 }
 
 # Build both levels to GDS at a pinned thread count, the tile's views between them
+export VARIANT=$variant
 if step layout make --no-print-directory route-lane_tile gds-lane_tile views-lane_tile route-aerial_engine \
         gds-aerial_engine pictures PNR_THREADS="$threads"; then
 
     # Check that the committed feed points are those of this layout
-    step feed-points bash -c "make --no-print-directory feed-points && git diff --exit-code signoff/aerial_engine.sources.toml"
+    step feed-points bash -c "make --no-print-directory feed-points && git diff --exit-code signoff/aerial_engine$suffix.sources.toml"
 
     # Sign off the tile and then the top, whose levels check reads the tile's run
     (
-        step signoff-lane_tile signoff run signoff/lane_tile.toml -j "$signoff_jobs" $signoff_flags
-        step signoff-aerial_engine signoff run signoff/aerial_engine.toml -j "$signoff_jobs" $signoff_flags
+        step signoff-lane_tile signoff run signoff/lane_tile$suffix.toml -j "$signoff_jobs" $signoff_flags
+        step signoff-aerial_engine signoff run signoff/aerial_engine$suffix.toml -j "$signoff_jobs" $signoff_flags
     ) &
     signoff_chain=$!
 
@@ -66,4 +71,4 @@ else
 fi
 
 # Summarize every verdict
-python3 scripts/signoff_summary.py "$run"
+python3 scripts/signoff_summary.py "$run" --build "$build" --suffix "$suffix"

@@ -12,8 +12,14 @@ TILES = [f"u_tile{index}" for index in range(8)]
 
 
 class Summary:
-    def __init__(self, run):
+    def __init__(self, run, build, suffix):
         self.run = Path(run)
+        self.build = Path(build)
+        self.suffix = suffix
+        package = Path("rtl") / suffix.lstrip("_") / "engine_config.sv" if suffix else Path("rtl/engine_config.sv")
+        found = re.search(r"localparam int LANES = (\d+);", package.read_text()) if package.exists() else None
+        # Two field accumulators a lane in each of the eight tiles; None fails the flat step
+        self.loops = 2 * int(found.group(1)) * len(TILES) if found else None
         self.rows = []
         self.faults = []
 
@@ -45,7 +51,7 @@ def parse_layout(summary):
     code, text = summary.status("layout")
     figures = []
     for level in LEVELS:
-        log = Path(f"build/{level}/logs/finish.log")
+        log = summary.build / level / "logs" / "finish.log"
         if code == 0 and not log.exists():
             summary.verdict("layout", False, f"{log} is missing")
             return
@@ -76,7 +82,7 @@ def parse_signoff(summary, level):
     if not match:
         summary.verdict(step, False, f"{text}; last line is not a verdict: '{last[:80]}'")
         return
-    report = Path(f"build/signoff/{level}/report.json")
+    report = Path(f"build/signoff/{level}{summary.suffix}/report.json")
     if not report.exists():
         summary.verdict(step, False, f"{last}; {report} is missing")
         return
@@ -118,7 +124,7 @@ def parse_four_state(summary):
     code, text = summary.status("four-state")
     passed = []
     for name in ("rtl", "netlist"):
-        log = Path(f"build/four_state/{name}.log")
+        log = summary.build / "four_state" / f"{name}.log"
         if log.exists() and any(line.startswith("four-state: passed") for line in log.read_text().splitlines()):
             passed.append(name)
     summary.verdict("four-state", code == 0 and len(passed) == 2,
@@ -127,7 +133,7 @@ def parse_four_state(summary):
 
 def parse_flat(summary):
     code, text = summary.status("flat-timing")
-    report = Path("build/aerial_engine/reports/flat_summary.rpt")
+    report = summary.build / "aerial_engine" / "reports" / "flat_summary.rpt"
     if not report.exists():
         summary.verdict("flat-timing", False, f"{text}; {report} is missing")
         return
@@ -173,6 +179,8 @@ def parse_flat(summary):
             continue
         if found["faults"] != 0:
             problems.append(f"{found['faults']} loop faults at {name}")
+        if summary.loops is None or found.get("loops") != summary.loops:
+            problems.append(f"{found.get('loops')} loops at {name}, where the configuration package gives {summary.loops}")
         for direction in directions:
             worst = found["worst"].get(direction)
             if worst is None:
@@ -223,8 +231,10 @@ def parse_targets(summary):
 def main():
     parser = argparse.ArgumentParser(description="summarize a full sign-off run")
     parser.add_argument("run", help="the run's folder")
+    parser.add_argument("--build", default="build", help="the variant's build folder")
+    parser.add_argument("--suffix", default="", help="the suffix of the variant's sign-off configurations")
     args = parser.parse_args()
-    summary = Summary(args.run)
+    summary = Summary(args.run, args.build, args.suffix)
 
     commit = summary.run / "commit"
     heading = commit.read_text().strip() if commit.exists() else "unknown commit"

@@ -4,11 +4,11 @@
 
 LANE_GATES_RUNS = workload core_reset
 LANE_GATES_MUTANTS = pending_held step3_inverted
-LANE_GATES_FOLDER = build/lane_gates
+LANE_GATES_FOLDER = $(B)/lane_gates
 LANE_GATES_FILES = tests/lane_gates/sim.f tests/lane_gates/lane_gates.sv $(LANE_GATES_MUTANTS:%=tests/lane_gates/mutant_%.patch)
 
 # Simulate the bench and the checker: $(call LANE_GATES_SIM,RTL,RUN,LOG)
-LANE_GATES_SIM = $(SIM) $(call SIM_TOP,aerial_engine_tb) $(1) -f tests/lane_gates/sim.f +test=$(2) > $(3) 2>&1
+LANE_GATES_SIM = $(SIM) $(call SIM_TOP,aerial_engine_tb) $(1) -f tests/lane_gates/sim.f +test=$(2) $(VARIANT:%=+cases=$(CASES)) > $(3) 2>&1
 
 # Lines of a log worth showing
 LANE_GATES_SHOW = { grep -h 'ERROR:\|Error:' $(1) | head -4; grep -h '^BENCH\|^lane-gates: .*idle cycles\|^lane-gates: passed\|^lane-gates: FAILED' $(1); }
