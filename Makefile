@@ -65,7 +65,7 @@ build/stamps/%.sha: FORCE
 
 include tools/tools.mk
 include flow/stages.mk
--include flow/scan.mk flow/checks.mk flow/handoff.mk tests/lane_gates/lane_gates.mk
+-include flow/scan.mk flow/checks.mk flow/handoff.mk tests/lane_gates/lane_gates.mk tests/window_survivor/window_survivor.mk
 
 # Synthesis
 SYNTH_INPUTS = tools/synth.tcl tools/tools.mk

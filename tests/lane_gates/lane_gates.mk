@@ -3,7 +3,7 @@
 .PHONY: lane-gates
 
 LANE_GATES_RUNS = workload core_reset
-LANE_GATES_MUTANTS = pending_held step3_inverted
+LANE_GATES_MUTANTS = pending_held step3_inverted last_step_inverted last_enable_held
 LANE_GATES_FOLDER = $(B)/lane_gates
 LANE_GATES_FILES = tests/lane_gates/sim.f tests/lane_gates/lane_gates.sv $(LANE_GATES_MUTANTS:%=tests/lane_gates/mutant_%.patch)
 
