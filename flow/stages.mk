@@ -147,3 +147,15 @@ pictures: $(LAYOUT_DESIGNS:%=$(PICTURES)/%_routed.png)
 .PHONY: feed-points
 feed-points: $(B)/aerial_engine/final.def
 	python3 scripts/feed_points.py $< signoff/aerial_engine$(SUFFIX).sources.toml
+
+# Name the placed tile's tap path into the lanes' multipliers and its field-accumulator loops. The script runs as
+# a layout stage from scripts/, so its log lands in scripts/ beside logs/ and is moved there.
+.PHONY: placed-paths
+$(B)/lane_tile/reports/placed_paths.rpt: $(B)/lane_tile/6_detail_place.odb \
+		$(call CONTENT,flow/common.tcl scripts/placed_paths.tcl constraints/lane_tile/func.sdc)
+	@mkdir -p $(B)/lane_tile/scripts
+	$(call PNR_RUN,lane_tile,../scripts/placed_paths)
+	@mv $(B)/lane_tile/scripts/placed_paths.log $(B)/lane_tile/logs/placed_paths.log
+	@grep -h '^placed paths:' $(B)/lane_tile/logs/placed_paths.log
+
+placed-paths: $(B)/lane_tile/reports/placed_paths.rpt
