@@ -154,8 +154,14 @@ early-aerial_engine: $(B)/aerial_engine/1_synth.v
 floorplan-lane_tile: $(TILE_PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
+# The derivative's bench and clock-gate test, beside release 1.0's steps in CI
+.PHONY: bench-l6 lane-gates-l6
+bench-l6 lane-gates-l6:
+	$(MAKE) --no-print-directory VARIANT=l6 $(@:-l6=)
+
 # Continuous integration: each step runs, and the summary counts them
-CI_STEPS = bench synth-lane_tile findings-lane_tile equivalence-lane_tile floorplan-lane_tile synth-aerial_engine early-lane_tile early-aerial_engine
+CI_STEPS = bench synth-lane_tile findings-lane_tile equivalence-lane_tile floorplan-lane_tile synth-aerial_engine early-lane_tile early-aerial_engine \
+	bench-l6 lane-gates-l6
 
 ci:
 	@passed=0; failed=0; \
@@ -176,3 +182,17 @@ SIGNOFF_FLAGS ?= --record
 .PHONY: signoff
 signoff:
 	VARIANT=$(VARIANT) PNR_THREADS=$(SIGNOFF_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_run.sh
+
+# Release 1.0's layouts: build both levels to GDS at the pinned thread count, and compare their DEF and GDS with
+# the digests of what commit 4f503c3 builds (a GDS without its header dates, which the writer stamps per run)
+RELEASE_1_0_LAYOUTS = runs/release_1.0_layouts.txt
+LAYOUT_FILES = $(foreach level,$(LAYOUT_DESIGNS),$(B)/$(level)/final.def $(B)/$(level)/final.gds)
+
+.PHONY: layouts-1.0
+layouts-1.0:
+ifneq ($(VARIANT),)
+	$(error layouts-1.0 builds release 1.0, without VARIANT)
+endif
+	$(MAKE) --no-print-directory route-lane_tile gds-lane_tile views-lane_tile route-aerial_engine gds-aerial_engine \
+		PNR_THREADS=$(SIGNOFF_THREADS)
+	python3 scripts/layout_digest.py check $(RELEASE_1_0_LAYOUTS) $(LAYOUT_FILES)
