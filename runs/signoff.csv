@@ -14,6 +14,21 @@ aerial_engine,setup_slack_ns,0.101362
 aerial_engine,synth_cells,10486
 aerial_engine,timed_endpoints,15812
 aerial_engine,wire_length_um,185881
+aerial_engine_l6,bench_cycles_per_source_point,256
+aerial_engine_l6,bench_pixels_per_pass,48
+aerial_engine_l6,cell_area_um2,2206.89
+aerial_engine_l6,core_area_um2,142033
+aerial_engine_l6,die_area_um2,143766
+aerial_engine_l6,excepted_endpoints,336
+aerial_engine_l6,exceptions,18
+aerial_engine_l6,hold_slack_ns,0.011298
+aerial_engine_l6,max_delays_ns,0.8888
+aerial_engine_l6,period_ns,0.8888
+aerial_engine_l6,power_mw,154.441
+aerial_engine_l6,setup_slack_ns,0.04828
+aerial_engine_l6,synth_cells,10547
+aerial_engine_l6,timed_endpoints,15812
+aerial_engine_l6,wire_length_um,189163
 lane_tile,bench_cycles_per_source_point,256
 lane_tile,bench_pixels_per_pass,32
 lane_tile,cell_area_um2,5053.52
@@ -28,3 +43,17 @@ lane_tile,setup_slack_ns,0.023454
 lane_tile,synth_cells,29220
 lane_tile,timed_endpoints,29040
 lane_tile,wire_length_um,135258
+lane_tile_l6,bench_cycles_per_source_point,256
+lane_tile_l6,bench_pixels_per_pass,48
+lane_tile_l6,cell_area_um2,5924.23
+lane_tile_l6,core_area_um2,10366.6
+lane_tile_l6,die_area_um2,10820.3
+lane_tile_l6,excepted_endpoints,0
+lane_tile_l6,exceptions,2
+lane_tile_l6,hold_slack_ns,0.007204
+lane_tile_l6,period_ns,0.8888
+lane_tile_l6,power_mw,10.2442
+lane_tile_l6,setup_slack_ns,0.026587
+lane_tile_l6,synth_cells,33840
+lane_tile_l6,timed_endpoints,33728
+lane_tile_l6,wire_length_um,158775
