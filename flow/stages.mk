@@ -159,3 +159,13 @@ $(B)/lane_tile/reports/placed_paths.rpt: $(B)/lane_tile/6_detail_place.odb \
 	@grep -h '^placed paths:' $(B)/lane_tile/logs/placed_paths.log
 
 placed-paths: $(B)/lane_tile/reports/placed_paths.rpt
+
+# Draw a placed level into the variant's pictures, at the routed pictures' resolution
+.PHONY: placed-pictures
+$(LAYOUT_DESIGNS:%=$(PICTURES)/%_placed.png): $(PICTURES)/%_placed.png: $(B)/%/6_detail_place.def $(TILE_VIEWS) \
+		$(call CONTENT,flow/picture.tcl)
+	@mkdir -p $(@D)
+	DESIGN=$* BUILD_DIR=$(B)/$* PICTURE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -log $(B)/$*/logs/picture_placed.log -exit flow/picture.tcl > /dev/null
+
+placed-pictures: $(LAYOUT_DESIGNS:%=$(PICTURES)/%_placed.png)
