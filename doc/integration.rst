@@ -16,7 +16,8 @@ interface description.
 This guide describes release 1.0, commit 4f503c3, which both levels passed
 sign-off on in run R4, with the sign-off command's release bars. The layouts
 of R4 are byte for byte those of the earlier runs R2 and R3, and the figures
-in this guide are taken from R4.
+in this guide are taken from R4. Its last section describes release 1.1,
+the six-lane derivative, where it differs from 1.0.
 
 Views
 -----
@@ -605,3 +606,220 @@ delay. The session read the tile's mission-mode constraints without their
 input drivers, so the arcs leave out the ``BUFx4_ASAP7_75t_R`` that those
 constraints put on every input, and your own driver counts in full. The LEF
 was written in the SS session.
+
+The six-lane derivative, release 1.1
+------------------------------------
+
+Release 1.1 is the specification's planned configuration, six lanes in each
+tile (``LANES = 6``): 48 pixels a pass and 96 field-accumulator loops, at the
+same 256 cycles per source point. It is built from the same RTL with the
+configuration package ``rtl/l6/engine_config.sv`` and its own outline, by
+``make VARIANT=l6``. Its release commit is named in the README; it passed
+sign-off at both levels with the release bars in run D2, and every figure in
+this section is D2's. D2's layouts are byte for byte those of the first
+derivative run D1 (``runs/derivative_d1.rst``).
+
+What differs from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The engine is wider and taller, and every pin and strap position moves
+  with the outline. The pins, their names, widths, edges and layers are
+  those of 1.0, so the port list and the interface description hold as they
+  are, apart from what ``LANES`` sets.
+* An output row is 48 pixels, 12 beats of 128 bits (8 in 1.0). The ID
+  register reads ``0x41494706``.
+* Everything else under the earlier sections holds: clocks, port budgets and
+  modes, resets and their order, supply and grid structure, the feed-point
+  rule, scan structure and what rests on estimates. The figures that change
+  are below.
+
+Views
+~~~~~
+
+``make VARIANT=l6 handoff`` writes the same files as for 1.0 into
+``build/l6/handoff/``, with a manifest, and ``make VARIANT=l6 handoff-check``
+reads them back. The tile's views are the six-lane tile's.
+
+Outline
+~~~~~~~
+
+==================  ========================================================
+die                 536.22 x 268.11 um (2:1)
+die area            143,765.9 um2 (0.144 mm2)
+core                534.06 x 265.95 um, 1.08 um inside the die on each side
+placed cells        15,577 in the top, 68.6% of the core with the macros
+==================  ========================================================
+
+The die is 9,930 placement sites wide and 993 rows high. Twelve engines take
+1.725 mm2. The tiles stand in the same two rows of four, 8.0 um apart, with
+the 12 um spine between the rows and the SRAMs at the west end.
+
+Pins
+~~~~
+
+Positions in um from the die's south-west corner, as D2's DEF places them:
+
+========================  =====  =====  =================  ==================
+port                      width  edge   layer              position (um)
+========================  =====  =====  =================  ==================
+``s_axis_tdata[127:0]``   128    west   M4 (73), M6 (55)   y 128.99 to 138.97
+``s_axis_tvalid``         1      west   M6                 y 138.58
+``s_axis_tlast``          1      west   M6                 y 138.45
+``s_axis_tready``         1      west   M4                 y 138.49
+``m_axis_tdata[127:0]``   128    east   M4 (74), M6 (54)   y 128.99 to 138.97
+``m_axis_tvalid``         1      east   M4                 y 136.09
+``m_axis_tlast``          1      east   M4                 y 136.38
+``m_axis_tready``         1      east   M6                 y 136.14
+``clk``                   1      west   M4                 y 137.72
+``rst_n``                 1      west   M4                 y 134.56
+``apb_psel``              1      north  M5                 x 53.82
+``apb_penable``           1      north  M5                 x 3.61
+``apb_pwrite``            1      north  M5                 x 54.20
+``apb_paddr[11:0]``       12     north  M5 (9), M7 (3)     x 54.49 to 55.76
+``apb_pwdata[31:0]``      32     north  M5 (19), M7 (13)   x 2.17 to 51.71
+``apb_prdata[31:0]``      32     north  M5 (17), M7 (15)   x 54.74 to 62.17
+``apb_pready``            1      north  M7                 x 53.97
+``apb_pslverr``           1      north  M7                 x 55.63
+``pclk``                  1      north  M5                 x 57.66
+``presetn``               1      north  M5                 x 51.13
+``scan_en``               1      north  M7                 x 103.50
+``scan_in[7:0]``          8      north  M5 (5), M7 (3)     x 103.07 to 103.45
+``scan_in[8]``            1      north  M7                 x 2.13
+``scan_out[7:0]``         8      north  M5 (5), M7 (3)     x 103.55 to 103.93
+``scan_out[8]``           1      north  M7                 x 99.54
+========================  =====  =====  =================  ==================
+
+Clocks and insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Arrivals from the clock pin on D2's extracted layout, each midway between its
+early and late value with the derates applied, in ps:
+
+========================  =====  =====  =====  =====  =====  =====  =====
+sinks                     count  SS     SS     SS     FF     FF     FF
+                                 min    mean   max    min    mean   max
+========================  =====  =====  =====  =====  =====  =====  =====
+top registers on ``clk``  2,824  348.5  354.0  372.8  226.8  237.1  248.0
+tile registers            8      360.9  362.8  364.7  240.1  241.7  243.4
+SRAM clock pins           8      356.1  365.3  372.8  234.7  242.8  248.0
+registers on ``pclk``     194    86.4   88.0   88.9   55.1   56.4   57.1
+========================  =====  =====  =====  =====  =====  =====  =====
+
+The tile registers add the tile's own mean insertion delay (183.0 ps at SS,
+116.3 ps at FF) to the arrival at each tile's ``clk`` pin. They arrive 8.8 ps
+(SS) and 4.6 ps (FF) after the mean of the top's registers. The port budgets
+count from the mean at the top's registers, as in 1.0: in clock tree
+synthesis, give the ``clk`` pin an insertion delay of 354 ps at SS (237 ps at
+FF) and the ``pclk`` pin one of 88 ps (56 ps). D2's sign-off, with its own
+extraction, measured the means at 367.5 ps (SS), 290.0 ps (TT) and 249.1 ps
+(FF) for ``clk`` and 86.9, 66.2 and 55.9 ps for ``pclk``; its ``clk`` mean is
+13.5 ps later at SS than the table's, and the difference was not analysed.
+The registers on port paths lie within 13.6 ps of the sign-off's mean at SS.
+
+Worst slacks
+~~~~~~~~~~~~
+
+The budgets and modes are 1.0's. D2's sign-off gives these worst slacks in
+mode ``func``, in ps:
+
+======  =======  ===============================  =====  ====================================
+corner  setup    worst setup path                 hold   worst hold path
+======  =======  ===============================  =====  ====================================
+SS      +48.3    inside the job queue             +37.1  the job queue's count to the scan
+                                                         input of a window-feeder register
+TT      +183.2   ``s_axis_tdata[14]`` to the      +23.1  the same
+                 input skid buffer
+FF      +245.7   ``m_axis_tready`` to the         +11.3  a stream-input register to the scan
+                 output FIFO                             input of the skid buffer
+======  =======  ===============================  =====  ====================================
+
+Unlike in 1.0, the worst hold paths lie inside the engine; the path from
+``scan_in[8]``, 1.9 ps at FF in 1.0, does not set the worst hold here.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The supply structure is 1.0's. In D2 the LEF gives these supply straps:
+
+=====  ===========  ======  ===========  =======  ===============================
+layer  direction    width   straps       pitch    first centre line
+=====  ===========  ======  ===========  =======  ===============================
+M9     north-south  1.6 um  49 each      10.8 um  VDD at x 9.68 um, VSS at x 6.48 um
+M8     east-west    1.6 um  24 VDD,      10.8 um  VDD at y 9.68 um, VSS at y 6.48 um
+                            25 VSS
+=====  ===========  ======  ===========  =======  ===============================
+
+The drop analysis fed each net at 490 points, ten on each of its 49 M9
+straps, every 25 um from y 21.6 um to y 246.6 um: your grid must cross every
+M9 strap at least that densely. Power at TT on the testbench's workload
+(17,263 ns), with the SRAMs taken as in 1.0:
+
+=============================  ===========
+part                           power (mW)
+=============================  ===========
+eight tiles, 10.24 mW each     81.95
+eight SRAMs                    65.57
+the top's own cells            6.92
+engine                         154.44
+=============================  ===========
+
+=====  ========  ===============  ================  ==============
+level  net       drop             budget            worst place
+=====  ========  ===============  ================  ==============
+top    VDD       10.3 mV, 1.48%   2.2% (15.4 mV)    an SRAM clock buffer at (49.1, 127.7) um
+top    VSS       9.5 mV, 1.35%    2.2% (15.4 mV)    a mask-ring SRAM at (9.4, 106.8) um
+tile   VDD       1.9 mV, 0.27%    0.8% (5.6 mV)     a clock buffer at (48.0, 32.1) um in the tile
+tile   VSS       1.9 mV, 0.28%    0.8% (5.6 mV)     a clock buffer at (30.6, 34.6) um in the tile
+=====  ========  ===============  ================  ==============
+
+As for 1.0, the specification's shares leave nothing of the 3% for the chip's
+grid; the drops reached leave 3.0% - 0.27% - 1.48% = 1.25% on VDD and
+3.0% - 0.28% - 1.35% = 1.37% on VSS.
+
+Scan
+~~~~
+
+The chain structure is 1.0's. A tile's chains hold 2,113, 2,113, 2,113 and
+2,110 flops. The top's chains:
+
+=====  ==========  ============  ==========  =====  ======================
+chain  clock       in the tiles  in the top  total  ``scan_out``
+=====  ==========  ============  ==========  =====  ======================
+0      ``clk``     4 x 2,113     352         8,804  not inverted
+1      ``clk``     4 x 2,113     353         8,805  inverted
+2      ``clk``     4 x 2,113     351         8,803  inverted
+3      ``clk``     4 x 2,110     352         8,792  not inverted
+4      ``clk``     4 x 2,113     352         8,804  not inverted
+5      ``clk``     4 x 2,113     353         8,805  inverted
+6      ``clk``     4 x 2,113     351         8,803  inverted
+7      ``clk``     4 x 2,110     352         8,792  not inverted
+8      ``pclk``                  194         194    not inverted
+=====  ==========  ============  ==========  =====  ======================
+
+The longest chain takes 8,805 shift cycles, 88.1 us at 100 MHz. D2's scan
+shift simulation shifted a pattern through every chain of both levels in
+order.
+
+The six-lane tile
+~~~~~~~~~~~~~~~~~
+
+==================  =============================================================
+die                 85.266 x 126.9 um (10,820.3 um2)
+core                83.106 x 124.74 um (1.501:1), 57.6% used, margin 1.08 um
+signal pins         126, all on M5 on the south edge, as in 1.0
+supplies            VDD (23 straps) and VSS (24 straps) on M6, east-west,
+                    0.288 um wide, 5.4 um apart within a net, from x 1.08 to
+                    84.19 um
+blocked layers      M1 to M6 over the whole tile
+==================  =============================================================
+
+The pin groups, west to east: window 3.18 to 26.22 um, taps, clock and reset
+29.10 to 65.39 um, results 68.27 to 74.60 um, scan 77.48 to 82.09 um. The
+insertion delay to its 8,449 registers is 176.2 / 183.0 / 191.1 ps (min,
+mean, max) at SS and 110.6 / 116.3 / 122.1 ps at FF. The tile's sign-off in
+D2 has +26.6 ps of setup at SS, on the tap's path from a lane copy into a
+multiplier, +7.2 ps of hold at FF, and 10.24 mW on the workload at TT.
+
+The sign-off command's DRC deck ran on its own sample of windows at each
+level, as ``runs/signoff_d2.rst`` gives them, and the kit has no LVS deck, as
+for 1.0.

@@ -99,7 +99,9 @@ counted from the job's first row. A job therefore needs at least 16 rows.
 
 ``LANES`` is a parameter of both levels. It is 4, 5 or 6, chosen by the cell
 count of the tile at trial synthesis. The value built is recorded in the ID
-register and in the README.
+register and in the README. Release 1.0 builds the value that rule chose,
+``LANES = 4``. The planned ``LANES = 6`` is built as a derivative with its own
+configuration package and outline, release 1.1.
 
 Work flow
 ---------

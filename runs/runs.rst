@@ -8,6 +8,10 @@ stage did not produce the figure. The records beside this table give the
 paths, the diagnosis and what followed.
 
 Release 1.0 is commit 4f503c3, signed off by run R4 from a clean clone.
+Release 1.1, the six-lane derivative (``make VARIANT=l6``), is commit
+fa05856, signed off by run D2 from a clean clone; run R5 rebuilt 1.0's
+layouts in the same clone and found their DEF and GDS equal to what commit
+4f503c3 builds.
 
 RTL freeze: the RTL is frozen at commit 5897797, after the changes that the
 runs called for: the magnitude unit's squares registered in two halves
@@ -216,3 +220,124 @@ a reason from a report, a review or a failing test.
      - \-
      - \-
      - ``release_r4.rst``
+   * - T6
+     - 71d1591
+     - ``lane_tile`` at LANES 6
+     - synthesis
+     - estimate
+     - \-
+     - \-
+     - \-
+     - \-
+     - 4949
+     - ``derivative_d1.rst``
+   * - T6
+     - 71d1591
+     - ``aerial_engine`` at LANES 6, own logic
+     - synthesis
+     - estimate
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1547
+     - ``derivative_d1.rst``
+   * - P6
+     - 71d1591
+     - ``lane_tile`` at LANES 6
+     - detailed placement
+     - -13.8
+     - -33.7
+     - \-
+     - \-
+     - \-
+     - 5755 (56%)
+     - ``derivative_d1.rst``
+   * - P6
+     - 71d1591
+     - ``aerial_engine`` at LANES 6
+     - detailed placement
+     - +35.1
+     - 0
+     - \-
+     - \-
+     - \-
+     - 97220 with macros (68%)
+     - ``derivative_d1.rst``
+   * - D1
+     - 71d1591
+     - ``lane_tile`` at LANES 6
+     - ``make signoff VARIANT=l6``
+     - +20.3
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 5971 (58%)
+     - ``derivative_d1.rst``
+   * - D1
+     - 71d1591
+     - ``aerial_engine`` at LANES 6
+     - ``make signoff VARIANT=l6``
+     - +38.4
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 97449 with macros (69%)
+     - ``derivative_d1.rst``
+   * - DF1
+     - 71d1591
+     - flat, both levels at LANES 6
+     - flat timing in ``make signoff``
+     - +15.3
+     - 0
+     - +7.5 (FF)
+     - \-
+     - \-
+     - \-
+     - ``derivative_d1.rst``
+   * - D2
+     - fa05856
+     - ``lane_tile`` at LANES 6
+     - ``make signoff VARIANT=l6`` with the release bars from a clean clone, release 1.1
+     - +20.3
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 5971 (58%)
+     - ``release_d2.rst``
+   * - D2
+     - fa05856
+     - ``aerial_engine`` at LANES 6
+     - ``make signoff VARIANT=l6`` with the release bars from a clean clone, release 1.1
+     - +38.4
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 97449 with macros (69%)
+     - ``release_d2.rst``
+   * - DF2
+     - fa05856
+     - flat, both levels at LANES 6
+     - flat timing in ``make signoff``
+     - +15.3
+     - 0
+     - +7.5 (FF)
+     - \-
+     - \-
+     - \-
+     - ``release_d2.rst``
+   * - R5
+     - fa05856
+     - both levels of 1.0
+     - ``make layouts-1.0`` in D2's clone
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release_d2.rst``

@@ -7,36 +7,55 @@ wide over a 128-bit AXI4-Stream input, and returns one row of 32-bit
 intensities for every 16 mask rows on a 128-bit AXI4-Stream output, with APB
 registers for control and status. It is built on ASAP7 at 1.125 GHz as eight
 hardened lane tiles (`lane_tile`) under a top (`aerial_engine`) with its own
-logic and eight SRAMs, 272,783 cells placed in all.
+logic and eight SRAMs. Two configurations are built from the same RTL:
 
-![routed top level](runs/pictures/aerial_engine_routed.png)
+- **Release 1.0, commit 4f503c3**: four lanes a tile (`LANES = 4`, the width
+  that the sizing rule chose in run T1), 32 pixels a pass, 272,783 cells
+  placed in all. `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
+  that commit with an empty build folder (run R4) ended in `SIGNOFF PASS` with
+  the sign-off command's release bars for `lane_tile` (28 checks passed) and
+  `aerial_engine` (30 checks passed).
+- **Release 1.1, commit fa05856**: the six-lane derivative (`LANES = 6`), the
+  specification's planned 48 pixels a pass, with its own outline, 314,769
+  cells placed in all. `make signoff VARIANT=l6 SIGNOFF_FLAGS=--release` on a
+  fresh clone of that commit with an empty build folder (run D2) ended in
+  `SIGNOFF PASS` with the release bars for `lane_tile_l6` (27 checks passed)
+  and `aerial_engine_l6` (30 checks passed). In the same clone
+  `make layouts-1.0` (run R5) rebuilt 1.0's layouts, whose DEF and GDS equal
+  those that commit 4f503c3 builds.
 
-**Release 1.0 is commit 4f503c3.** `make signoff SIGNOFF_FLAGS=--release` on
-a fresh clone of that commit with an empty build folder (run R4) rebuilt both
-levels to GDS and ended in `SIGNOFF PASS` with the sign-off command's release
-bars for `lane_tile` (28 checks passed) and for `aerial_engine` (30 checks
-passed, with the tile's run read by its `levels` check), with nothing on a
-pending list. Every check of the project's own passed on the same layouts,
-and `make handoff` wrote the hand-off views from them. Later commits change
-only documents and the `make tile-context` comparison, which builds nothing
-that sign-off or the hand-off reads. The integration notes are in
-[doc/integration.rst](doc/integration.rst).
+At both releases the top's `levels` check read the tile's run, nothing is on a
+pending list, and every check of the project's own passed on the same
+layouts, where `make handoff` also wrote the hand-off views. Between the
+two releases the make files, scripts and checks changed for the derivative,
+and run R5 shows that 1.0's layouts stay those of commit 4f503c3; commits
+after release 1.1 change only documents. The integration notes are in
+[doc/integration.rst](doc/integration.rst), with a section for 1.1.
+
+![routed top level, release 1.0](runs/pictures/aerial_engine_routed.png)
+
+![routed top level, release 1.1](runs/pictures/l6/aerial_engine_routed.png)
 
 **RTL freeze** is declared at commit 5897797, the last RTL change, which wired
 the tiles' scan chains in the top's RTL after sign-off's equivalence checks
 failed on them (run R1). A later RTL change needs a reason from a report, a
-review or a failing test.
+review or a failing test. The derivative changed no RTL file: it reads its
+own configuration package, `rtl/l6/engine_config.sv`, in place of
+`rtl/engine_config.sv`.
 
 ## Targets and results
 
 Runs are named as in [runs/runs.rst](runs/runs.rst), where each decisive run
-has a record. Every figure below comes from the release run R4 (commit
-4f503c3), recorded in [runs/release_r4.rst](runs/release_r4.rst): its
-sign-off reports, its flat timing (F4) and its own checks. Its layouts are
-byte for byte those of the clean run R3, whose record
-[runs/clean_r3.rst](runs/clean_r3.rst) gives the analysis behind the
-weaknesses below. Slack is at SS (0.63 V, 100 C) unless a
-corner is named, with 5% on-chip variation and 27 ps of setup uncertainty.
+has a record. Slack is at SS (0.63 V, 100 C) unless a corner is named, with 5%
+on-chip variation and 27 ps of setup uncertainty.
+
+### Release 1.0 (LANES = 4)
+
+Every figure below comes from the release run R4 (commit 4f503c3), recorded
+in [runs/release_r4.rst](runs/release_r4.rst): its sign-off reports, its flat
+timing (F4) and its own checks. Its layouts are byte for byte those of the
+clean run R3, whose record [runs/clean_r3.rst](runs/clean_r3.rst) gives the
+analysis behind the weaknesses below.
 
 | target | specification | measured in R4 |
 |---|---|---|
@@ -66,6 +85,46 @@ The clock-tree figures come from the routed layouts' clock reports
 (`make route-aerial_engine`), which R4 built. The sign-off command's console
 output of both levels is in [runs/signoff_r4.rst](runs/signoff_r4.rst).
 
+### Release 1.1, the six-lane derivative (LANES = 6)
+
+Every figure below comes from the release run D2 (commit fa05856), recorded
+in [runs/release_d2.rst](runs/release_d2.rst): its sign-off reports, its flat
+timing (DF2) and its own checks, except the synthesis and placement figures,
+which come from runs T6 and P6 of the same build as D1 (commit 71d1591,
+[runs/derivative_d1.rst](runs/derivative_d1.rst)); D2's layouts are byte for
+byte D1's.
+
+| target | specification | measured |
+|---|---|---|
+| core clock, tile | 888.8 ps at every corner, both modes | setup +26.6 ps, on the tap's path from a lane copy into a multiplier; hold +7.2 ps at FF (sign-off, D2) |
+| core clock, top | 888.8 ps at every corner, both modes | setup +48.3 ps, hold +11.3 ps at FF (sign-off on the tile's views, D2) |
+| core clock, flat | the engine timed flat | setup +15.3 ps; hold +20.0 ps at SS, +7.5 ps at FF (DF2) |
+| accumulator loops | each of the 96 loops, no exception | worst setup +30.2 ps (`gen_lane[1]` `accumulator_re`, every tile); hold +119.5 ps at SS and +54.9 ps at FF (`u_tile4`); all 96 listed in the flat report (DF2) |
+| placed tap and loops | the tap into twelve multipliers in 311 ps of port budget | at detailed placement: tap register to the lane copies +526.2 ps, copy into a multiplier +17.2 ps, worst loop +44.9 ps (P6) |
+| throughput | at most 256 cycles per source point | 256 (bench `test=workload`, D2) |
+| pixels per pass | 48 | 48 (`bench_pixels_per_pass`, D2) |
+| bit-exact output | the model, word for word | every bench run passes on the RTL and on both levels' netlists (D2) |
+| tile size | ceiling 48,000 cells | 33,840 cells synthesized (T6, against T1's 34,140 at LANES = 6); 35,648 placed (P6); 37,399 routed (D2) |
+| top's own logic | ceiling 24,000 cells | 10,547 synthesized (T6); 12,870 placed (P6); 15,577 routed (D2) |
+| engine | the top and eight tiles | 298,054 cells placed (P6); 314,769 routed (D2) |
+| outline, tile | 1.5:1, sized by the floorplan script | die 85.266 x 126.900 um (10,820 um2), core 83.106 x 124.740 um (1.501:1) |
+| outline, top | 2:1, sized by the floorplan script | die 536.22 x 268.11 um (143,766 um2), core 534.06 x 265.95 um |
+| tile utilization | 58% | 57.6% routed |
+| channels between tiles | at most 12 um | 8.0 um between columns (7.998 to 8.046), 12.0 um spine |
+| SLVT share | at most 32% of cells | tile 6.2%, top 4.9%, engine 6.1% |
+| static IR drop | 0.8% in the tile, 2.2% at the top | tile 0.27% (VDD), 0.28% (VSS); top 1.48% (VDD), 1.35% (VSS) |
+| clock trees | tiles' registers meet the top's | tile insertion 183.0 ps at SS, 116.3 ps at FF; at the top the tiles' registers arrive 8.8 ps (SS) and 4.6 ps (FF) after the top's mean |
+| scan | 4 chains in a tile; 8 `clk` chains and 1 `pclk` chain at the top | tile chains of 2,110 to 2,113 flops; top chains of 8,792 to 8,805 flops and 194; every chain shifts in order on the finished netlists |
+| coverage | 90% of lines and branches | 99.7% of lines and 99.2% of branches at the top, 100% and 100% of the tile's |
+| mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 95.0%; top 100% and 95.0% |
+| power | recorded | tile 10.24 mW, top 154.4 mW, 147.5 mW of it in the tiles and SRAMs, on the bench's workload at TT |
+| sign-off | SIGNOFF PASS at both levels | `lane_tile_l6` SIGNOFF PASS; `aerial_engine_l6` SIGNOFF PASS |
+
+The clock-tree figures come from the routed layouts' clock reports. The
+sign-off command's console output of both levels is in
+[runs/signoff_d2.rst](runs/signoff_d2.rst); the derivative's placed and
+routed pictures are in `runs/pictures/l6/`.
+
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`), the interface
@@ -75,11 +134,12 @@ RTL at full size and its freeze, the self-checking testbench, the choice of
 LANES, the constraints of both modes, scan, clock trees, routing, fill and GDS
 at both levels, the hand-off views, flat timing with the loop report, the
 project's own target checks, the lane clock-gate test and the four-state
-simulation, all in one `make signoff` run with the release bars.
+simulation, all in one `make signoff` run with the release bars, for release
+1.0 and for the six-lane derivative, release 1.1.
 
-Open: nothing that a check fails.
+Open: nothing that a check fails, at either release.
 
-Known weaknesses, none of them a failing check:
+Known weaknesses of release 1.0, none of them a failing check:
 
 - The sign-off command counts three mutants as survivors. Two change the
   magnitude unit's `pending` (held at 1 in the tile's draw, `step[3]`
@@ -88,7 +148,8 @@ Known weaknesses, none of them a failing check:
   bench cannot, but the project's `make lane-gates` catches both on the RTL.
   The third holds bit 1 of the window's write-beat compare at 0 for a
   position of beat 4, which then also takes beat 6; the feeder sends only
-  beats 0 to 4 at LANES = 4, so nothing can see it.
+  beats 0 to 4 at LANES = 4, so nothing can see it (`make window-survivor`
+  runs every bench run on it).
 - The top's hold margin at FF is 1.9 ps, on the path from `scan_in[8]` into
   the first flop of the `pclk` chain, which leaves little for a later change.
 - Flat timing runs in the layout tool's timer, which reads a tile's worst path
@@ -113,6 +174,25 @@ Known weaknesses, none of them a failing check:
 - The SRAMs have only a typical timing view, so they take twice the cell
   derate at every corner, and the figures that depend on them are estimates.
 
+Known weaknesses of release 1.1, none of them a failing check; those of 1.0
+on flat timing, the tile's views, the stand-alone SDC, the drop assumptions
+and the SRAMs' typical view hold for it too:
+
+- The sign-off command counts four mutants as survivors. Three keep a lane's
+  clock gate open when the specification has it closed (tile: lane 5's gate
+  enable stuck at 1 and `pending` stuck at 1; top: `step[5]` inverted in the
+  pending term). No port shows that, but `make lane-gates` catches all three
+  kinds on the RTL at LANES = 6, and at LANES = 4. The fourth is 1.0's window
+  survivor: a beat-4 compare that also takes beat 6. `make window-survivor`
+  shows that none of the twelve bench runs catches it at either width, and
+  that the feeder sends beats 0 to 5 at LANES = 6, so beat 6 never reaches a
+  tile and nothing can see it.
+- The tile's hold margin at FF is 7.2 ps, on a scan path between two window
+  rows, and flat timing's at FF is 7.5 ps, which leaves little for a later
+  change.
+- The drops reached leave 1.25% on VDD and 1.37% on VSS for the chip's grid,
+  where the specification's shares leave nothing.
+
 ## Using it
 
 You need the installed tools of this machine: the ASAP7 platform of
@@ -131,7 +211,9 @@ synthesizes the tile, takes it through global placement with a check of every
 stage's findings (unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supplies), proves the placed netlist equal to the
 RTL, holds the placed tile to the floorplan and scan targets, synthesizes the
-top, and runs the early sign-off checks at both levels. It takes about 12
+top, and runs the early sign-off checks at both levels, all for release 1.0.
+For the six-lane derivative it runs the lock, design, bench, coverage and
+mutant checks on its cases and the lane clock-gate test. It takes about 14
 minutes on 15 cores. `.ci/run` installs what it needs and calls it.
 
 To rebuild both levels from the committed files and sign them off:
@@ -148,6 +230,23 @@ unparsed line. It takes about 35 minutes on 15 cores, most of it in the
 sign-off command's DRC deck. `SIGNOFF_FLAGS` passes options to the sign-off
 command: `--record` by default, `--release` for a release.
 
+`VARIANT=l6` selects the six-lane derivative for every target: it builds into
+`build/l6/`, reads `rtl/l6/engine_config.sv`, the cases in `tests/cases_l6/`
+and the configurations `signoff/lane_tile_l6.toml` and
+`signoff/aerial_engine_l6.toml`, and draws into `runs/pictures/l6/`. With no
+variable every target builds release 1.0 as it always did. The derivative's
+release run is
+
+    make signoff VARIANT=l6 SIGNOFF_FLAGS=--release
+
+which writes its summary to `build/l6/signoff_run/summary.txt`, and
+
+    make layouts-1.0
+
+rebuilds 1.0's layouts and compares their DEF and GDS with the digests of what
+commit 4f503c3 builds (`runs/release_1.0_layouts.txt`; a GDS is compared
+without the dates that its writer stamps into its headers).
+
 Other targets:
 
 | target | what it does |
@@ -161,7 +260,11 @@ Other targets:
 | `make flat-timing` | flat timing of the engine with the loop report |
 | `make targets` | SLVT share, tile utilization and channels |
 | `make four-state` | four-state simulation: no control output unknown after reset |
-| `make lane-gates` | runs the bench on the RTL with a checker that every lane clock gate closes once its tile is idle, and sees it fail on two faults |
+| `make lane-gates` | runs the bench on the RTL with a checker that every lane clock gate closes once its tile is idle, and sees it fail on four faults |
+| `make window-survivor` | a probe: runs every bench run on the window's beat-4 survivor and reports how many catch it and the highest beat that reaches a tile |
+| `make placed-paths` | names the placed tile's tap path into the lanes' multipliers and every field-accumulator loop with its slack |
+| `make placed-pictures` | draws both placed levels into the variant's pictures |
+| `make layouts-1.0` | rebuilds release 1.0's layouts and compares them with commit 4f503c3's |
 | `make handoff` | writes the hand-off views and their manifest into `build/handoff/` |
 | `make handoff-check` | reads the top's LEF and Liberty as an integrator would, times a path into and out of the engine, and compares pins with the netlist; `make handoff-check-broken` runs it on a LEF with a pin removed, which must fail |
 | `make tile-context` | times tile paths alone, on the tile's view at the top and flat, after a sign-off run of each level |
@@ -173,8 +276,9 @@ rebuilt when the content of its inputs changes.
 
 | folder | content |
 |---|---|
-| `rtl/` | SystemVerilog of both levels, one module per file |
-| `tb/`, `tests/` | the testbench, its SRAM and clock-gate models, the generated cases, the four-state test and the lane clock-gate test |
+| `rtl/` | SystemVerilog of both levels, one module per file; `rtl/l6/` holds the derivative's configuration package |
+| `designs/` | the design descriptions of the tile and of the derivative's levels, beside `design.json` of the top |
+| `tb/`, `tests/` | the testbench, its SRAM and clock-gate models, the generated cases of each width, the four-state test, the lane clock-gate test and the window-survivor probe |
 | `model/` | the reference model and the case generator |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
 | `flow/`, `scripts/` | the stage scripts and make rules, and the project's own checks |
