@@ -617,7 +617,7 @@ configuration package ``rtl/l6/engine_config.sv`` and its own outline, by
 ``make VARIANT=l6``. Its release commit is named in the README; it passed
 sign-off at both levels with the release bars in run D2, and every figure in
 this section is D2's. D2's layouts are byte for byte those of the first
-derivative run D1 (``runs/derivative_d1.rst``).
+derivative run D1, whose record gives the analysis.
 
 What differs from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -820,6 +820,6 @@ mean, max) at SS and 110.6 / 116.3 / 122.1 ps at FF. The tile's sign-off in
 D2 has +26.6 ps of setup at SS, on the tap's path from a lane copy into a
 multiplier, +7.2 ps of hold at FF, and 10.24 mW on the workload at TT.
 
-The sign-off command's DRC deck ran on its own sample of windows at each
-level, as ``runs/signoff_d2.rst`` gives them, and the kit has no LVS deck, as
-for 1.0.
+The sign-off command's DRC deck ran on its own sample of windows in D2, 36 of
+the tile's 117 and 292 of the top's 1,458, and the kit has no LVS deck, as for
+1.0.
