@@ -168,7 +168,8 @@ gen_lane[2] ``accumulator_re``      43.6   142.9
 (The rest of the table, 90 rows, stays in the report.) The summary of
 ``make signoff`` now also fails unless the loop count equals two a lane in
 each of the eight tiles, as the configuration package gives it (96 here, 64
-for 1.0).
+for 1.0). Run on D1's folder with 1.0's settings (``--suffix ""``), it failed
+with "96 loops at SS, where the configuration package gives 64".
 
 Own checks on D1's layouts
 --------------------------
