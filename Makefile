@@ -17,9 +17,10 @@ SS_LIBS = $(foreach vt,RVT LVT SLVT,\
 SRAMS = fakeram_256x128 fakeram_256x64
 
 # Variant: none builds release 1.0 into build/, VARIANT=l6 the six-lane derivative into build/l6/,
-# with its own configuration package, bench cases, sign-off configurations and pictures
+# with its own configuration package, bench cases, sign-off configurations and pictures. VARIANT=l6eco is
+# release 1.2, an ECO on l6's routed top (flow/eco.mk).
 VARIANT ?=
-VARIANTS = l6
+VARIANTS = l6 l6eco
 ifeq ($(VARIANT),)
 B = build
 SUFFIX =
@@ -33,13 +34,21 @@ endif
 # Sign-off configurations, bench cases and pictures of the variant
 SIGNOFF_CONFIG = signoff/$(1)$(SUFFIX).toml
 CASES = tests/cases$(SUFFIX)
+CASES_OPTIONS =
 PICTURES = runs/pictures$(VARIANT:%=/%)
+FEED_POINTS = signoff/aerial_engine$(SUFFIX).sources.toml
 
-# Sources, packages first, a variant's own package in place of the common one
+# Build folder of the tile that the top takes
+T = $(B)
+
+# Sources and bench, packages first, a variant's own package in place of the common one
+RTL_DIR = rtl
+TB_DIR = tb
 RTL_PACKAGE_FILES := $(sort $(shell grep -ls '^package ' rtl/*.sv))
 RTL_PACKAGES := $(foreach file,$(RTL_PACKAGE_FILES),$(or $(wildcard $(VARIANT:%=rtl/%/$(notdir $(file)))),$(file)))
-RTL_lane_tile = $(RTL_PACKAGES) rtl/lane_tile.sv $(sort $(wildcard rtl/tile_*.sv)) rtl/clock_gate.sv
-RTL_aerial_engine = $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGE_FILES),$(sort $(wildcard rtl/*.sv)))
+RTL_lane_tile = $(RTL_PACKAGES) $(addprefix $(RTL_DIR)/,lane_tile.sv $(notdir $(sort $(wildcard rtl/tile_*.sv))) clock_gate.sv)
+RTL_aerial_engine = $(RTL_PACKAGES) $(addprefix $(RTL_DIR)/,$(notdir $(filter-out $(RTL_PACKAGE_FILES),$(sort $(wildcard rtl/*.sv)))))
+BENCH_FILES = $(addprefix $(TB_DIR)/,fakeram_256x128.sv fakeram_256x64.sv ICGx1_ASAP7_75t_R.sv aerial_engine_tb.sv)
 
 # Lanes per tile, as the configuration package sets them
 LANES := $(shell sed -n 's/^ *localparam int LANES = \([0-9]*\);.*/\1/p' $(filter %/engine_config.sv,$(RTL_PACKAGES)))
@@ -64,13 +73,14 @@ build/stamps/%.sha: FORCE
 	$(call STAMP,$*,)
 
 include tools/tools.mk
+include flow/eco.mk
 include flow/stages.mk
 -include flow/scan.mk flow/checks.mk flow/handoff.mk tests/lane_gates/lane_gates.mk tests/window_survivor/window_survivor.mk
 
 # Synthesis
 SYNTH_INPUTS = tools/synth.tcl tools/tools.mk
 
-$(DESIGNS:%=$(B)/%/synth.sha): $(B)/%/synth.sha: FORCE
+$(DESIGNS:%=$(B)/%/synth.sha): $(B)/%/synth.sha: $(ECO_SOURCES) FORCE
 	$(call STAMP,$(RTL_$*) constraints/$*/func.sdc $(SYNTH_INPUTS) $(MACRO_LIBS_$*),$(BLACKBOXES_$*) $(SS_LIBS))
 
 $(DESIGNS:%=$(B)/%/1_synth.v): $(B)/%/1_synth.v: $(B)/%/synth.sha
@@ -135,12 +145,17 @@ findings-lane_tile: $(TILE_PLACED_DEF)
 
 # Bench cases from the reference model
 cases:
-	python3 model/gen_cases.py --lanes $(LANES) --out $(CASES)
+	python3 model/gen_cases.py --lanes $(LANES) $(CASES_OPTIONS) --out $(CASES)
+
+# Name the variant's sign-off configurations and configuration package, for the full run
+.PHONY: variant-names
+variant-names:
+	@echo $(call SIGNOFF_CONFIG,lane_tile) $(call SIGNOFF_CONFIG,aerial_engine) $(filter %/engine_config.sv,$(RTL_PACKAGES))
 
 # Sign-off of the sources and the bench, with mutants
 SIGNOFF_JOBS ?= 8
 
-bench:
+bench: $(ECO_SOURCES)
 	signoff run $(call SIGNOFF_CONFIG,lane_tile) --only lock,design
 	signoff run $(call SIGNOFF_CONFIG,aerial_engine) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 

@@ -3,8 +3,9 @@
 .PHONY: flat-timing targets four-state
 
 # Check each level's routed layout once it has one, else its placed one
-CHECK_ROUTED = $(wildcard $(B)/$(1)/final.def)
-CHECK_DEF = $(B)/$(1)/$(if $(call CHECK_ROUTED,$(1)),final,6_detail_place).def
+LEVEL_DIR = $(if $(filter lane_tile,$(1)),$(T),$(B))/$(1)
+CHECK_ROUTED = $(or $(wildcard $(call LEVEL_DIR,$(1))/final.def),$(filter-out $(B),$(T)))
+CHECK_DEF = $(call LEVEL_DIR,$(1))/$(if $(call CHECK_ROUTED,$(1)),final,6_detail_place).def
 CHECK_PARASITICS = $(if $(call CHECK_ROUTED,$(1)),extracted,estimated)
 
 # Run the flat timing script as a layout stage of DESIGN, and keep its log by NAME: $(call FLAT_RUN,DESIGN,NAME).
@@ -21,6 +22,7 @@ $(LAYOUT_DESIGNS:%=$(B)/%/flat/layout.sha): $(B)/%/flat/layout.sha: FORCE
 	$(call STAMP,$(call CHECK_DEF,$*),$(call CHECK_PARASITICS,$*))
 $(B)/lane_tile/flat/layout.sha: $(call CHECK_DEF,lane_tile)
 $(B)/aerial_engine/flat/layout.sha: $(call CHECK_DEF,aerial_engine)
+FLAT_TILE = $(T)/lane_tile/flat
 
 # Write each level's netlist and parasitics
 FLAT_LEVELS = $(LAYOUT_DESIGNS:%=$(B)/%/flat/netlist.v)
@@ -39,7 +41,8 @@ $(B)/aerial_engine/flat/summary_ff.txt: export CORNER = FF
 $(FLAT_SUMMARIES): export FLAT_STEP = flat
 $(FLAT_SUMMARIES): export FLAT_PARASITICS_LANE_TILE = $(call CHECK_PARASITICS,lane_tile)
 $(FLAT_SUMMARIES): export FLAT_PARASITICS_AERIAL_ENGINE = $(call CHECK_PARASITICS,aerial_engine)
-$(FLAT_SUMMARIES): $(B)/aerial_engine/flat/summary_%.txt: $(FLAT_LEVELS) \
+$(FLAT_SUMMARIES): export FLAT_TILE := $(FLAT_TILE)
+$(FLAT_SUMMARIES): $(B)/aerial_engine/flat/summary_%.txt: $(FLAT_TILE)/netlist.v $(B)/aerial_engine/flat/netlist.v \
 		$(call CONTENT,scripts/flat_timing.tcl constraints/aerial_engine/func.sdc)
 	$(call FLAT_RUN,aerial_engine,flat_$*)
 $(B)/aerial_engine/flat/summary_ff.txt: | $(B)/aerial_engine/flat/summary_ss.txt
@@ -53,9 +56,9 @@ flat-timing: $(B)/aerial_engine/reports/flat_summary.rpt
 	@cat $<
 
 # Targets of cell flavour, tile utilization and tile channels
-targets: $(call CHECK_DEF,lane_tile) $(call CHECK_DEF,aerial_engine) $(B)/lane_tile/lane_tile.lef
+targets: $(call CHECK_DEF,lane_tile) $(call CHECK_DEF,aerial_engine) $(T)/lane_tile/lane_tile.lef
 	python3 scripts/targets.py --tile-def $(call CHECK_DEF,lane_tile) --top-def $(call CHECK_DEF,aerial_engine) \
-		--tile-lef $(B)/lane_tile/lane_tile.lef
+		--tile-lef $(T)/lane_tile/lane_tile.lef
 
 # Simulate FILES in four states into build/four_state/NAME.log: $(call FOUR_STATE,NAME,FILES)
 define FOUR_STATE
@@ -71,10 +74,13 @@ $(B)/four_state/cells.v: tests/four_state/cell_models.py
 	python3 tests/four_state/cell_models.py $(PLATFORM)/verilog/stdcell $@
 
 # Control outputs known after reset, in the top's RTL and in the synthesized netlists
-four-state: $(B)/four_state/cells.v $(B)/lane_tile/1_synth.v $(B)/aerial_engine/1_synth.v
+# An ECO variant simulates its finished top, the only netlist that holds the ECO
+FOUR_STATE_TOP ?= $(B)/aerial_engine/1_synth.v
+
+four-state: $(B)/four_state/cells.v $(T)/lane_tile/1_synth.v $(FOUR_STATE_TOP) $(ECO_SOURCES)
 	$(call FOUR_STATE,rtl,$(call SIM_TOP,four_state_tb) $(RTL_aerial_engine) -f tests/four_state/sim.f)
-	$(call FOUR_STATE,netlist,$(call SIM_TOP,four_state_tb) $(SIM_NETLIST) $(B)/four_state/cells.v $(B)/lane_tile/1_synth.v \
-		$(B)/aerial_engine/1_synth.v -f tests/four_state/sim.f)
+	$(call FOUR_STATE,netlist,$(call SIM_TOP,four_state_tb) $(SIM_NETLIST) $(B)/four_state/cells.v $(T)/lane_tile/1_synth.v \
+		$(FOUR_STATE_TOP) -f tests/four_state/sim.f)
 
 # Time tile paths alone, on the tile's view at the top, and in the flat engine, to compare the three:
 # $(call CONTEXT_RUN,NAME,CONTEXT,CORNER,PARASITICS[,SETTINGS])

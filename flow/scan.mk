@@ -25,19 +25,22 @@ $(LAYOUT_DESIGNS:%=$(B)/%/scan/final.v): $(B)/%/scan/final.v: $(B)/%/final.odb \
 $(B)/lane_tile/scan/chains.json: $(B)/lane_tile/scan/5_global_place.v $(call CONTENT,scripts/scan_shift.py)
 	$(SCAN_SHIFT) trace --netlist $< --chains $@
 
-$(B)/aerial_engine/scan/chains.json: $(B)/aerial_engine/scan/5_global_place.v $(B)/lane_tile/scan/6_detail_place.v \
-		$(B)/lane_tile/scan/chains.json $(call CONTENT,scripts/scan_shift.py)
+# An ECO variant traces the top's chains in its finished netlist, where the ECO stitched its own flops
+TOP_CHAINS_NETLIST ?= $(B)/aerial_engine/scan/5_global_place.v
+
+$(B)/aerial_engine/scan/chains.json: $(TOP_CHAINS_NETLIST) $(T)/lane_tile/scan/6_detail_place.v \
+		$(T)/lane_tile/scan/chains.json $(call CONTENT,scripts/scan_shift.py)
 	$(SCAN_SHIFT) trace --netlist $< --chains $@ \
-		--tile-netlist $(B)/lane_tile/scan/6_detail_place.v --tile-chains $(B)/lane_tile/scan/chains.json
+		--tile-netlist $(T)/lane_tile/scan/6_detail_place.v --tile-chains $(T)/lane_tile/scan/chains.json
 
 # Shift a pattern through every chain of the finished netlist, the top with a scan model of each tile.
 # Hold buffers and resizing after placement must leave the chains as stitched.
-scan-check-lane_tile: $(B)/lane_tile/scan/final.v $(B)/lane_tile/scan/chains.json
-	$(SCAN_SHIFT) shift --netlist $< --chains $(B)/lane_tile/scan/chains.json \
+scan-check-lane_tile: $(T)/lane_tile/scan/final.v $(T)/lane_tile/scan/chains.json
+	$(SCAN_SHIFT) shift --netlist $< --chains $(T)/lane_tile/scan/chains.json \
 		--work $(B)/lane_tile/scan/shift --jobs $(SCAN_JOBS) $(SCAN_LIBS)
 
 scan-check-aerial_engine: $(B)/aerial_engine/scan/final.v $(B)/aerial_engine/scan/chains.json \
-		$(B)/lane_tile/scan/final.v $(B)/lane_tile/scan/chains.json
+		$(T)/lane_tile/scan/final.v $(T)/lane_tile/scan/chains.json
 	$(SCAN_SHIFT) shift --netlist $< --chains $(B)/aerial_engine/scan/chains.json \
-		--tile-netlist $(B)/lane_tile/scan/final.v --tile-chains $(B)/lane_tile/scan/chains.json \
+		--tile-netlist $(T)/lane_tile/scan/final.v --tile-chains $(T)/lane_tile/scan/chains.json \
 		--work $(B)/aerial_engine/scan/shift --jobs $(SCAN_JOBS) $(SCAN_LIBS)

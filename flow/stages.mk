@@ -1,8 +1,11 @@
 # Layout stages
 
 LAYOUT_DESIGNS = lane_tile aerial_engine
-TILE_VIEWS = $(B)/lane_tile/lane_tile.lef $(B)/lane_tile/lane_tile_ss.lib $(B)/lane_tile/lane_tile_ff.lib \
-	$(B)/lane_tile/lane_tile_tt.lib
+TILE_VIEWS = $(T)/lane_tile/lane_tile.lef $(T)/lane_tile/lane_tile_ss.lib $(T)/lane_tile/lane_tile_ff.lib \
+	$(T)/lane_tile/lane_tile_tt.lib
+
+# Levels that the flow builds here: an ECO variant takes its tile and its start from the release it changes
+FLOW_DESIGNS ?= $(LAYOUT_DESIGNS)
 
 # Name the tile stage that CI reads, and the check that CI runs on it
 TILE_PLACED = 5_global_place
@@ -12,39 +15,39 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py lane_tile $(B)/lane_tile/$(
 	$(LAYOUT_DESIGNS:%=route-%) $(LAYOUT_DESIGNS:%=gds-%) views-lane_tile pictures
 
 # Run each stage on the one before it, writing its database and DEF
-$(LAYOUT_DESIGNS:%=$(B)/%/2_floorplan.odb): $(B)/%/2_floorplan.odb: $(B)/%/1_synth.v \
+$(FLOW_DESIGNS:%=$(B)/%/2_floorplan.odb): $(B)/%/2_floorplan.odb: $(B)/%/1_synth.v \
 		$(call CONTENT,flow/common.tcl flow/floorplan.tcl constraints/%/func.sdc)
 	$(call PNR_RUN,$*,floorplan)
 
-$(LAYOUT_DESIGNS:%=$(B)/%/3_power_grid.odb): $(B)/%/3_power_grid.odb: $(B)/%/2_floorplan.odb \
+$(FLOW_DESIGNS:%=$(B)/%/3_power_grid.odb): $(B)/%/3_power_grid.odb: $(B)/%/2_floorplan.odb \
 		$(call CONTENT,flow/power_grid.tcl)
 	$(call PNR_RUN,$*,power_grid)
 
-$(LAYOUT_DESIGNS:%=$(B)/%/4_scan.odb): $(B)/%/4_scan.odb: $(B)/%/3_power_grid.odb \
+$(FLOW_DESIGNS:%=$(B)/%/4_scan.odb): $(B)/%/4_scan.odb: $(B)/%/3_power_grid.odb \
 		$(call CONTENT,flow/scan.tcl)
 	$(call PNR_RUN,$*,scan)
 
-$(LAYOUT_DESIGNS:%=$(B)/%/5_global_place.odb): $(B)/%/5_global_place.odb: $(B)/%/4_scan.odb \
+$(FLOW_DESIGNS:%=$(B)/%/5_global_place.odb): $(B)/%/5_global_place.odb: $(B)/%/4_scan.odb \
 		$(call CONTENT,flow/global_place.tcl)
 	$(call PNR_RUN,$*,global_place)
 
-$(LAYOUT_DESIGNS:%=$(B)/%/6_detail_place.odb): $(B)/%/6_detail_place.odb: $(B)/%/5_global_place.odb \
+$(FLOW_DESIGNS:%=$(B)/%/6_detail_place.odb): $(B)/%/6_detail_place.odb: $(B)/%/5_global_place.odb \
 		$(call CONTENT,flow/detail_place.tcl)
 	$(call PNR_RUN,$*,detail_place)
 
-$(LAYOUT_DESIGNS:%=$(B)/%/7_clock_tree.odb): $(B)/%/7_clock_tree.odb: $(B)/%/6_detail_place.odb \
+$(FLOW_DESIGNS:%=$(B)/%/7_clock_tree.odb): $(B)/%/7_clock_tree.odb: $(B)/%/6_detail_place.odb \
 		$(call CONTENT,flow/clock_tree.tcl)
 	$(call PNR_RUN,$*,clock_tree)
 
-$(LAYOUT_DESIGNS:%=$(B)/%/8_global_route.odb): $(B)/%/8_global_route.odb: $(B)/%/7_clock_tree.odb \
+$(FLOW_DESIGNS:%=$(B)/%/8_global_route.odb): $(B)/%/8_global_route.odb: $(B)/%/7_clock_tree.odb \
 		$(call CONTENT,flow/global_route.tcl)
 	$(call PNR_RUN,$*,global_route)
 
-$(LAYOUT_DESIGNS:%=$(B)/%/9_detail_route.odb): $(B)/%/9_detail_route.odb: $(B)/%/8_global_route.odb \
+$(FLOW_DESIGNS:%=$(B)/%/9_detail_route.odb): $(B)/%/9_detail_route.odb: $(B)/%/8_global_route.odb \
 		$(call CONTENT,flow/detail_route.tcl)
 	$(call PNR_RUN,$*,detail_route)
 
-$(LAYOUT_DESIGNS:%=$(B)/%/final.odb): $(B)/%/final.odb: $(B)/%/9_detail_route.odb \
+$(FLOW_DESIGNS:%=$(B)/%/final.odb): $(B)/%/final.odb: $(B)/%/9_detail_route.odb \
 		$(call CONTENT,flow/finish.tcl)
 	$(call PNR_RUN,$*,finish)
 
@@ -71,8 +74,8 @@ $(LAYOUT_DESIGNS:%=$(B)/%/reports/clock_ss.rpt): $(B)/%/reports/clock_ss.rpt: $(
 $(LAYOUT_DESIGNS:%=$(B)/%/reports/clock_ff.rpt): $(B)/%/reports/clock_ff.rpt: $(B)/%/final.odb \
 		$(call CONTENT,flow/common.tcl scripts/clock_report.tcl) | $(B)/%/reports/clock_ss.rpt
 	$(call CLOCK_REPORT,$*,ff)
-$(B)/aerial_engine/reports/clock_ss.rpt: $(B)/lane_tile/reports/clock_ss.rpt
-$(B)/aerial_engine/reports/clock_ff.rpt: $(B)/lane_tile/reports/clock_ff.rpt
+$(B)/aerial_engine/reports/clock_ss.rpt: $(T)/lane_tile/reports/clock_ss.rpt
+$(B)/aerial_engine/reports/clock_ff.rpt: $(T)/lane_tile/reports/clock_ff.rpt
 
 # Write the routed tile's views one corner a session, the slow one first, since it also writes the LEF.
 # The typical view serves sign-off's typical corner at the top.
@@ -99,8 +102,8 @@ $(LAYOUT_DESIGNS:%=$(B)/%/reports/6_detail_place.png): $(B)/%/reports/6_detail_p
 CELL_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 CELL_GDS = $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 GDS_LEFS_lane_tile = $(CELL_LEFS)
-GDS_LEFS_aerial_engine = $(CELL_LEFS) $(SRAMS:%=$(PLATFORM)/lef/%.lef) $(B)/lane_tile/lane_tile.lef
-GDS_BLOCKS_aerial_engine = $(B)/lane_tile/final.gds
+GDS_LEFS_aerial_engine = $(CELL_LEFS) $(SRAMS:%=$(PLATFORM)/lef/%.lef) $(T)/lane_tile/lane_tile.lef
+GDS_BLOCKS_aerial_engine = $(T)/lane_tile/final.gds
 
 $(LAYOUT_DESIGNS:%=$(B)/%/final.gds): $(B)/%/final.gds: $(B)/%/final.def $(call CONTENT,flow/gds.py)
 	@echo "gds: $*"
@@ -119,7 +122,7 @@ $(LAYOUT_DESIGNS:%=$(PICTURES)/%_routed.png): $(PICTURES)/%_routed.png: $(B)/%/f
 		$(call CONTENT,flow/picture.tcl)
 	@mkdir -p $(B)/pictures/$* $(B)/pictures/lane_tile $(@D)
 	ln -sf $(CURDIR)/$(B)/$*/final.def $(B)/pictures/$*/6_detail_place.def
-	ln -sf $(CURDIR)/$(B)/lane_tile/lane_tile.lef $(B)/pictures/lane_tile/lane_tile.lef
+	ln -sf $(CURDIR)/$(T)/lane_tile/lane_tile.lef $(B)/pictures/lane_tile/lane_tile.lef
 	DESIGN=$* BUILD_DIR=$(B)/pictures/$* PICTURE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -log $(B)/$*/logs/picture_routed.log -exit flow/picture.tcl > /dev/null
 
@@ -136,17 +139,23 @@ picture-aerial_engine: $(B)/aerial_engine/reports/6_detail_place.png
 layout: check-floorplan picture-lane_tile picture-aerial_engine
 
 # Routed levels, their layouts, the tile's views and the pictures
-route-lane_tile: $(B)/lane_tile/final.def $(B)/lane_tile/reports/clock_ss.rpt $(B)/lane_tile/reports/clock_ff.rpt
+route-lane_tile: $(T)/lane_tile/final.def $(T)/lane_tile/reports/clock_ss.rpt $(T)/lane_tile/reports/clock_ff.rpt
 route-aerial_engine: $(B)/aerial_engine/final.def $(B)/aerial_engine/reports/clock_ss.rpt $(B)/aerial_engine/reports/clock_ff.rpt
-gds-lane_tile: $(B)/lane_tile/final.gds
+gds-lane_tile: $(T)/lane_tile/final.gds
 gds-aerial_engine: $(B)/aerial_engine/final.gds
 views-lane_tile: $(TILE_VIEWS)
-pictures: $(LAYOUT_DESIGNS:%=$(PICTURES)/%_routed.png)
+PICTURE_DESIGNS ?= $(LAYOUT_DESIGNS)
+pictures: $(PICTURE_DESIGNS:%=$(PICTURES)/%_routed.png) $(ECO_PICTURE)
 
 # Write the top's supply feed points from its routed DEF into the sign-off configuration
 .PHONY: feed-points
 feed-points: $(B)/aerial_engine/final.def
-	python3 scripts/feed_points.py $< signoff/aerial_engine$(SUFFIX).sources.toml
+	python3 scripts/feed_points.py $< $(FEED_POINTS)
+
+# Fail where the committed feed points are not those of this layout
+.PHONY: feed-points-check
+feed-points-check: feed-points
+	git diff --exit-code $(FEED_POINTS)
 
 # Name the placed tile's tap path into the lanes' multipliers and its field-accumulator loops. The script runs as
 # a layout stage from scripts/, so its log lands in scripts/ beside logs/ and is moved there.

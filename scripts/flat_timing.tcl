@@ -25,7 +25,6 @@ if {$step eq "level"} {
 set corner $env(CORNER)
 set platform $env(FLOW_HOME)/platforms/asap7
 set build $env(BUILD_DIR)
-set root [file dirname $build]
 set levels {lane_tile aerial_engine}
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
 set report $build/reports/flat_[string tolower $corner].rpt
@@ -50,9 +49,8 @@ foreach sram {fakeram_256x128 fakeram_256x64} {
 }
 
 # Link the top with the tile's own netlist in every instance
-foreach level $levels {
-    read_verilog $root/$level/flat/netlist.v
-}
+read_verilog $env(FLAT_TILE)/netlist.v
+read_verilog $build/flat/netlist.v
 link_design -hier aerial_engine
 puts "flat: linked [llength [get_cells -hierarchical *]] cells at $corner"
 
@@ -66,7 +64,7 @@ if {$routed} {
 read_sdc constraints/aerial_engine/func.sdc
 read_spef $build/flat/parasitics.spef
 foreach tile $tiles {
-    read_spef -path $tile $root/lane_tile/flat/parasitics.spef
+    read_spef -path $tile $env(FLAT_TILE)/parasitics.spef
 }
 puts "flat: parasitics $parasitics_text, the tile's read once for each of [llength $tiles] instances"
 

@@ -3,11 +3,15 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Variant: none is release 1.0 in build/, l6 the six-lane derivative in build/l6/
+# Variant: none is release 1.0 in build/, l6 the six-lane derivative in build/l6/, l6eco its ECO in build/l6eco/
 variant=${VARIANT:-}
 build=build${variant:+/$variant}
-suffix=${variant:+_$variant}
 run=$build/signoff_run
+export VARIANT=$variant
+read -r tile_config top_config package < <(make --no-print-directory -s variant-names) || {
+    echo "signoff-run: make cannot name the variant's configurations"
+    exit 1
+}
 threads=${PNR_THREADS:-8}
 signoff_jobs=${SIGNOFF_JOBS:-8}
 signoff_flags=${SIGNOFF_FLAGS:-}
@@ -43,17 +47,16 @@ skip() {
 }
 
 # Build both levels to GDS at a pinned thread count, the tile's views between them
-export VARIANT=$variant
 if step layout make --no-print-directory route-lane_tile gds-lane_tile views-lane_tile route-aerial_engine \
         gds-aerial_engine pictures PNR_THREADS="$threads"; then
 
     # Check that the committed feed points are those of this layout
-    step feed-points bash -c "make --no-print-directory feed-points && git diff --exit-code signoff/aerial_engine$suffix.sources.toml"
+    step feed-points make --no-print-directory feed-points-check
 
     # Sign off the tile and then the top, whose levels check reads the tile's run
     (
-        step signoff-lane_tile signoff run signoff/lane_tile$suffix.toml -j "$signoff_jobs" $signoff_flags
-        step signoff-aerial_engine signoff run signoff/aerial_engine$suffix.toml -j "$signoff_jobs" $signoff_flags
+        step signoff-lane_tile signoff run "$tile_config" -j "$signoff_jobs" $signoff_flags
+        step signoff-aerial_engine signoff run "$top_config" -j "$signoff_jobs" $signoff_flags
     ) &
     signoff_chain=$!
 
@@ -71,4 +74,5 @@ else
 fi
 
 # Summarize every verdict
-python3 scripts/signoff_summary.py "$run" --build "$build" --suffix "$suffix"
+python3 scripts/signoff_summary.py "$run" --build "$build" --package "$package" \
+    --names "$(basename "$tile_config" .toml)" "$(basename "$top_config" .toml)"

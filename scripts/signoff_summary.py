@@ -12,11 +12,11 @@ TILES = [f"u_tile{index}" for index in range(8)]
 
 
 class Summary:
-    def __init__(self, run, build, suffix):
+    def __init__(self, run, build, names, package):
         self.run = Path(run)
         self.build = Path(build)
-        self.suffix = suffix
-        package = Path("rtl") / suffix.lstrip("_") / "engine_config.sv" if suffix else Path("rtl/engine_config.sv")
+        self.names = dict(zip(LEVELS, names))
+        package = Path(package)
         found = re.search(r"localparam int LANES = (\d+);", package.read_text()) if package.exists() else None
         # Two field accumulators a lane in each of the eight tiles; None fails the flat step
         self.loops = 2 * int(found.group(1)) * len(TILES) if found else None
@@ -51,13 +51,16 @@ def parse_layout(summary):
     code, text = summary.status("layout")
     figures = []
     for level in LEVELS:
-        log = summary.build / level / "logs" / "finish.log"
+        # A level made by an ECO ends in the ECO stage's log, the others in the finish stage's
+        logs = summary.build / level / "logs"
+        log = logs / "eco.log" if (logs / "eco.log").exists() else logs / "finish.log"
         if code == 0 and not log.exists():
             summary.verdict("layout", False, f"{log} is missing")
             return
         if log.exists():
             for line in log.read_text().splitlines():
-                match = re.match(r"finish: (SS|FF) setup (-?[\d.]+) ps, TNS (-?[\d.]+) ps, hold (-?[\d.]+) ps$", line)
+                match = re.match(r"(?:finish: |eco: after the fill, )(SS|FF):? setup (-?[\d.]+) ps, TNS (-?[\d.]+) ps, "
+                                 r"hold (-?[\d.]+) ps$", line)
                 if match:
                     figures.append(f"{level} {match.group(1)} setup {match.group(2)} hold {match.group(4)} ps")
     summary.verdict("layout", code == 0 and len(figures) == 4, f"{text}; flow's final timing: " + ", ".join(figures))
@@ -82,7 +85,7 @@ def parse_signoff(summary, level):
     if not match:
         summary.verdict(step, False, f"{text}; last line is not a verdict: '{last[:80]}'")
         return
-    report = Path(f"build/signoff/{level}{summary.suffix}/report.json")
+    report = Path(f"build/signoff/{summary.names[level]}/report.json")
     if not report.exists():
         summary.verdict(step, False, f"{last}; {report} is missing")
         return
@@ -232,9 +235,11 @@ def main():
     parser = argparse.ArgumentParser(description="summarize a full sign-off run")
     parser.add_argument("run", help="the run's folder")
     parser.add_argument("--build", default="build", help="the variant's build folder")
-    parser.add_argument("--suffix", default="", help="the suffix of the variant's sign-off configurations")
+    parser.add_argument("--names", nargs=2, default=list(LEVELS), metavar=("TILE", "TOP"),
+                        help="the names of the variant's sign-off configurations")
+    parser.add_argument("--package", default="rtl/engine_config.sv", help="the variant's configuration package")
     args = parser.parse_args()
-    summary = Summary(args.run, args.build, args.suffix)
+    summary = Summary(args.run, args.build, args.names, args.package)
 
     commit = summary.run / "commit"
     heading = commit.read_text().strip() if commit.exists() else "unknown commit"

@@ -1,0 +1,62 @@
+# Release 1.2: the full-scale flag as an ECO on the six-lane derivative's routed top
+
+ECO_SOURCES =
+ECO_PICTURE =
+
+ifeq ($(VARIANT),l6eco)
+
+# The tile and the ECO's start are the derivative's, as make VARIANT=l6 builds them
+ECO_BASE = build/l6
+T = $(ECO_BASE)
+FLOW_DESIGNS =
+SIGNOFF_CONFIG = signoff/$(1)$(if $(filter lane_tile,$(1)),_l6,_l6_eco).toml
+FEED_POINTS = signoff/aerial_engine_l6.sources.toml
+CASES_OPTIONS = --full-scale
+TOP_CHAINS_NETLIST = $(B)/aerial_engine/scan/final.v
+FOUR_STATE_TOP = $(B)/aerial_engine/scan/final.v
+PICTURE_DESIGNS = aerial_engine
+
+# Bring the derivative's files up to date in a make of its own
+$(ECO_BASE)/%: FORCE
+	@$(MAKE) --no-print-directory VARIANT=l6 $@
+
+# Copy rtl/ and tb/ and apply the ECO's patches. The layout scripts find the tile beside the top, so the tile's
+# folder is linked in from the derivative.
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCES = $(B)/src/patched.sha
+RTL_DIR = $(B)/src/rtl
+TB_DIR = $(B)/src/tb
+
+$(ECO_SOURCES): $(call CONTENT,$(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv)) $(ECO_PATCHES))
+	@rm -rf $(B)/src && mkdir -p $(B)/src
+	cp -r rtl tb $(B)/src/
+	@for patch in $(ECO_PATCHES); do \
+		echo "eco: applying $$patch"; \
+		patch --quiet --no-backup-if-mismatch -p1 -d $(B)/src < $$patch || exit 1; \
+	done
+	@ln -sfn ../l6/lane_tile $(B)/lane_tile
+	@sha256sum $(ECO_PATCHES) > $@
+
+# Apply the ECO netlist to the derivative's routed top
+ECO_START = $(ECO_BASE)/aerial_engine/final.odb
+ECO_NETLIST = eco/full_scale_eco.v
+
+$(B)/aerial_engine/final.odb: export ECO_START := $(ECO_START)
+$(B)/aerial_engine/final.odb: export ECO_NETLIST := $(ECO_NETLIST)
+$(B)/aerial_engine/final.odb: $(ECO_START) $(ECO_BASE)/aerial_engine/final.def $(TILE_VIEWS) \
+		$(call CONTENT,flow/common.tcl flow/eco.tcl $(ECO_NETLIST)) | $(ECO_SOURCES)
+	$(call PNR_RUN,aerial_engine,eco)
+
+eco: $(B)/aerial_engine/final.def
+
+# Draw the top with the added cells marked, and the two areas that the ECO worked in
+ECO_PICTURE = $(PICTURES)/aerial_engine_eco.png
+$(ECO_PICTURE): $(B)/aerial_engine/final.def $(TILE_VIEWS) $(call CONTENT,scripts/eco_picture.tcl)
+	@mkdir -p $(@D)
+	BUILD_DIR=$(B)/aerial_engine TILE_LEF=$(T)/lane_tile/lane_tile.lef PICTURE=$@ PICTURE_RESOLUTION=0.43 \
+	PICTURE_AREAS="output {490 110 536.22 160} registers {0 225 75 268.11}" QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -log $(B)/aerial_engine/logs/picture_eco.log -exit scripts/eco_picture.tcl > /dev/null
+
+endif
+
+.PHONY: eco

@@ -1,5 +1,0 @@
-tb/fakeram_256x128.sv
-tb/fakeram_256x64.sv
-tb/ICGx1_ASAP7_75t_R.sv
-tb/aerial_engine_tb.sv
-tests/lane_gates/lane_gates.sv
