@@ -1,0 +1,104 @@
+# Engine top, release 1.2: the six-lane derivative's routed top with the full-scale ECO, built by make VARIANT=l6eco
+# into build/l6eco
+
+include = ["signoff/aerial_engine_l6_eco.limits.toml", "signoff/aerial_engine_l6.sources.toml"]
+design = "designs/aerial_engine_l6eco.json"
+patience = 4
+
+[files]
+synth = "build/l6eco/aerial_engine/1_synth.v"
+def = "build/l6eco/aerial_engine/final.def"
+gds = "build/l6eco/aerial_engine/final.gds"
+
+# The derivative's routed top, as make VARIANT=l6 builds it
+[frozen]
+start = "build/l6/aerial_engine/final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_error_flags.flags[6]$_DFF_P_", "u_apb_registers.clear_mask[6]$_DFFE_PP_",
+          "u_apb_registers.g_state[9].u_sync.stage[0]$_DFF_P_", "u_apb_registers.g_state[9].u_sync.stage[1]$_DFF_P_"]
+reason = "the change's four registers are new sinks of the clock trees, each on the leaf net of its neighbour, and the trees' cells, places and other sinks stay as they are"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aerial_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aerial_engine/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "lane_tile"
+lef = "build/l6/lane_tile/lane_tile.lef"
+gds = "build/l6/lane_tile/final.gds"
+report = "build/signoff/lane_tile_l6/report.json"
+lib = { slow = "build/l6/lane_tile/lane_tile_ss.lib", typical = "build/l6/lane_tile/lane_tile_tt.lib", fast = "build/l6/lane_tile/lane_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after synthesis"
+
+# Stream handshakes against the neighbours' own budgets
+[[timing.port]]
+name = "m_axis_tready"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "s_axis_tready"
+modes = ["func"]
+output_ns = [0.0, 0.445]
+
+# Scan pins in mission mode, held like the streams
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.445]
+optional = true
+
+# Scan shift budgets, half the shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Levels that cross between clk and pclk, each through a two-stage synchroniser
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers.clear_request", "u_apb_registers.enable", "u_error_flags.clear_ack", "u_error_flags.flags", "u_jobs_done.gray", "u_rows_done.gray", "u_stream_input.job_active", "u_stream_input.kernel_valid", "core_reset_n"]
+reason = "ENABLE, the status and flag levels, the clear toggle and its acknowledge, Gray-coded counts and the core-ready status, as the specification's crossing table gives them"
+
+# Reset pins into their synchronisers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage"]
+reason = "asynchronous core reset pin, synchronised before it acts"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage"]
+reason = "asynchronous APB reset pin, synchronised before it acts"
+
+# Clear mask held while its request crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers.clear_mask"]
+to = ["u_error_flags.flags"]
+reason = "the mask is held from the write until the acknowledge returns, and the core applies it only on the synchronised clear toggle"
+
+# APB inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pwdata[*]"]
+reason = "the registers decide the access in its setup phase, so PENABLE is not needed, and no register has write bits above bit 6"
