@@ -169,14 +169,15 @@ early-aerial_engine: $(B)/aerial_engine/1_synth.v
 floorplan-lane_tile: $(TILE_PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
-# The derivative's bench and clock-gate test, beside release 1.0's steps in CI
-.PHONY: bench-l6 lane-gates-l6
-bench-l6 lane-gates-l6:
-	$(MAKE) --no-print-directory VARIANT=l6 $(@:-l6=)
+# The derivatives' benches and clock-gate test, beside release 1.0's steps in CI: STEP-VARIANT runs STEP for VARIANT
+VARIANT_STEPS = bench-l6 lane-gates-l6 bench-l6eco
+.PHONY: $(VARIANT_STEPS)
+$(VARIANT_STEPS):
+	$(MAKE) --no-print-directory VARIANT=$(lastword $(subst -, ,$@)) $(@:%-$(lastword $(subst -, ,$@))=%)
 
 # Continuous integration: each step runs, and the summary counts them
 CI_STEPS = bench synth-lane_tile findings-lane_tile equivalence-lane_tile floorplan-lane_tile synth-aerial_engine early-lane_tile early-aerial_engine \
-	bench-l6 lane-gates-l6
+	$(VARIANT_STEPS)
 
 ci:
 	@passed=0; failed=0; \
@@ -198,16 +199,21 @@ SIGNOFF_FLAGS ?= --record
 signoff:
 	VARIANT=$(VARIANT) PNR_THREADS=$(SIGNOFF_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_run.sh
 
-# Release 1.0's layouts: build both levels to GDS at the pinned thread count, and compare their DEF and GDS with
-# the digests of what commit 4f503c3 builds (a GDS without its header dates, which the writer stamps per run)
-RELEASE_1_0_LAYOUTS = runs/release_1.0_layouts.txt
-LAYOUT_FILES = $(foreach level,$(LAYOUT_DESIGNS),$(B)/$(level)/final.def $(B)/$(level)/final.gds)
+# Released layouts: build both levels of a release to GDS at the pinned thread count, and compare their DEF and
+# GDS with the digests of a fresh build of its commit (a GDS without its header dates, which the writer stamps per
+# run). Release 1.0 is commit 4f503c3, built without VARIANT; release 1.1 is commit fa05856, built with VARIANT=l6.
+RELEASE_LAYOUTS_1.0 = runs/release_1.0_layouts.txt
+RELEASE_LAYOUTS_1.1 = runs/release_1.1_layouts.txt
+RELEASE_VARIANT_1.0 =
+RELEASE_VARIANT_1.1 = l6
+LAYOUT_FILES = $(foreach level,$(LAYOUT_DESIGNS),$(1)/$(level)/final.def $(1)/$(level)/final.gds)
 
-.PHONY: layouts-1.0
-layouts-1.0:
+.PHONY: layouts-1.0 layouts-1.1
+layouts-1.0 layouts-1.1: layouts-%:
 ifneq ($(VARIANT),)
-	$(error layouts-1.0 builds release 1.0, without VARIANT)
+	$(error $@ builds its release's own variant: call it without VARIANT)
 endif
-	$(MAKE) --no-print-directory route-lane_tile gds-lane_tile views-lane_tile route-aerial_engine gds-aerial_engine \
-		PNR_THREADS=$(SIGNOFF_THREADS)
-	python3 scripts/layout_digest.py check $(RELEASE_1_0_LAYOUTS) $(LAYOUT_FILES)
+	$(MAKE) --no-print-directory VARIANT=$(RELEASE_VARIANT_$*) route-lane_tile gds-lane_tile views-lane_tile \
+		route-aerial_engine gds-aerial_engine PNR_THREADS=$(SIGNOFF_THREADS)
+	python3 scripts/layout_digest.py check $(RELEASE_LAYOUTS_$*) \
+		$(call LAYOUT_FILES,build$(RELEASE_VARIANT_$*:%=/%))
