@@ -7,6 +7,8 @@ Each finding below gives the case that failed, its severity, the change made
 and the bench run, assertion or flow run that covers it. Bench runs are named
 by their plusargs (``test=workload`` and so on); flow runs by their make target
 or sign-off check, with the run in the project's run table that showed them.
+Changes asked for after a release are listed under Change requests in the same
+form, with the reason for the request as the failing case.
 
 First review
 ------------
@@ -140,3 +142,26 @@ Second review
      - ENABLE gates only the taking of a header. ``presetn`` alone clears ENABLE and leaves core work, flags and
        counts as they are.
      - ``test=apb_reset``
+
+Change requests
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Requested by the inspector's software. Software that takes a reference image from release 1.1 cannot tell
+       whether an intensity clamped at 2^32 - 1, and a clamped reference pixel makes the comparison wrong there.
+     - medium
+     - Release 1.2 adds ERROR bit 6, FULL_SCALE, set when an output beat is taken with any intensity at 2^32 - 1
+       and cleared like the other flags. It is a functional change of 1.1's routed top, with 1.1's tiles and
+       layout. Releases 1.0 and 1.1 are unchanged, and bit 6 reads 0 there.
+     - ``test=full_scale`` (each intensity word alone, writes of 0, a full-scale beat one cycle before, in and
+       after the cycle of a clear, ``presetn`` and ``rst_n``) and ``test=near_full_scale`` (every intensity at
+       2^32 - 2), at ``VARIANT=l6eco``, where every bench run compares ERROR with the model after each job

@@ -16,8 +16,9 @@ interface description.
 This guide describes release 1.0, commit 4f503c3, which both levels passed
 sign-off on in run R4, with the sign-off command's release bars. The layouts
 of R4 are byte for byte those of the earlier runs R2 and R3, and the figures
-in this guide are taken from R4. Its last section describes release 1.1,
-the six-lane derivative, where it differs from 1.0.
+in this guide are taken from R4. Its last sections describe release 1.1,
+the six-lane derivative, where it differs from 1.0, and the error flag that
+release 1.2 adds to it.
 
 Views
 -----
@@ -823,3 +824,62 @@ multiplier, +7.2 ps of hold at FF, and 10.24 mW on the workload at TT.
 The sign-off command's DRC deck ran on its own sample of windows in D2, 36 of
 the tile's 117 and 292 of the top's 1,458, and the kit has no LVS deck, as for
 1.0.
+
+The full-scale flag, release 1.2
+--------------------------------
+
+Release 1.2 is release 1.1 with a seventh flag in ERROR (address ``0x00C``),
+FULL_SCALE in bit 6, and is built by ``make VARIANT=l6eco``. The intensity
+accumulator clamps at 2^32 - 1, so a pixel whose sum would pass that leaves
+the engine as ``0xFFFFFFFF`` and is wrong as a reference. The flag tells your
+software that such a word has left the engine.
+
+When bit 6 sets
+~~~~~~~~~~~~~~~
+
+The flag is set when the output stream transfers a beat (``m_axis_tvalid``
+and ``m_axis_tready`` high) with ``0xFFFFFFFF`` in any of its four intensity
+words. Every clamped intensity sets it, and so does the rare intensity whose
+sum is exactly 2^32 - 1, which the output word cannot tell from a clamped
+one. An intensity that has not yet left the engine has not set it. The flag
+says that at least one such word was taken since bit 6 was last cleared, but
+not which one or in which image, so search the received words for
+``0xFFFFFFFF`` to find the pixels.
+
+Clearing and reading it
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Clear the flag by writing 1 to bit 6 (``0x40``). Writing 0 to a bit leaves
+its flag, so this write keeps bits 0 to 5. As for the other flags, the write
+has wait states until the core has applied the clear. To judge one image,
+clear bit 6 before its first beat can be taken and read ERROR once its last
+beat has been taken and four ``pclk`` cycles have passed, the time that a
+change in the core needs to reach the registers (the interface description,
+section APB registers). Beats of another image taken between the clear and
+the read count as well.
+
+A full-scale beat taken in the core cycle that applies the clear wins over
+the clear, so bit 6 is still 1 when the write ends, and a full-scale beat
+taken later sets it again. The end of the write therefore does not mean that
+bit 6 is 0. Read ERROR again after the write to know its state.
+
+A core reset (``rst_n``) clears FULL_SCALE with the other flags. An APB reset
+(``presetn``) keeps it, but abandons a clear that is in progress, so repeat
+the write after the APB reset.
+
+Releases
+~~~~~~~~
+
+=======  ==========================  ==============  ==========================
+release  build                       ID              bit 6 of ERROR
+=======  ==========================  ==============  ==========================
+1.0      ``make``                    ``0x41494704``  reads 0, writes ignored
+1.1      ``make VARIANT=l6``         ``0x41494706``  reads 0, writes ignored
+1.2      ``make VARIANT=l6eco``      ``0x41494706``  FULL_SCALE
+=======  ==========================  ==============  ==========================
+
+Releases 1.1 and 1.2 read the same ID, so software cannot tell them apart from
+the registers. On 1.1 bit 6 stays 0 even when intensities clamp, so software
+that relies on the flag must know that the engine is release 1.2. In release
+1.2 the registers read ``apb_pwdata`` up to bit 6, where 1.0 and 1.1 read
+only bits 0 to 5 (see APB under Pins).

@@ -97,15 +97,21 @@ address    name        type  fields
 ``0x004``  CONTROL     RW    ``[0]`` ENABLE, reset 0; other bits read 0
 ``0x008``  STATUS      RO    ``[0]`` JOB_ACTIVE, ``[1]`` KERNEL_VALID, ``[2]`` CORE_READY
 ``0x00C``  ERROR       W1C   ``[0]`` HEADER, ``[1]`` JOB_ROWS, ``[2]`` JOB_SHORT,
-                             ``[3]`` JOB_LONG, ``[4]`` KERNEL_LENGTH, ``[5]`` NO_KERNEL
+                             ``[3]`` JOB_LONG, ``[4]`` KERNEL_LENGTH, ``[5]`` NO_KERNEL,
+                             ``[6]`` FULL_SCALE (release 1.2 only)
 ``0x010``  ROWS_DONE   RO    output rows sent (TLAST beats taken), modulo 2^32
 ``0x014``  JOBS_DONE   RO    jobs whose last pass has been issued, modulo 2^32
 =========  ==========  ====  ==============================================================
 
 JOB_ACTIVE is high while a job is outstanding. KERNEL_VALID is high while a
 complete kernel set is loaded. CORE_READY is high while the core is out of
-reset. The error flags are defined in the specification, Errors. Writing 1 to
-an ERROR bit clears it, and writing 0 leaves it.
+reset. The error flags are defined in the specification, Errors.
+
+A write to ERROR takes bits ``[5:0]`` of ``apb_pwdata`` in releases 1.0 and
+1.1, and bits ``[6:0]`` in release 1.2. Writing 1 to a flag's bit clears the
+flag, and writing 0 leaves it. Bits above the last flag read 0 and ignore
+writes, so bit 6 reads 0 in releases 1.0 and 1.1. FULL_SCALE is cleared
+through the same request and handshake as the other flags.
 
 ERROR, STATUS and the counts are core state, reset by ``rst_n``, and read
 through synchronisers. A change in the core reaches the registers within four
@@ -207,9 +213,11 @@ APB access during a core reset                       completes with no wait stat
                                                      ERROR and the counts read 0 once the reset has reached them
 APB access during an APB reset                       ``apb_pready`` is low, so no access completes
 write to ERROR while the previous clear is pending   wait states until the previous clear has been applied
-flag set and cleared in the same core cycle          the set wins, and the flag stays 1
+flag set and cleared in the same core cycle          the set wins, and the flag stays 1. In release 1.2 this
+                                                     includes a full-scale beat taken in the cycle of the clear
 ERROR write followed by a read                       the write ends only after the core has cleared the flags,
-                                                     so the read shows the clear
+                                                     so the read shows the clear, except for a flag set again
+                                                     in or after the cycle of the clear
 count read while a core reset starts                 may return a value mixing the old count and 0, for at most
                                                      two ``pclk`` cycles; then 0
 first beat after a core reset                        ``s_axis_tready`` rises between the 3rd and the 6th rising

@@ -188,7 +188,8 @@ Errors
 ~~~~~~
 
 Each malformed case is dropped as described and sets a sticky flag in the
-ERROR register. The engine carries on with the next header.
+ERROR register. The engine carries on with the next header. Release 1.2 adds
+one flag that marks a result rather than a malformed input, FULL_SCALE.
 
 ==============  ===========================================================
 flag            set when
@@ -199,6 +200,8 @@ JOB_SHORT       a job packet ends before its last row
 JOB_LONG        a job packet runs on after its last row
 KERNEL_LENGTH   a kernel packet is not exactly 1027 beats long
 NO_KERNEL       a job header arrives while no valid kernel set is loaded
+FULL_SCALE      an output beat is taken with an intensity of 2^32 - 1
+                (release 1.2 only)
 ==============  ===========================================================
 
 A job header is checked in this order, and only the first failing check sets
@@ -207,6 +210,27 @@ kernel set (NO_KERNEL). A header with TLAST is a packet of one beat. As a job
 header that passes these checks it has no rows, so it sets JOB_SHORT and runs
 no pass. As a kernel header it sets KERNEL_LENGTH, and the kernel set is left
 invalid. KERNEL_LENGTH is set on the 1027th beat when that beat has no TLAST.
+
+FULL_SCALE is set in each cycle in which the output stream transfers a beat
+(``m_axis_tvalid`` and ``m_axis_tready`` high) and any of the beat's four
+intensity words is 2^32 - 1. Every intensity that clamped in the intensity
+accumulator leaves the engine as 2^32 - 1 and sets the flag. A sum of exactly
+2^32 - 1 that did not clamp sets it too, because the output word cannot tell the
+two apart. An intensity sets nothing while it is still inside the engine, only
+when its beat is taken.
+
+A flag stays set until it is cleared by a write of 1 to its bit of ERROR, or
+by a core reset. The clear is applied in one core cycle, and the register
+takes ``(flags & ~clear) | set`` in that cycle, so a flag that is cleared and
+set in the same cycle stays set. This holds for every flag. For FULL_SCALE it
+means that a full-scale beat taken in the cycle the clear is applied leaves
+the flag set after the write, as does any full-scale beat taken later.
+
+FULL_SCALE exists only in release 1.2, the six-lane derivative whose
+configuration package enables the flag. Release 1.2 is a functional change of
+release 1.1's routed top, and its tiles and their layout are those of 1.1. In
+releases 1.0 and 1.1 ERROR has six flags, and its bit 6 reads 0 and ignores
+writes.
 
 Resets
 ~~~~~~
@@ -343,16 +367,24 @@ beside the APB pins.
 
 The two clocks are asynchronous. Crossings:
 
-=======================  =============  ========================================
-signal                   direction      scheme
-=======================  =============  ========================================
-``rst_n``                pin to core    two-stage synchroniser
-``presetn``              pin to APB     two-stage synchroniser
-ENABLE                   APB to core    two-stage synchroniser, a level
-core status and flags    core to APB    two-stage synchroniser per bit, levels
-row and job counts       core to APB    Gray-coded counters, two stages per bit
-flag clear               APB to core    toggle with held mask, acknowledged
-=======================  =============  ========================================
+===============================  =============  ========================================
+signal                           direction      scheme
+===============================  =============  ========================================
+``rst_n``                        pin to core    two-stage synchroniser
+``presetn``                      pin to APB     two-stage synchroniser
+ENABLE                           APB to core    two-stage synchroniser, a level
+core status                      core to APB    two-stage synchroniser per bit, levels
+error flags, ERROR ``[5:0]``     core to APB    two-stage synchroniser per bit, levels
+FULL_SCALE, ERROR ``[6]`` (1.2)  core to APB    two-stage synchroniser, a level
+flag clear, mask ``[5:0]``       APB to core    toggle with held mask, acknowledged
+mask ``[6]`` (1.2)               APB to core    held with mask ``[5:0]``, same toggle
+row and job counts               core to APB    Gray-coded counters, two stages per bit
+===============================  =============  ========================================
+
+The flag clear sends a toggle through a two-stage synchroniser into the core,
+which applies the mask for one cycle and returns the toggle as its
+acknowledge. The mask is held in the APB domain from the toggle until the
+acknowledge has crossed back, so the core reads it only while it is stable.
 
 Timing budgets
 ~~~~~~~~~~~~~~
