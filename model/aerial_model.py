@@ -27,9 +27,11 @@ JOB_SHORT = 1 << 2
 JOB_LONG = 1 << 3
 KERNEL_LENGTH = 1 << 4
 NO_KERNEL = 1 << 5
+FULL_SCALE = 1 << 6
 
 Beat = namedtuple("Beat", "data last")
-Result = namedtuple("Result", "beats error rows_done jobs_done")
+Result = namedtuple("Result", "beats error rows_done jobs_done raised jobs", defaults=((), ()))
+Job = namedtuple("Job", "end_beat out_beats error")
 
 
 # Arithmetic
@@ -184,10 +186,15 @@ def result_beats(intensities):
 # Stream
 
 class Engine:
-    """Packet parser, kernel store and job runner, from a core reset."""
+    """Packet parser, kernel store and job runner, from a core reset.
 
-    def __init__(self, lanes):
+    With full_scale the engine has ERROR bit 6, FULL_SCALE, set by an output beat that holds
+    an intensity of 2^32 - 1.
+    """
+
+    def __init__(self, lanes, full_scale=False):
         self.lanes = lanes
+        self.full_scale = full_scale
         self.taps = [[(0, 0)] * TAPS for _ in range(POINTS)]
         self.weights = [0] * POINTS
         self.kernel_valid = False
@@ -199,9 +206,22 @@ class Engine:
         self.count = 0
         self.job_rows = 0
         self.rows = []
+        self.taken = 0
+        self.beat_flags = 0
+        self.raised = []
+        self.jobs = []
 
     def take(self, beat):
+        self.taken += 1
+        self.beat_flags = 0
         getattr(self, "take_" + self.state)(beat)
+        if self.beat_flags:
+            self.raised.append((self.taken - 1, self.beat_flags))
+
+    def raise_flag(self, flag):
+        """Set a stream flag, and note it against the beat taken, set already or not."""
+        self.error |= flag
+        self.beat_flags |= flag
 
     def take_header(self, beat):
         signature = beat.data >> 8 & 0xFFFFFF
@@ -217,7 +237,7 @@ class Engine:
         elif packet_type == KERNEL_TYPE:
             self.kernel_valid = False
             if beat.last:
-                self.error |= KERNEL_LENGTH
+                self.raise_flag(KERNEL_LENGTH)
             else:
                 self.state = "kernel"
 
@@ -227,7 +247,7 @@ class Engine:
         elif not self.kernel_valid:
             self.drop(beat, NO_KERNEL)
         elif beat.last:
-            self.error |= JOB_SHORT
+            self.raise_flag(JOB_SHORT)
 
         # start a job
         else:
@@ -236,7 +256,7 @@ class Engine:
             self.state = "job"
 
     def drop(self, beat, flag):
-        self.error |= flag
+        self.raise_flag(flag)
         self.state = "header" if beat.last else "drop"
 
     def take_drop(self, beat):
@@ -265,7 +285,7 @@ class Engine:
             else:
                 self.drop(beat, KERNEL_LENGTH)
         elif beat.last:
-            self.error |= KERNEL_LENGTH
+            self.raise_flag(KERNEL_LENGTH)
             self.state = "header"
 
     def take_job(self, beat):
@@ -282,7 +302,7 @@ class Engine:
             self.run_job()
             self.state = "header" if beat.last else "long"
         elif beat.last:
-            self.error |= JOB_SHORT
+            self.raise_flag(JOB_SHORT)
             self.run_job()
             self.state = "header"
 
@@ -295,6 +315,12 @@ class Engine:
             intensities = output_row(rows, y, self.taps, self.weights, self.lanes)
             self.output += result_beats(intensities)
             self.rows_done = (self.rows_done + 1) & COUNT_MASK
+            if self.full_scale and INTENSITY_MAX in intensities:
+                self.error |= FULL_SCALE
+
+        # note where a job that gave rows ends, in both streams, and ERROR then
+        if len(rows) >= WINDOW_ROWS:
+            self.jobs.append(Job(self.taken - 1, len(self.output), self.error))
         return len(rows) >= WINDOW_ROWS
 
     def run_job(self):
@@ -310,10 +336,15 @@ class Engine:
             self.run_passes()
 
 
-def run(beats, lanes):
-    """Output beats and final ERROR, ROWS_DONE and JOBS_DONE of a stream."""
-    engine = Engine(lanes)
+def run(beats, lanes, full_scale=False):
+    """Output beats and final ERROR, ROWS_DONE and JOBS_DONE of a stream.
+
+    Also the stream flags that each beat raises, as (beat, flags), and the end of each job that
+    gave rows, as its last input beat, the output beats up to its last row and ERROR then.
+    """
+    engine = Engine(lanes, full_scale)
     for beat in beats:
         engine.take(beat)
     engine.finish()
-    return Result(engine.output, engine.error, engine.rows_done, engine.jobs_done)
+    return Result(engine.output, engine.error, engine.rows_done, engine.jobs_done,
+                  engine.raised, engine.jobs)
