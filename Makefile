@@ -75,7 +75,8 @@ build/stamps/%.sha: FORCE
 include tools/tools.mk
 include flow/eco.mk
 include flow/stages.mk
--include flow/scan.mk flow/checks.mk flow/handoff.mk tests/lane_gates/lane_gates.mk tests/window_survivor/window_survivor.mk
+-include flow/scan.mk flow/checks.mk flow/handoff.mk tests/lane_gates/lane_gates.mk tests/window_survivor/window_survivor.mk \
+	tests/full_scale/full_scale.mk
 
 # Synthesis
 SYNTH_INPUTS = tools/synth.tcl tools/tools.mk
@@ -170,7 +171,7 @@ floorplan-lane_tile: $(TILE_PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
 # The derivatives' benches and clock-gate test, beside release 1.0's steps in CI: STEP-VARIANT runs STEP for VARIANT
-VARIANT_STEPS = bench-l6 lane-gates-l6 bench-l6eco
+VARIANT_STEPS = bench-l6 lane-gates-l6 bench-l6eco full-scale-mutants-l6eco
 .PHONY: $(VARIANT_STEPS)
 $(VARIANT_STEPS):
 	$(MAKE) --no-print-directory VARIANT=$(lastword $(subst -, ,$@)) $(@:%-$(lastword $(subst -, ,$@))=%)

@@ -16,6 +16,10 @@ threads=${PNR_THREADS:-8}
 signoff_jobs=${SIGNOFF_JOBS:-8}
 signoff_flags=${SIGNOFF_FLAGS:-}
 own_steps="scan-lane_tile scan-aerial_engine four-state flat-timing targets lane-gates handoff"
+eco_steps=
+if [ "$variant" = l6eco ]; then
+    eco_steps=full-scale
+fi
 
 # Start the run folder with the commit it builds
 rm -rf "$run"
@@ -68,11 +72,14 @@ if step layout make --no-print-directory route-lane_tile gds-lane_tile views-lan
     step targets make --no-print-directory targets
     step lane-gates make --no-print-directory lane-gates
     step handoff make --no-print-directory handoff handoff-check PNR_THREADS=4
+    if [ -n "$eco_steps" ]; then
+        step full-scale make --no-print-directory full-scale-mutants
+    fi
     wait $signoff_chain
 else
-    skip feed-points signoff-lane_tile signoff-aerial_engine $own_steps
+    skip feed-points signoff-lane_tile signoff-aerial_engine $own_steps $eco_steps
 fi
 
 # Summarize every verdict
-python3 scripts/signoff_summary.py "$run" --build "$build" --package "$package" \
+python3 scripts/signoff_summary.py "$run" --build "$build" --package "$package" ${eco_steps:+--eco} \
     --names "$(basename "$tile_config" .toml)" "$(basename "$top_config" .toml)"
