@@ -29,6 +29,21 @@ aerial_engine_l6,setup_slack_ns,0.04828
 aerial_engine_l6,synth_cells,10547
 aerial_engine_l6,timed_endpoints,15812
 aerial_engine_l6,wire_length_um,189163
+aerial_engine_l6_eco,bench_cycles_per_source_point,256
+aerial_engine_l6_eco,bench_pixels_per_pass,48
+aerial_engine_l6_eco,cell_area_um2,2216.22
+aerial_engine_l6_eco,core_area_um2,142033
+aerial_engine_l6_eco,die_area_um2,143766
+aerial_engine_l6_eco,excepted_endpoints,344
+aerial_engine_l6_eco,exceptions,18
+aerial_engine_l6_eco,hold_slack_ns,0.011325
+aerial_engine_l6_eco,max_delays_ns,0.8888
+aerial_engine_l6_eco,period_ns,0.8888
+aerial_engine_l6_eco,power_mw,154.442
+aerial_engine_l6_eco,setup_slack_ns,0.048238
+aerial_engine_l6_eco,synth_cells,10598
+aerial_engine_l6_eco,timed_endpoints,15828
+aerial_engine_l6_eco,wire_length_um,192165
 lane_tile,bench_cycles_per_source_point,256
 lane_tile,bench_pixels_per_pass,32
 lane_tile,cell_area_um2,5053.52
