@@ -60,3 +60,31 @@ $(ECO_PICTURE): $(B)/aerial_engine/final.def $(TILE_VIEWS) $(call CONTENT,script
 endif
 
 .PHONY: eco
+
+# The ECO's RTL patch with FULL_SCALE at 0 must synthesize to the released tops, byte for byte. Each release's
+# package gets FULL_SCALE, the patch goes onto a copy of rtl/, and the top is synthesized beside the release's own.
+NEUTRAL = build/eco_neutral
+NEUTRAL_FULL_SCALE = 0
+NEUTRAL_RELEASES = 1.0 1.1
+NEUTRAL_PACKAGE_1.0 = rtl/engine_config.sv
+NEUTRAL_PACKAGE_1.1 = rtl/l6/engine_config.sv
+
+.PHONY: eco-neutral
+$(NEUTRAL_RELEASES:%=$(NEUTRAL)/%/1_synth.v): RTL_aerial_engine = $(NEUTRAL)/$*/engine_config.sv \
+	$(addprefix $(NEUTRAL)/$*/rtl/,$(notdir $(filter-out $(RTL_PACKAGE_FILES),$(sort $(wildcard rtl/*.sv)))))
+$(NEUTRAL_RELEASES:%=$(NEUTRAL)/%/1_synth.v): $(NEUTRAL)/%/1_synth.v: eco/full_scale_rtl.patch FORCE
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp -r rtl $(@D)/
+	@patch --quiet --no-backup-if-mismatch -p1 -d $(@D) < eco/full_scale_rtl.patch
+	@sed "s/^endpackage/  localparam bit FULL_SCALE = 1'b$(NEUTRAL_FULL_SCALE);\n\nendpackage/" $(NEUTRAL_PACKAGE_$*) > $(@D)/engine_config.sv
+	$(call SYNTH,aerial_engine,$(@D),)
+
+eco-neutral: $(NEUTRAL_RELEASES:%=$(NEUTRAL)/%/1_synth.v)
+	@for release in $(NEUTRAL_RELEASES); do \
+		case $$release in 1.0) variant=;; 1.1) variant=l6;; esac; \
+		$(MAKE) --no-print-directory VARIANT=$$variant synth-aerial_engine > /dev/null || exit 1; \
+		released=build$${variant:+/$$variant}/aerial_engine/1_synth.v; \
+		if cmp -s $(NEUTRAL)/$$release/1_synth.v $$released; then \
+			echo "eco-neutral: release $$release's top synthesizes from the patched RTL to $$released, byte for byte"; \
+		else echo "eco-neutral: release $$release's top from the patched RTL DIFFERS from $$released"; exit 1; fi; \
+	done
