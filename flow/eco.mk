@@ -49,6 +49,9 @@ $(B)/aerial_engine/final.odb: $(ECO_START) $(ECO_BASE)/aerial_engine/final.def $
 
 eco: $(B)/aerial_engine/final.def
 
+# Synthesize the patched top too, which sign-off proves the ECO'd layout equal to
+route-aerial_engine: $(B)/aerial_engine/1_synth.v
+
 # Draw the top with the added cells marked, and the two areas that the ECO worked in
 ECO_PICTURE = $(PICTURES)/aerial_engine_eco.png
 $(ECO_PICTURE): $(B)/aerial_engine/final.def $(TILE_VIEWS) $(call CONTENT,scripts/eco_picture.tcl)
