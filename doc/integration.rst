@@ -883,3 +883,89 @@ the registers. On 1.1 bit 6 stays 0 even when intensities clamp, so software
 that relies on the flag must know that the engine is release 1.2. In release
 1.2 the registers read ``apb_pwdata`` up to bit 6, where 1.0 and 1.1 read
 only bits 0 to 5 (see APB under Pins).
+
+How release 1.2 was made
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is a functional ECO on release 1.1's routed top, not a new place
+and route. Its tiles are 1.1's, with the same layout, views and sign-off run
+(``lane_tile_l6``). The ECO starts from 1.1's routed top as ``make VARIANT=l6``
+builds it from the committed files, the layout that ``make layouts-1.1``
+compares with a fresh build of commit fa05856, and ends in a new routed top in
+``build/l6eco/``. The figures below come from run E1, which the release run
+E4 (commit 5c55bf8) repeats byte for byte.
+
+The released RTL stays as it is. ``make VARIANT=l6eco`` copies ``rtl/`` and
+``tb/`` and applies the patches in ``eco/`` to the copies. The RTL patch
+builds the flag only where the configuration package sets FULL_SCALE, and the
+variant's package, ``rtl/l6eco/engine_config.sv``, sets it with LANES = 6.
+With FULL_SCALE at 0 the patched top synthesizes to the netlists of releases
+1.0 and 1.1, byte for byte (``make eco-neutral``, run S1). The patched top is synthesized again, and the
+sign-off command proves the ECO'd layout equal to that netlist and to the
+patched RTL (its ``equiv`` and ``rtl`` checks).
+
+The ECO netlist, ``eco/full_scale_eco.v``, was written by hand, gate by gate,
+and is generated from ``eco/full_scale_eco.py``. A cone copied from the
+resynthesized top would also have duplicated the read data's bit 6 and the
+clear launch, and left their old gates to be removed, which the frozen
+placement does not allow. The hand-written edits work on the registers and
+ports of the routed top instead, on their inverted outputs, since every
+flip-flop there is a scan flop with only QN. They add 69 cells:
+
+==========================  =====  =============================================
+part                        cells  placed
+==========================  =====  =============================================
+full-word detection         43     beside the output register, east edge
+FULL_SCALE register         5      beside ``m_axis_tvalid``'s register
+clear of bit 6              2      beside the clear acknowledge, west end
+ERROR address and launch    8      beside the APB registers, with an input
+                                   buffer at ``apb_pwdata[6]``'s pin
+clear mask bit 6            5      beside ``clear_mask[5]``
+synchroniser of the flag    3      beside ``clear_mask[5]``
+read data bit 6             3      in front of ``apb_prdata[6]``'s register
+==========================  =====  =============================================
+
+The four new registers are scan flops, stitched into the chains of their
+clocks: the flag into the first ``clk`` chain ahead of ``m_axis_tvalid``'s
+register (8,804 flops become 8,805), and the mask bit and the synchroniser's
+two stages into the ``pclk`` chain ahead of ``clear_mask[5]`` (194 become
+197). Each joins the leaf clock net of its neighbour, so the clock trees keep
+their cells, places and other sinks.
+
+The ECO stage, ``flow/eco.tcl`` (``make VARIANT=l6eco eco``), takes the fill
+out, places each new cell in free sites next to a named neighbour with every
+start cell locked (at most 1.8 um from it), and reroutes the touched nets by
+incremental global routing and detailed routing. It then repairs slew, setup
+and hold with every start cell and every untouched net marked do-not-touch.
+That added 12 buffers: five on the clear of bit 6 and five on the flag's way
+to its synchroniser, both of which cross the die (about 470 um), and two for
+hold between ``m_axis_tready`` and the flag. It routes again, fills, and
+writes the DEF, a list of the added cells and the rerouted nets, and its
+timing. ``runs/pictures/l6eco/aerial_engine_eco.png`` shows the added cells
+and their wires alone, with close-ups of the output and register areas.
+
+The sign-off command's ``frozen`` check holds pins, pin order, outline,
+placement and clock tree to 1.1's routed top. The four new registers are
+listed as new clock sinks under ``except``, and nothing else is.
+
+==========================  ============  ============
+figure                      1.1 (D2)      1.2 (E1)
+==========================  ============  ============
+cells added                 \-            81
+cells moved or removed      \-            0
+cells resized               \-            0
+nets rerouted               \-            247
+setup at SS                 +48.3 ps      +48.2 ps
+hold at FF                  +11.3 ps      +11.3 ps
+flat setup at SS            +15.3 ps      +15.3 ps
+flat hold at FF             +7.5 ps       +7.5 ps
+drop, VDD                   1.48%         1.48%
+drop, VSS                   1.35%         1.35%
+top's own cells, routed     15,577        15,658
+power at TT                 154.4 mW      154.4 mW
+==========================  ============  ============
+
+The new crossings meet their bound of 888.8 ps with +176 ps (clear mask bit 6
+to the flag) and +238 ps (the flag to its synchroniser) at SS. The hand-off
+check's path out through ``m_axis_tvalid`` reads 21 ps less setup slack than
+in 1.1, since the flag's logic reads that register's output.

@@ -11,7 +11,10 @@ Release 1.0 is commit 4f503c3, signed off by run R4 from a clean clone.
 Release 1.1, the six-lane derivative (``make VARIANT=l6``), is commit
 fa05856, signed off by run D2 from a clean clone; run R5 rebuilt 1.0's
 layouts in the same clone and found their DEF and GDS equal to what commit
-4f503c3 builds.
+4f503c3 builds. Release 1.2, the full-scale flag as an ECO on 1.1's routed
+top (``make VARIANT=l6eco``), is commit 5c55bf8, signed off by run E4 from a
+clean clone after the first run E1; runs R8 and R9 rebuilt 1.0's and 1.1's
+layouts in the same clone and found them equal to what their commits build.
 
 RTL freeze: the RTL is frozen at commit 5897797, after the changes that the
 runs called for: the magnitude unit's squares registered in two halves
@@ -341,3 +344,135 @@ a reason from a report, a review or a failing test.
      - \-
      - \-
      - ``release_d2.rst``
+   * - X1
+     - 78f744b, trial stage
+     - ``aerial_engine`` at LANES 6, release 1.2
+     - the ECO stage on 1.1's routed top, the edits alone, then a repair round
+     - -301.9, +38.4 after repair
+     - -503.8, 0 after repair
+     - +0.9 (FF), +11.9 after repair
+     - 0
+     - 0
+     - \-
+     - ``eco_e1.rst``
+   * - X2
+     - 78f744b, trial stage
+     - ``aerial_engine`` at LANES 6, release 1.2
+     - sign-off of logic, timing and layout: a gate and a net of one name, and an unbuffered input
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``eco_e1.rst``
+   * - X3
+     - ef0ddb8
+     - ``aerial_engine`` at LANES 6, release 1.2
+     - sign-off of logic, timing, layout and decks: only the four new clock sinks in ``frozen``
+     - +48.2
+     - 0
+     - +11.3 (FF)
+     - \-
+     - 0
+     - \-
+     - ``eco_e1.rst``
+   * - E1
+     - 8fb5864
+     - both levels, release 1.2
+     - ``make signoff VARIANT=l6eco`` with ``--record``, SIGNOFF PASS at both levels
+     - +38.4
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 97458 with macros (69%)
+     - ``eco_e1.rst``
+   * - EF1
+     - 8fb5864
+     - flat, release 1.2
+     - flat timing in ``make signoff VARIANT=l6eco``
+     - +15.3
+     - 0
+     - +7.5 (FF)
+     - \-
+     - \-
+     - \-
+     - ``eco_e1.rst``
+   * - S1
+     - 9efaf57
+     - ``aerial_engine`` of 1.0 and 1.1
+     - ``make eco-neutral``: the RTL patch with FULL_SCALE at 0 synthesizes both tops byte for byte
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``eco_e1.rst``
+   * - E2
+     - fae9394
+     - both levels, release 1.2
+     - ``make signoff VARIANT=l6eco`` with the release bars from a clean clone, stopped: no lock beside the clone, so ``lock`` was not applicable
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release_e4.rst``
+   * - E3
+     - fae9394
+     - both levels, release 1.2
+     - the same from a clean clone: top failed gatesim, size, equiv and record, as no target built the patched top's synthesis
+     - +38.4
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 97458 with macros (69%)
+     - ``release_e4.rst``
+   * - R6, R7
+     - fae9394
+     - both levels of 1.0 and of 1.1
+     - ``make layouts-1.0`` and ``make layouts-1.1`` in E3's clone
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release_e4.rst``
+   * - E4
+     - 5c55bf8
+     - both levels, release 1.2
+     - ``make signoff VARIANT=l6eco`` with the release bars from a clean clone, release 1.2
+     - +38.4
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 97458 with macros (69%)
+     - ``release_e4.rst``
+   * - EF4
+     - 5c55bf8
+     - flat, release 1.2
+     - flat timing in ``make signoff VARIANT=l6eco``
+     - +15.3
+     - 0
+     - +7.5 (FF)
+     - \-
+     - \-
+     - \-
+     - ``release_e4.rst``
+   * - R8, R9
+     - 5c55bf8
+     - both levels of 1.0 and of 1.1
+     - ``make layouts-1.0`` and ``make layouts-1.1`` in E4's clone
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release_e4.rst``

@@ -7,7 +7,7 @@ wide over a 128-bit AXI4-Stream input, and returns one row of 32-bit
 intensities for every 16 mask rows on a 128-bit AXI4-Stream output, with APB
 registers for control and status. It is built on ASAP7 at 1.125 GHz as eight
 hardened lane tiles (`lane_tile`) under a top (`aerial_engine`) with its own
-logic and eight SRAMs. Two configurations are built from the same RTL:
+logic and eight SRAMs. Three releases are built from the same RTL:
 
 - **Release 1.0, commit 4f503c3**: four lanes a tile (`LANES = 4`, the width
   that the sizing rule chose in run T1), 32 pixels a pass, 272,783 cells
@@ -23,25 +23,42 @@ logic and eight SRAMs. Two configurations are built from the same RTL:
   and `aerial_engine_l6` (30 checks passed). In the same clone
   `make layouts-1.0` (run R5) rebuilt 1.0's layouts, whose DEF and GDS equal
   those that commit 4f503c3 builds.
+- **Release 1.2, commit 5c55bf8**: release 1.1 with ERROR bit 6, FULL_SCALE,
+  which tells software that an intensity left the engine at 2^32 - 1. It is
+  made as a functional ECO on 1.1's routed top, with 1.1's tiles and their
+  layout unchanged: 81 cells added, no start cell moved, removed or resized,
+  and 247 nets rerouted. `make signoff VARIANT=l6eco SIGNOFF_FLAGS=--release`
+  on a fresh clone of that commit with an empty build folder (run E4) ended in
+  `SIGNOFF PASS` with the release bars for `lane_tile_l6` (27 checks passed)
+  and `aerial_engine_l6_eco` (31 checks passed). In the same clone
+  `make layouts-1.0` (run R8) and `make layouts-1.1` (run R9) found the DEF
+  and GDS of both earlier releases equal to those that their commits build.
 
-At both releases the top's `levels` check read the tile's run, nothing is on a
-pending list, and every check of the project's own passed on the same
-layouts, where `make handoff` also wrote the hand-off views. Between the
-two releases the make files, scripts and checks changed for the derivative,
-and run R5 shows that 1.0's layouts stay those of commit 4f503c3; commits
-after release 1.1 change only documents. The integration notes are in
-[doc/integration.rst](doc/integration.rst), with a section for 1.1.
+At every release the top's `levels` check read the tile's run, nothing is on a
+pending list, and every check of the project's own passed on the same layouts,
+where `make handoff` also wrote the hand-off views. Between the releases the
+make files, scripts and checks changed for the derivatives, and runs R5, R8
+and R9 show that 1.0's and 1.1's layouts stay those of their commits. Commits
+after release 1.2 change only documents and run records. The integration notes
+are in [doc/integration.rst](doc/integration.rst), with a section for 1.1 and
+one for 1.2, on the register change and on how the ECO was made.
 
 ![routed top level, release 1.0](runs/pictures/aerial_engine_routed.png)
 
 ![routed top level, release 1.1](runs/pictures/l6/aerial_engine_routed.png)
+
+![the cells that the ECO added to the top, release 1.2, with their wires alone](runs/pictures/l6eco/aerial_engine_eco.png)
 
 **RTL freeze** is declared at commit 5897797, the last RTL change, which wired
 the tiles' scan chains in the top's RTL after sign-off's equivalence checks
 failed on them (run R1). A later RTL change needs a reason from a report, a
 review or a failing test. The derivative changed no RTL file: it reads its
 own configuration package, `rtl/l6/engine_config.sv`, in place of
-`rtl/engine_config.sv`.
+`rtl/engine_config.sv`. Release 1.2's RTL change, asked for by the
+inspector's software (review table, Change requests), is a patch,
+`eco/full_scale_rtl.patch`, that make applies to a copy of `rtl/` for
+`VARIANT=l6eco`, so `rtl/` still builds 1.0 and 1.1 as released; the bench's
+change is a patch on a copy of `tb/` in the same way.
 
 ## Targets and results
 
@@ -125,6 +142,40 @@ sign-off command's console output of both levels is in
 [runs/signoff_d2.rst](runs/signoff_d2.rst); the derivative's placed and
 routed pictures are in `runs/pictures/l6/`.
 
+### Release 1.2, the full-scale flag (LANES = 6, an ECO on 1.1)
+
+Every figure below comes from the release run E4 (commit 5c55bf8), recorded
+in [runs/release_e4.rst](runs/release_e4.rst), whose layouts and sign-off
+figures equal those of the first run E1 (commit 8fb5864,
+[runs/eco_e1.rst](runs/eco_e1.rst)). The tile is 1.1's, with D2's figures
+above; the rows here are the top's and the engine's.
+
+| target | specification | measured |
+|---|---|---|
+| the change | ERROR bit 6, FULL_SCALE, as a functional ECO on 1.1's routed top | 69 cells from the ECO netlist and 12 repair buffers added; 0 start cells moved, removed or resized; 247 nets rerouted (sign-off's `frozen`) |
+| frozen layout | pins, pin order, outline, placement and clock tree of 1.1's top | all five unchanged; the four new registers are the only new clock sinks (`frozen`, E4) |
+| equivalence | the layout equal to the resynthesized patched RTL and to the RTL | sign-off's `equiv` and `rtl` checks pass (E4) |
+| core clock, top | 888.8 ps at every corner, both modes | setup +48.2 ps, hold +11.3 ps at FF (1.1: +48.3 and +11.3) |
+| core clock, flat | the engine timed flat | setup +15.3 ps; hold +20.0 ps at SS, +7.5 ps at FF, as in 1.1 (EF4) |
+| accumulator loops | each of the 96 loops, no exception | worst setup +30.2 ps, hold +119.5 ps at SS and +54.9 ps at FF, as in 1.1 (EF4) |
+| new crossings | 888.8 ps, as the other crossings | clear mask bit 6 into the flag +176.1 ps, the flag into its synchroniser +238.0 ps at SS |
+| throughput | at most 256 cycles per source point | 256 (bench `test=workload`) |
+| pixels per pass | 48 | 48 |
+| bit-exact output and ERROR | the model after every job | every bench run passes on the RTL and on the netlists, with ERROR compared after each job |
+| top's own logic | ceiling 24,000 cells | 10,598 synthesized; 15,658 routed |
+| static IR drop | 2.2% at the top | 1.48% (VDD), 1.35% (VSS), as in 1.1 |
+| SLVT share | at most 32% of cells | top 4.8%, engine 6.1% |
+| scan | every chain shifts, the new registers on chains of their clocks | top chains of 8,792 to 8,805 flops and 197 (1.1: 194); the first `clk` chain has 8,805 (8,804) |
+| coverage | 90% of lines and branches | 99.7% of lines and 99.2% of branches at the top |
+| mutants | 85% of 30, 70% of 20 in control | top 100% and 95.0%; ten faults of the flag's logic caught by `make full-scale-mutants` |
+| power | recorded | top 154.4 mW on the bench's workload at TT |
+| sign-off | SIGNOFF PASS at both levels | `lane_tile_l6` SIGNOFF PASS; `aerial_engine_l6_eco` SIGNOFF PASS |
+
+The sign-off command's console output of both levels is in
+[runs/signoff_e4.rst](runs/signoff_e4.rst); the picture of the added cells
+and their wires, with close-ups of the output and register areas, is in
+`runs/pictures/l6eco/`.
+
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`), the interface
@@ -135,9 +186,13 @@ LANES, the constraints of both modes, scan, clock trees, routing, fill and GDS
 at both levels, the hand-off views, flat timing with the loop report, the
 project's own target checks, the lane clock-gate test and the four-state
 simulation, all in one `make signoff` run with the release bars, for release
-1.0 and for the six-lane derivative, release 1.1.
+1.0 and for the six-lane derivative, release 1.1. For release 1.2 the same
+holds for the full-scale flag: its specification, interface and review row,
+the model and cases, the bench's checks, the ECO netlist and stage, the
+frozen layout, equivalence, the hand-off views, and the flag's own mutant
+test.
 
-Open: nothing that a check fails, at either release.
+Open: nothing that a check fails, at any release.
 
 Known weaknesses of release 1.0, none of them a failing check:
 
@@ -193,6 +248,29 @@ and the SRAMs' typical view hold for it too:
 - The drops reached leave 1.25% on VDD and 1.37% on VSS for the chip's grid,
   where the specification's shares leave nothing.
 
+Known weaknesses of release 1.2, none of them a failing check; those of 1.1
+hold for it too:
+
+- Releases 1.1 and 1.2 read the same ID, so software cannot tell from the
+  registers whether bit 6 exists. The change request asked for the flag
+  alone, so the ID was left as it is (integration notes, Releases).
+- The flag covers the whole engine, not one image: it tells that some word
+  of 2^32 - 1 was taken since the last clear, not which image it belonged to.
+- The sign-off command's draw of 30 mutants put none in the flag's logic;
+  the project's `make full-scale-mutants` catches all ten of its own faults
+  there. The bench's new tests run inside the saturation run, since a bench
+  may have twelve runs and the variant had twelve.
+- An APB reset while a clear crosses abandons the clear, and whether the
+  core applied it is not pinned down by the bench, for bit 6 as for the
+  others; the integration notes tell software to repeat the write.
+- The flag's logic reads the output register's `m_axis_tvalid`, so the
+  hand-off check's path out through that port has 21.0 ps less setup slack
+  than in 1.1 (+672.7 ps). The shift mode's worst path is now the new
+  crossing from the clear mask into the flag, +176.1 ps against its bound.
+- The sign-off command counts 247 rerouted nets, four more than the ECO
+  stage rerouted on purpose: the router redrew a few nets beside the new
+  cells, which the stage does not hold.
+
 ## Using it
 
 You need the installed tools of this machine: the ASAP7 platform of
@@ -213,8 +291,10 @@ illegal macros, unconnected supplies), proves the placed netlist equal to the
 RTL, holds the placed tile to the floorplan and scan targets, synthesizes the
 top, and runs the early sign-off checks at both levels, all for release 1.0.
 For the six-lane derivative it runs the lock, design, bench, coverage and
-mutant checks on its cases and the lane clock-gate test. It takes about 14
-minutes on 15 cores. `.ci/run` installs what it needs and calls it.
+mutant checks on its cases and the lane clock-gate test, and for release 1.2
+the same sign-off checks on its patched RTL and bench and the full-scale
+mutant test. It takes about 20 minutes on 15 cores. `.ci/run`
+installs what it needs and calls it.
 
 To rebuild both levels from the committed files and sign them off:
 
@@ -245,7 +325,19 @@ which writes its summary to `build/l6/signoff_run/summary.txt`, and
 
 rebuilds 1.0's layouts and compares their DEF and GDS with the digests of what
 commit 4f503c3 builds (`runs/release_1.0_layouts.txt`; a GDS is compared
-without the dates that its writer stamps into its headers).
+without the dates that its writer stamps into its headers). `make layouts-1.1`
+does the same for 1.1 against a fresh build of commit fa05856
+(`runs/release_1.1_layouts.txt`).
+
+`VARIANT=l6eco` selects release 1.2. It takes the tile and the ECO's start,
+1.1's routed top, from `build/l6/` through a make of `VARIANT=l6`, builds
+copies of `rtl/` and `tb/` with the patches in `eco/`, reads
+`rtl/l6eco/engine_config.sv`, the cases in `tests/cases_l6eco/` and the
+configurations `signoff/lane_tile_l6.toml` and
+`signoff/aerial_engine_l6_eco.toml`, and builds into `build/l6eco/`.
+`make eco VARIANT=l6eco` runs the ECO stage, and the release run is
+
+    make signoff VARIANT=l6eco SIGNOFF_FLAGS=--release
 
 Other targets:
 
@@ -264,7 +356,10 @@ Other targets:
 | `make window-survivor` | a probe: runs every bench run on the window's beat-4 survivor and reports how many catch it and the highest beat that reaches a tile |
 | `make placed-paths` | names the placed tile's tap path into the lanes' multipliers and every field-accumulator loop with its slack |
 | `make placed-pictures` | draws both placed levels into the variant's pictures |
-| `make layouts-1.0` | rebuilds release 1.0's layouts and compares them with commit 4f503c3's |
+| `make layouts-1.0`, `make layouts-1.1` | rebuild a release's layouts and compare them with those of its commit |
+| `make eco VARIANT=l6eco` | the ECO stage on 1.1's routed top, with `gds-aerial_engine` its GDS |
+| `make eco-neutral` | applies the RTL patch with FULL_SCALE at 0 and checks that both earlier tops synthesize from it byte for byte |
+| `make full-scale-mutants VARIANT=l6eco` | runs the bench's full-scale run on the patched RTL and sees it fail on ten faults of the flag's logic |
 | `make handoff` | writes the hand-off views and their manifest into `build/handoff/` |
 | `make handoff-check` | reads the top's LEF and Liberty as an integrator would, times a path into and out of the engine, and compares pins with the netlist; `make handoff-check-broken` runs it on a LEF with a pin removed, which must fail |
 | `make tile-context` | times tile paths alone, on the tile's view at the top and flat, after a sign-off run of each level |
@@ -276,9 +371,10 @@ rebuilt when the content of its inputs changes.
 
 | folder | content |
 |---|---|
-| `rtl/` | SystemVerilog of both levels, one module per file; `rtl/l6/` holds the derivative's configuration package |
-| `designs/` | the design descriptions of the tile and of the derivative's levels, beside `design.json` of the top |
-| `tb/`, `tests/` | the testbench, its SRAM and clock-gate models, the generated cases of each width, the four-state test, the lane clock-gate test and the window-survivor probe |
+| `rtl/` | SystemVerilog of both levels, one module per file; `rtl/l6/` and `rtl/l6eco/` hold the derivatives' configuration packages |
+| `eco/` | release 1.2's patches to the RTL and the bench, and its ECO netlist with the script that writes it |
+| `designs/` | the design descriptions of the tile and of the derivatives' levels, beside `design.json` of the top |
+| `tb/`, `tests/` | the testbench, its SRAM and clock-gate models, the generated cases of each width and of release 1.2, the four-state test, the lane clock-gate test, the full-scale mutants and the window-survivor probe |
 | `model/` | the reference model and the case generator |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
 | `flow/`, `scripts/` | the stage scripts and make rules, and the project's own checks |
