@@ -13,7 +13,7 @@ define SYNTH
 @echo "synthesis: $(1)$(if $(3), $(3)) into $(2)"
 @mkdir -p $(2)/logs
 @DESIGN=$(1) PARAMETERS="$(3)" BUILD_DIR=$(2) SYNTH_THREADS=$(SYNTH_THREADS) SS_LIBS="$(SS_LIBS)" \
-	RTL_FILES="$(RTL_$(1))" SDC_FILE=constraints/$(1)/func.sdc BLACKBOXES="$(BLACKBOXES_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
+	RTL_FILES="$(RTL_$(1))" SDC_FILE=$(CONSTRAINTS)/$(1)/func.sdc BLACKBOXES="$(BLACKBOXES_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
 	gatesyn --run-record $(2)/logs/1_synth.json tools/synth.tcl > $(2)/logs/1_synth.log 2>&1 || { tail -20 $(2)/logs/1_synth.log; exit 1; }
 @! grep 'SDC-002' $(2)/logs/1_synth.log
 @grep 'FLOW-040' $(2)/logs/1_synth.log
