@@ -43,7 +43,7 @@ $(FLAT_SUMMARIES): export FLAT_PARASITICS_LANE_TILE = $(call CHECK_PARASITICS,la
 $(FLAT_SUMMARIES): export FLAT_PARASITICS_AERIAL_ENGINE = $(call CHECK_PARASITICS,aerial_engine)
 $(FLAT_SUMMARIES): export FLAT_TILE := $(FLAT_TILE)
 $(FLAT_SUMMARIES): $(B)/aerial_engine/flat/summary_%.txt: $(FLAT_TILE)/netlist.v $(B)/aerial_engine/flat/netlist.v \
-		$(call CONTENT,scripts/flat_timing.tcl constraints/aerial_engine/func.sdc)
+		$(call CONTENT,scripts/flat_timing.tcl $(CONSTRAINTS)/aerial_engine/func.sdc)
 	$(call FLAT_RUN,aerial_engine,flat_$*)
 $(B)/aerial_engine/flat/summary_ff.txt: | $(B)/aerial_engine/flat/summary_ss.txt
 

@@ -65,7 +65,7 @@ foreach scene {SS FF} {
 }
 
 # Read the constraints with ideal clocks
-set findings [lmap line [load_constraints constraints/$design/func.sdc] {string cat "constraints: $line"}]
+set findings [lmap line [load_constraints $constraints/$design/func.sdc] {string cat "constraints: $line"}]
 set_routing_layers -signal $min_layer-$max_layer($design) -clock $min_layer-$max_layer($design)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3*}
 
@@ -135,7 +135,7 @@ if {$design eq "aerial_engine"} {
 
 # Time the built tree, the port budgets from the registers' mean arrival
 set ::clock_tree_built 1
-lappend findings {*}[lmap line [load_constraints constraints/$design/func.sdc] {string cat "constraints: $line"}]
+lappend findings {*}[lmap line [load_constraints $constraints/$design/func.sdc] {string cat "constraints: $line"}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

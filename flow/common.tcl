@@ -6,6 +6,9 @@ set build $env(BUILD_DIR)
 set platform $env(FLOW_HOME)/platforms/asap7
 file mkdir $build/reports
 
+# Take the variant's constraints folder, the release's own by default
+set constraints [expr {[info exists env(CONSTRAINTS)] ? $env(CONSTRAINTS) : "constraints"}]
+
 # Set the routing and supply layers
 set min_layer M2
 set max_layer(lane_tile) M6

@@ -3,7 +3,7 @@
 # Load the stage before, and the constraints
 source flow/common.tcl
 load_stage 5_global_place
-set findings [lmap line [load_constraints constraints/$design/func.sdc] {string cat "constraints: $line"}]
+set findings [lmap line [load_constraints $constraints/$design/func.sdc] {string cat "constraints: $line"}]
 set_routing_layers -signal $min_layer-$max_layer($design) -clock $min_layer-$max_layer($design)
 
 # Legalize, then shorten wires

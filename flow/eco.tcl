@@ -310,7 +310,7 @@ foreach scene {SS FF} {
     define_scene $scene -liberty [dict get $scene_libraries $scene]
 }
 set ::clock_tree_built 1
-load_constraints constraints/$design/func.sdc
+load_constraints $constraints/$design/func.sdc
 set_propagated_clock [all_clocks]
 
 # Time each corner on extracted wires

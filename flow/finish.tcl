@@ -95,7 +95,7 @@ foreach scene {SS FF} {
 
 # Extract the routed wires, and time the tree at both corners
 set ::clock_tree_built 1
-lappend findings {*}[lmap line [load_constraints constraints/$design/func.sdc] {string cat "constraints: $line"}]
+lappend findings {*}[lmap line [load_constraints $constraints/$design/func.sdc] {string cat "constraints: $line"}]
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 

@@ -3,7 +3,7 @@
 # Load the netlist and its constraints
 source flow/common.tcl
 load_stage 1_synth.v
-set findings [lmap line [load_constraints constraints/$design/func.sdc] {string cat "constraints: $line"}]
+set findings [lmap line [load_constraints $constraints/$design/func.sdc] {string cat "constraints: $line"}]
 
 # Find the core site and the narrowest tap cell of the R flavour
 set db [ord::get_db]

@@ -3,7 +3,7 @@
 # Load the stage before, and the constraints
 source flow/common.tcl
 load_stage 4_scan
-set findings [lmap line [load_constraints constraints/$design/func.sdc] {string cat "constraints: $line"}]
+set findings [lmap line [load_constraints $constraints/$design/func.sdc] {string cat "constraints: $line"}]
 
 # Set the routing layers, and keep repairs off cells without a scan twin or of poor pin access
 set block [ord::get_db_block]

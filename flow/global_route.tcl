@@ -66,7 +66,7 @@ foreach scene {SS FF} {
 
 # Read the constraints on the built tree
 set ::clock_tree_built 1
-set findings [lmap line [load_constraints constraints/$design/func.sdc] {string cat "constraints: $line"}]
+set findings [lmap line [load_constraints $constraints/$design/func.sdc] {string cat "constraints: $line"}]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_layer-$max_layer($design) -clock $min_layer-$max_layer($design)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3*}

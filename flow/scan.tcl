@@ -3,7 +3,7 @@
 # Load the stage before, and the constraints
 source flow/common.tcl
 load_stage 3_power_grid
-set findings [lmap line [load_constraints constraints/$design/func.sdc] {string cat "constraints: $line"}]
+set findings [lmap line [load_constraints $constraints/$design/func.sdc] {string cat "constraints: $line"}]
 
 # Find the shift enable
 set db [ord::get_db]

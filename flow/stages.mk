@@ -16,7 +16,7 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py lane_tile $(B)/lane_tile/$(
 
 # Run each stage on the one before it, writing its database and DEF
 $(FLOW_DESIGNS:%=$(B)/%/2_floorplan.odb): $(B)/%/2_floorplan.odb: $(B)/%/1_synth.v \
-		$(call CONTENT,flow/common.tcl flow/floorplan.tcl constraints/%/func.sdc)
+		$(call CONTENT,flow/common.tcl flow/floorplan.tcl $(CONSTRAINTS)/%/func.sdc)
 	$(call PNR_RUN,$*,floorplan)
 
 $(FLOW_DESIGNS:%=$(B)/%/3_power_grid.odb): $(B)/%/3_power_grid.odb: $(B)/%/2_floorplan.odb \
@@ -161,7 +161,7 @@ feed-points-check: feed-points
 # a layout stage from scripts/, so its log lands in scripts/ beside logs/ and is moved there.
 .PHONY: placed-paths
 $(B)/lane_tile/reports/placed_paths.rpt: $(B)/lane_tile/6_detail_place.odb \
-		$(call CONTENT,flow/common.tcl scripts/placed_paths.tcl constraints/lane_tile/func.sdc)
+		$(call CONTENT,flow/common.tcl scripts/placed_paths.tcl $(CONSTRAINTS)/lane_tile/func.sdc)
 	@mkdir -p $(B)/lane_tile/scripts
 	$(call PNR_RUN,lane_tile,../scripts/placed_paths)
 	@mv $(B)/lane_tile/scripts/placed_paths.log $(B)/lane_tile/logs/placed_paths.log

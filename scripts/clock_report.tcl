@@ -8,7 +8,7 @@ puts "clock report: $design at $corner"
 
 # Time the built tree on the extracted wires
 set ::clock_tree_built 1
-load_constraints constraints/$design/func.sdc
+load_constraints $constraints/$design/func.sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 

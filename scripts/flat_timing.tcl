@@ -25,6 +25,7 @@ if {$step eq "level"} {
 set corner $env(CORNER)
 set platform $env(FLOW_HOME)/platforms/asap7
 set build $env(BUILD_DIR)
+set constraints [expr {[info exists env(CONSTRAINTS)] ? $env(CONSTRAINTS) : "constraints"}]
 set levels {lane_tile aerial_engine}
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
 set report $build/reports/flat_[string tolower $corner].rpt
@@ -61,7 +62,7 @@ if {$routed} {
 }
 
 # Read the constraints before the parasitics, since a later load is not timed until the SPEF is read again
-read_sdc constraints/aerial_engine/func.sdc
+read_sdc $constraints/aerial_engine/func.sdc
 read_spef $build/flat/parasitics.spef
 foreach tile $tiles {
     read_spef -path $tile $env(FLAT_TILE)/parasitics.spef

@@ -9,6 +9,8 @@ if {[info exists env(HANDOFF_LEF)]} {
 }
 set liberty $handoff/aerial_engine_ss.lib
 set netlist $handoff/aerial_engine.v
+# The core clock period of the engine's constraints, in ps
+set period $env(HANDOFF_PERIOD)
 
 proc fail {message} {
     puts "handoff check: FAILED, $message"
@@ -162,7 +164,7 @@ place_inst -name capture -location [list [expr {$margin + $x + 3}] [expr {$margi
 
 # Time with ideal clocks on wires estimated from the placement
 source $platform/setRC.tcl
-create_clock -name clk -period 888.8 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_input_delay 0 -clock clk [get_ports data_in]
 set_output_delay 0 -clock clk [get_ports data_out]

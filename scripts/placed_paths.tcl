@@ -4,7 +4,7 @@
 # on-chip variation and uncertainty from the constraints, wires estimated from placement, clocks ideal
 source flow/common.tcl
 load_stage 6_detail_place
-set unmatched [load_constraints constraints/$design/func.sdc]
+set unmatched [load_constraints $constraints/$design/func.sdc]
 if {[llength $unmatched]} {
     error "placed paths: constraints match nothing: [join $unmatched {; }]"
 }

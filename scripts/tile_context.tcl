@@ -6,6 +6,7 @@ set corner $env(CORNER)
 set source $env(CONTEXT_PARASITICS)
 set platform $env(FLOW_HOME)/platforms/asap7
 set build $env(BUILD_DIR)
+set constraints [expr {[info exists env(CONSTRAINTS)] ? $env(CONSTRAINTS) : "constraints"}]
 set root [file dirname $build]
 set report $build/reports/tile_context_$env(CONTEXT_NAME).rpt
 file mkdir [file dirname $report]
@@ -42,14 +43,14 @@ if {$context eq "view"} {
     read_liberty $root/lane_tile/lane_tile_[string tolower $corner].lib
     read_verilog [lindex [level_files aerial_engine] 0]
     link_design aerial_engine
-    read_sdc constraints/aerial_engine/func.sdc
+    read_sdc $constraints/aerial_engine/func.sdc
     read_spef [lindex [level_files aerial_engine] 1]
     set prefix ""
 } elseif {$context eq "tile"} {
     lassign [level_files lane_tile] netlist parasitics
     read_verilog $netlist
     link_design lane_tile
-    read_sdc constraints/lane_tile/func.sdc
+    read_sdc $constraints/lane_tile/func.sdc
     read_spef $parasitics
     set prefix ""
 } else {
@@ -57,7 +58,7 @@ if {$context eq "view"} {
         read_verilog [lindex [level_files $level] 0]
     }
     link_design -hier aerial_engine
-    read_sdc constraints/aerial_engine/func.sdc
+    read_sdc $constraints/aerial_engine/func.sdc
     read_spef [lindex [level_files aerial_engine] 1]
     foreach tile $tiles {
         read_spef -path $tile [lindex [level_files lane_tile] 1]
