@@ -3,6 +3,28 @@
 ECO_SOURCES =
 ECO_PICTURE =
 
+# Release 1.2's sources, for the ECO and for its speed grade: copies of rtl/ and tb/ with the ECO's patches, and
+# the ECO's bench cases
+ifneq ($(filter $(VARIANT),l6eco 1g25),)
+CASES = tests/cases_l6eco
+CASES_OPTIONS = --full-scale
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCES = $(B)/src/patched.sha
+RTL_DIR = $(B)/src/rtl
+TB_DIR = $(B)/src/tb
+
+# The ECO's layout scripts find the tile beside the top, so the ECO links the derivative's tile folder in
+$(ECO_SOURCES): $(call CONTENT,$(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv)) $(ECO_PATCHES))
+	@rm -rf $(B)/src && mkdir -p $(B)/src
+	cp -r rtl tb $(B)/src/
+	@for patch in $(ECO_PATCHES); do \
+		echo "eco: applying $$patch"; \
+		patch --quiet --no-backup-if-mismatch -p1 -d $(B)/src < $$patch || exit 1; \
+	done
+	$(if $(filter l6eco,$(VARIANT)),@ln -sfn ../l6/lane_tile $(B)/lane_tile)
+	@sha256sum $(ECO_PATCHES) > $@
+endif
+
 ifeq ($(VARIANT),l6eco)
 
 # The tile and the ECO's start are the derivative's, as make VARIANT=l6 builds them
@@ -11,7 +33,6 @@ T = $(ECO_BASE)
 FLOW_DESIGNS =
 SIGNOFF_CONFIG = signoff/$(1)$(if $(filter lane_tile,$(1)),_l6,_l6_eco).toml
 FEED_POINTS = signoff/aerial_engine_l6.sources.toml
-CASES_OPTIONS = --full-scale
 TOP_CHAINS_NETLIST = $(B)/aerial_engine/scan/final.v
 FOUR_STATE_TOP = $(B)/aerial_engine/scan/final.v
 PICTURE_DESIGNS = aerial_engine
@@ -19,23 +40,6 @@ PICTURE_DESIGNS = aerial_engine
 # Bring the derivative's files up to date in a make of its own
 $(ECO_BASE)/%: FORCE
 	@$(MAKE) --no-print-directory VARIANT=l6 $@
-
-# Copy rtl/ and tb/ and apply the ECO's patches. The layout scripts find the tile beside the top, so the tile's
-# folder is linked in from the derivative.
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SOURCES = $(B)/src/patched.sha
-RTL_DIR = $(B)/src/rtl
-TB_DIR = $(B)/src/tb
-
-$(ECO_SOURCES): $(call CONTENT,$(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv)) $(ECO_PATCHES))
-	@rm -rf $(B)/src && mkdir -p $(B)/src
-	cp -r rtl tb $(B)/src/
-	@for patch in $(ECO_PATCHES); do \
-		echo "eco: applying $$patch"; \
-		patch --quiet --no-backup-if-mismatch -p1 -d $(B)/src < $$patch || exit 1; \
-	done
-	@ln -sfn ../l6/lane_tile $(B)/lane_tile
-	@sha256sum $(ECO_PATCHES) > $@
 
 # Apply the ECO netlist to the derivative's routed top
 ECO_START = $(ECO_BASE)/aerial_engine/final.odb

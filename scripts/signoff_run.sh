@@ -3,7 +3,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Variant: none is release 1.0 in build/, l6 the six-lane derivative in build/l6/, l6eco its ECO in build/l6eco/
+# Variant: none is release 1.0 in build/, l6 the six-lane derivative in build/l6/, l6eco its ECO in build/l6eco/,
+# 1g25 the ECO's speed grade in build/1g25/
 variant=${VARIANT:-}
 build=build${variant:+/$variant}
 run=$build/signoff_run
@@ -16,9 +17,9 @@ threads=${PNR_THREADS:-8}
 signoff_jobs=${SIGNOFF_JOBS:-8}
 signoff_flags=${SIGNOFF_FLAGS:-}
 own_steps="scan-lane_tile scan-aerial_engine four-state flat-timing targets lane-gates handoff"
-eco_steps=
-if [ "$variant" = l6eco ]; then
-    eco_steps=full-scale
+full_scale_steps=
+if [ "$variant" = l6eco ] || [ "$variant" = 1g25 ]; then
+    full_scale_steps=full-scale
 fi
 
 # Start the run folder with the commit it builds
@@ -50,9 +51,10 @@ skip() {
     done
 }
 
-# Build both levels to GDS at a pinned thread count, the tile's views between them
+# Build both levels to GDS at a pinned thread count, the tile's views between them, and the layouts that sign-off's
+# frozen check starts from
 if step layout make --no-print-directory route-lane_tile gds-lane_tile views-lane_tile route-aerial_engine \
-        gds-aerial_engine pictures PNR_THREADS="$threads"; then
+        gds-aerial_engine pictures frozen-starts PNR_THREADS="$threads"; then
 
     # Check that the committed feed points are those of this layout
     step feed-points make --no-print-directory feed-points-check
@@ -72,14 +74,14 @@ if step layout make --no-print-directory route-lane_tile gds-lane_tile views-lan
     step targets make --no-print-directory targets
     step lane-gates make --no-print-directory lane-gates
     step handoff make --no-print-directory handoff handoff-check PNR_THREADS=4
-    if [ -n "$eco_steps" ]; then
+    if [ -n "$full_scale_steps" ]; then
         step full-scale make --no-print-directory full-scale-mutants
     fi
     wait $signoff_chain
 else
-    skip feed-points signoff-lane_tile signoff-aerial_engine $own_steps $eco_steps
+    skip feed-points signoff-lane_tile signoff-aerial_engine $own_steps $full_scale_steps
 fi
 
 # Summarize every verdict
-python3 scripts/signoff_summary.py "$run" --build "$build" --package "$package" ${eco_steps:+--eco} \
+python3 scripts/signoff_summary.py "$run" --build "$build" --package "$package" ${full_scale_steps:+--full-scale} \
     --names "$(basename "$tile_config" .toml)" "$(basename "$top_config" .toml)"

@@ -238,7 +238,7 @@ def main():
     parser.add_argument("--names", nargs=2, default=list(LEVELS), metavar=("TILE", "TOP"),
                         help="the names of the variant's sign-off configurations")
     parser.add_argument("--package", default="rtl/engine_config.sv", help="the variant's configuration package")
-    parser.add_argument("--eco", action="store_true", help="the variant is an ECO, with the full-scale mutants' step")
+    parser.add_argument("--full-scale", action="store_true", help="the variant has release 1.2's function, with the full-scale mutants' step")
     args = parser.parse_args()
     summary = Summary(args.run, args.build, args.names, args.package)
 
@@ -260,7 +260,7 @@ def main():
     parse_targets(summary)
     parse_plain(summary, "lane-gates", r"^lane-gates: all checks passed")
     parse_plain(summary, "handoff", r"^handoff check: passed")
-    if args.eco:
+    if args.full_scale:
         parse_plain(summary, "full-scale", r"^full-scale: all checks passed")
     if not commit.exists():
         summary.verdict("run", False, f"{commit} is missing")

@@ -8,14 +8,14 @@ FULL_SCALE_MUTANTS = no_ready no_valid all_words word1_stuck word2_bit0 low_bit_
 FULL_SCALE_FOLDER = $(B)/full_scale
 
 # Simulate the bench's full-scale run on RTL: $(call FULL_SCALE_SIM,RTL,LOG)
-FULL_SCALE_SIM = $(SIM) $(call SIM_TOP,aerial_engine_tb) $(1) $(BENCH_FILES) +test=$(FULL_SCALE_RUN) +cases=$(CASES) > $(2) 2>&1
+FULL_SCALE_SIM = $(SIM) $(call SIM_TOP,aerial_engine_tb) $(1) $(BENCH_FILES) +test=$(FULL_SCALE_RUN) +cases=$(CASES) $(SIM_PLUSARGS) > $(2) 2>&1
 
 # Pass on the patched RTL, then fail on every mutant of the flag's logic
 # A mutant counts as caught only where the bench itself reports a failure, so
 # that a mutant which does not build cannot pass for a caught one.
 full-scale-mutants: $(ECO_SOURCES) $(FULL_SCALE_MUTANTS:%=tests/full_scale/mutant_%.patch)
-ifneq ($(VARIANT),l6eco)
-	$(error full-scale-mutants tests release 1.2: call it with VARIANT=l6eco)
+ifeq ($(filter $(VARIANT),l6eco 1g25),)
+	$(error full-scale-mutants tests release 1.2's function: call it with VARIANT=l6eco or VARIANT=1g25)
 endif
 	@mkdir -p $(FULL_SCALE_FOLDER)
 	@echo "full-scale: run $(FULL_SCALE_RUN) on the RTL"

@@ -8,7 +8,7 @@ LANE_GATES_FOLDER = $(B)/lane_gates
 LANE_GATES_FILES = tests/lane_gates/lane_gates.sv $(LANE_GATES_MUTANTS:%=tests/lane_gates/mutant_%.patch)
 
 # Simulate the bench and the checker: $(call LANE_GATES_SIM,RTL,RUN,LOG)
-LANE_GATES_SIM = $(SIM) $(call SIM_TOP,aerial_engine_tb) $(1) $(BENCH_FILES) tests/lane_gates/lane_gates.sv +test=$(2) $(VARIANT:%=+cases=$(CASES)) > $(3) 2>&1
+LANE_GATES_SIM = $(SIM) $(call SIM_TOP,aerial_engine_tb) $(1) $(BENCH_FILES) tests/lane_gates/lane_gates.sv +test=$(2) $(VARIANT:%=+cases=$(CASES)) $(SIM_PLUSARGS) > $(3) 2>&1
 
 # Lines of a log worth showing
 LANE_GATES_SHOW = { grep -h 'ERROR:\|Error:' $(1) | head -4; grep -h '^BENCH\|^lane-gates: .*idle cycles\|^lane-gates: passed\|^lane-gates: FAILED' $(1); }
