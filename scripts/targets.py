@@ -138,12 +138,14 @@ def main():
         check("tile abstract size", tile_size is not None,
               f"{tile_size[0]:.3f} x {tile_size[1]:.3f} um" if tile_size else f"no lane_tile in {args.tile_lef}")
 
-        # Check the flavours of each level, and show the engine's as built
+        # Check the flavours of each level and of the engine as built
         tile_counts = check_flavours("tile", tile)
         top_counts = check_flavours("top", top)
         engine = {name: TILES * tile_counts[name] + top_counts[name] for name in tile_counts}
         total = sum(engine.values())
-        print(f"info  engine SLVT share: {100 * engine['SLVT'] / max(total, 1):.1f}% of {total} cells in the top and {TILES} tiles")
+        share = engine["SLVT"] / total if total else 1.0
+        check("engine SLVT share", share <= SLVT_SHARE_MAX,
+              f"{100 * share:.1f}% of {total} cells in the top and {TILES} tiles (at most {100 * SLVT_SHARE_MAX:.0f}%)")
 
         # Check the tile's fill and the channels at the top
         check_utilization(tile, sizes)
