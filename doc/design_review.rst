@@ -165,3 +165,87 @@ Change requests
      - ``test=full_scale`` (each intensity word alone, writes of 0, a full-scale beat one cycle before, in and
        after the cycle of a clear, ``presetn`` and ``rst_n``) and ``test=near_full_scale`` (every intensity at
        2^32 - 2), at ``VARIANT=l6eco``, where every bench run compares ERROR with the model after each job
+   * - C2
+     - Asked for as a 1.25 GHz speed grade of release 1.2, which is closed only at 888.8 ps. At 800 ps these are at
+       risk, each followed by what settles it:
+
+       * the 96 field-accumulator loops (run A1, sign-off, flat timing)
+       * the tap copy into the multipliers (run A1, sign-off)
+       * the multiplier stages (run A1, sign-off)
+       * the tile's ``tap_*`` inputs and ``tap_accept`` output in 280 ps, with the port registers in the skew window
+         (run A1, sign-off)
+       * the top's job queue (run A1, sign-off)
+       * the SRAM read paths on their typical view with the doubled derate (run A1, sign-off)
+       * the spine to the farthest tile (run A1, sign-off, flat timing)
+       * the stream ports at 400 and 445 ps (run A1, sign-off, hand-off)
+       * the balance of the tiles' registers against the top's (run A1, sign-off, flat timing)
+       * the crossings between ``clk`` and ``pclk`` within 800 ps (run A1, sign-off)
+       * the static drop with the SRAM power scaled to 6.7 and 4.5 mW (sign-off)
+       * the SLVT share (targets)
+       * utilization and the growth of both outlines (targets, sign-off's die figure)
+       * the held pin order (sign-off's ``frozen`` check)
+       * the bench at the new ratio of the clocks (bench, lane gates, full-scale mutants)
+     - high
+     - Release 1.3, ``make VARIANT=1g25``, places and routes release 1.2's sources afresh at 800 ps at both levels,
+       to the budgets, accumulator form, outline rule, pin order and pending rule of the specification's section
+       Speed grade. The RTL of releases 1.0 to 1.2 is unchanged.
+     - * run A1, release 1.2 timed at 800 ps (``make speed-grade-analysis``, record "Timing analysis of release
+         1.2 at 800 ps")
+       * sign-off's timing, electrical, drop and frozen checks at both levels (``make signoff VARIANT=1g25``)
+       * flat timing with all 96 loops listed (``make VARIANT=1g25 flat-timing``)
+       * targets, the SLVT share in each level and over the engine, tile utilization against 58% and the channels
+         (``make VARIANT=1g25 targets``)
+       * bench, its 12 runs at ``+period_ns=0.800`` (sign-off's ``bench`` check at the top)
+       * lane gates and full-scale mutants (``make VARIANT=1g25 lane-gates`` and
+         ``make VARIANT=1g25 full-scale-mutants``)
+       * hand-off, the consumer check on the written views (``make VARIANT=1g25 handoff-check``)
+
+       ``make signoff VARIANT=1g25`` runs all of these but run A1 on the same layouts.
+
+Speed-grade review
+------------------
+
+The plan's review of the speed grade's limits and request (Design review of
+the architecture plan, section Review of the 1.25 GHz speed grade's limits and
+request) gave three findings, S1 to S3. They are listed here as V1 to V3,
+because S1 to S3 already name the second review's findings in this document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Holding release 1.1's outlines with a goal on die area, and the tile at 58% utilization as well, left no area
+       for the sizing and buffering that the multipliers and adders need to close at 800 ps. The tile of 1.1 already
+       routed at 57.6% (run D2).
+     - high
+     - No goal on die area. Both outlines are sized for 58% as in 1.1, the top's pin order is held instead, and the
+       release record gives both die areas against 1.1's.
+     - the routed utilization and outlines in the release run (``make signoff VARIANT=1g25
+       SIGNOFF_FLAGS=--release``), from its targets check (tile utilization against 58%, channels) and sign-off's
+       die figure
+   * - V2
+     - The speed grade's locked pending row, ``*``, matches every check of every level, so a row listed under it
+       could leave ``frozen``, ``goals`` or a released level open.
+     - high
+     - It stays one row, so that a missed speed-grade item can stand open with its figure. Such an item names only a
+       timing check, the drop check or an own timing check of a speed-grade level, never ``frozen``, ``goals``,
+       ``bench``, ``equiv``, ``rtl``, ``levels`` or a released level, and a release has nothing open.
+     - the pending list at release, sign-off with ``--release`` at both levels
+       (``make signoff VARIANT=1g25 SIGNOFF_FLAGS=--release``)
+   * - V3
+     - A port budget read against the insertion delay, with ``tap_accept`` carrying the tile's insertion delay
+       within its 280 ps and the stream ports the top's, would invite an early clock at the port registers and move
+       them out of the skew window.
+     - medium
+     - Every port budget counts from the mean clock arrival at the registers, so the insertion delay cancels. The
+       port registers must lie in the skew window around that mean instead, and the tiles' registers must be
+       balanced against the top's.
+     - the port paths and the port registers' skew in run A1 (``make speed-grade-analysis``, record "Timing
+       analysis of release 1.2 at 800 ps") and in sign-off's ``slack`` and ``clocks`` checks at both levels
+       (``make signoff VARIANT=1g25``)

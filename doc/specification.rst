@@ -5,7 +5,8 @@ The aerial-image engine computes the reference image of a photomask by Abbe
 summation. You stream it a kernel set of 16 illumination source points and then
 jobs of mask rows 64 samples wide. For every 16 consecutive mask rows it
 returns one row of intensities, ``8 LANES`` pixels wide. The engine runs on
-ASAP7 with a core clock of 1.125 GHz (888.8 ps) and an APB clock of 100 MHz.
+ASAP7 with a core clock of 1.125 GHz (888.8 ps), or 1.25 GHz (800 ps) in the
+speed grade, and an APB clock of 100 MHz.
 
 It is built as a top level, ``aerial_engine``, with its own logic and eight
 SRAMs, and eight copies of one hardened tile, ``lane_tile``. The tiles stand in
@@ -101,7 +102,9 @@ counted from the job's first row. A job therefore needs at least 16 rows.
 count of the tile at trial synthesis. The value built is recorded in the ID
 register and in the README. Release 1.0 builds the value that rule chose,
 ``LANES = 4``. The planned ``LANES = 6`` is built as a derivative with its own
-configuration package and outline, release 1.1.
+configuration package and outline, release 1.1. Release 1.2 adds the flag
+FULL_SCALE to 1.1 (see Errors), and release 1.3 is 1.2 closed at a core clock
+of 1.25 GHz (see Speed grade).
 
 Work flow
 ---------
@@ -389,9 +392,10 @@ acknowledge has crossed back, so the core reads it only while it is stable.
 Timing budgets
 ~~~~~~~~~~~~~~
 
-The period is 888.8 ps, with 27 ps of setup and 8 ps of hold uncertainty, 5%
-on-chip variation on cells and nets, and 10% on the SRAMs, whose view is
-typical only. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF.
+In releases 1.0 to 1.2 the period is 888.8 ps, with 27 ps of setup and 8 ps
+of hold uncertainty, 5% on-chip variation on cells and nets, and 10% on the
+SRAMs, whose view is typical only. Setup is closed at SS (0.63 V, 100 C) and
+hold at SS and FF.
 
 ======================================  =====================  ===============
 path                                    outside the block      inside
@@ -486,3 +490,104 @@ the top's flops join at layout. ``scan_en`` has its
 own buffer tree and drives the test enable of every clock gate. Mode ``func``
 holds ``scan_en`` at 0, and mode ``shift`` holds it at 1 with both clocks at
 100 MHz. No chain ends on a synchroniser's first stage.
+
+Speed grade
+-----------
+
+Release 1.3 is release 1.2 closed at a core clock of 1.25 GHz (800 ps) at both
+levels. Its function is that of 1.2, with six lanes, 48 pixels a pass and
+FULL_SCALE in bit 6 of ERROR, at 256 cycles per source point. You build it
+with ``make VARIANT=1g25``, which places and routes both levels afresh from
+release 1.2's sources. It is not an ECO, and the RTL of releases 1.0 to 1.2 is
+not changed for it.
+
+Budgets at 1.25 GHz
+~~~~~~~~~~~~~~~~~~~
+
+The budgets hold at both levels in mode ``func`` unless the table names
+another mode.
+
+========================================  ==================================================
+budget                                    release 1.3
+========================================  ==================================================
+core clock ``clk``                        800 ps
+clock uncertainty                         27 ps setup, 8 ps hold
+both clocks in mode ``shift``             100 MHz
+APB clock ``pclk``                        100 MHz
+APB ports                                 4 ns of 10 ns outside the top
+``s_axis_`` inputs, ``m_axis_tready``     400 ps outside the top, 400 ps inside
+``m_axis_`` outputs, ``s_axis_tready``    445 ps outside the top, 355 ps inside
+tile ``tap_*`` inputs, ``tap_accept``     520 ps (65%) outside the tile, 280 ps inside
+other tile ports                          520 ps (65%) outside the tile, 280 ps inside
+crossings between ``clk`` and ``pclk``    800 ps
+reset pins to their synchronisers         800 ps
+corners                                   setup at SS, hold at SS and FF, power at TT
+on-chip variation                         0.95 and 1.05 on cells and nets, 0.90 and 1.10
+                                          on the SRAMs' typical view
+static drop                               0.8% in a tile, 2.2% at the top
+SRAM power added for the drop analysis    6.7 mW per 256x128, 4.5 mW per 256x64
+cells                                     at most 48,000 in a tile and 24,000 in the top's
+                                          own logic
+SLVT cells                                at most 32% of the cells in each level and over
+                                          the engine
+========================================  ==================================================
+
+The corners and derates are those of release 1.1 (see Timing budgets). The
+SRAM power for the drop analysis is the 6 mW and 4 mW of 1.125 GHz (see Power)
+scaled with the clock and rounded up.
+
+The stream ports keep the absolute delays that they have at 1.125 GHz,
+because the timing of the rasterizer that drives the input stream and of the
+comparator that takes the output stream does not scale with the engine's
+clock. The tile's ``tap_*`` inputs and ``tap_accept`` output take 65% of the
+period outside the tile, which leaves 280 ps for the input buffer, the wire to
+the port register and its setup. The tile's other ports (the window and result
+ports, ``res_request``, ``rst_n`` and the scan pins in mode ``func``) are given
+the same share, 520 ps. That share is a choice carried over from 1.125 GHz, not
+a figure derived from their paths.
+
+Every port budget counts from the mean clock arrival at the registers of its
+level, so the insertion delay cancels out of it. Do not give a port register
+an early clock to meet a budget. The registers on port paths must lie inside
+the skew window around that mean, and the top's clock tree must balance the
+tiles' registers, after the tile's own insertion delay, against the top's
+registers (see Clocking).
+
+Accumulators and tap latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 96 field accumulators, 12 in each tile, must close its loop in one
+800 ps cycle as one saturating carry-propagate add with its clear, and no
+timing exception covers it. A carry-save or interleaved accumulator is not
+allowed, because the clamp after every tap makes the order of the taps part of
+the result (see Field).
+
+The tap may take at most six cycles from the tile's pin to the field
+accumulators. Release 1.2's sources, which the speed grade builds, take five:
+the port register, the lane copy, two multiplier stages and the accumulator
+(see Tile).
+
+Outlines and pins
+~~~~~~~~~~~~~~~~~
+
+The floorplan script sizes both outlines from the synthesized area as for
+release 1.1 (see Floorplan), the tile for 58% utilization at 1.5:1 and the top
+at 2:1, with channels of at most 12 um. The speed grade has no goal on die
+area, so both levels can grow. The release record gives both die areas against
+those of release 1.1, 10,820 um2 for the tile and 143,766 um2 for the top (the
+project's run D2).
+
+The top keeps release 1.2's pin edges and pin order, and the tile keeps release
+1.1's pin order along its spine edge. Sign-off's ``frozen`` check holds each
+level's pin order to the routed level of that release. Pin positions move with
+the outlines.
+
+Open items
+~~~~~~~~~~
+
+Until release 1.3, an item of the speed grade that three
+well-founded attempts have missed may stand on the pending list with its best
+figure and cause. Such a row names only a timing check or the drop check of a
+speed-grade level, or one of the project's own timing checks. It never names
+``frozen``, ``goals``, ``bench``, ``equiv``, ``rtl`` or ``levels``, nor a level
+of an earlier release. A release has nothing open.
