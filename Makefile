@@ -83,7 +83,7 @@ include tools/tools.mk
 include flow/eco.mk
 include flow/speed_grade.mk
 include flow/stages.mk
--include flow/scan.mk flow/checks.mk flow/handoff.mk tests/lane_gates/lane_gates.mk tests/window_survivor/window_survivor.mk \
+-include flow/scan.mk flow/checks.mk flow/handoff.mk flow/analysis.mk tests/lane_gates/lane_gates.mk tests/window_survivor/window_survivor.mk \
 	tests/full_scale/full_scale.mk
 
 # Synthesis
