@@ -174,13 +174,48 @@ if {$design eq "lane_tile"} {
     }
     cut_rows -halo_width_x 0 -halo_width_y 0
 
-    # Place the streams at the spine, and APB and scan above the kernel store
-    set spine_pins [list [expr {$spine_bottom + 1}] [expr {$spine_top - 1}]]
-    set_io_pin_constraint -region left:[join $spine_pins -] -pin_names [get_ports {clk rst_n s_axis_*}]
-    set_io_pin_constraint -region right:[join $spine_pins -] -pin_names [get_ports {m_axis_*}]
-    set_io_pin_constraint -region top:[expr {$margin + 1}]-[expr {$sram_east - $sram_channel}] \
-        -pin_names [get_ports {pclk presetn apb_* scan_*}]
-    place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+    if {[info exists env(PIN_ORDER_DEF)]} {
+        # Hold the pins of an earlier routed top on their edges, layers and order. The spine pins move with the
+        # spine by a whole number of 0.192 um, which keeps both the M4 and the M6 pins on their tracks, and the
+        # north pins keep their x, since the SRAMs below them do not move.
+        set stream [open $env(PIN_ORDER_DEF)]
+        set text [read $stream]
+        close $stream
+        regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> old_width old_height
+        set old_width [expr {double($old_width) / $dbu}]
+        set old_height [expr {double($old_height) / $dbu}]
+        set shift [expr {round(($die_height - $old_height) / 2 / 0.192) * 0.192}]
+        set held 0
+        foreach {-> name layer x1 y1 x2 y2 x y} [regexp -all -inline \
+                {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+                $text] {
+            set centre_x [expr {($x + ($x1 + $x2) / 2.0) / $dbu}]
+            set centre_y [expr {($y + ($y1 + $y2) / 2.0) / $dbu}]
+            set size [list [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
+            if {$centre_x < 1} {
+                set location [list $centre_x [expr {$centre_y + $shift}]]
+            } elseif {$centre_x > $old_width - 1} {
+                set location [list [expr {$die_width - $old_width + $centre_x}] [expr {$centre_y + $shift}]]
+            } else {
+                set location [list $centre_x [expr {$die_height - $old_height + $centre_y}]]
+            }
+            place_pin -pin_name [string map {\\ {}} $name] -layer $layer -location $location -pin_size $size
+            incr held
+        }
+        set pin_count [llength [get_ports *]]
+        if {$held != $pin_count} {
+            lappend findings "pins: $held of $pin_count ports placed from $env(PIN_ORDER_DEF)"
+        }
+        puts [format "pins: %d held from %s, the spine's moved by %.3f um" $held $env(PIN_ORDER_DEF) $shift]
+    } else {
+        # Place the streams at the spine, and APB and scan above the kernel store
+        set spine_pins [list [expr {$spine_bottom + 1}] [expr {$spine_top - 1}]]
+        set_io_pin_constraint -region left:[join $spine_pins -] -pin_names [get_ports {clk rst_n s_axis_*}]
+        set_io_pin_constraint -region right:[join $spine_pins -] -pin_names [get_ports {m_axis_*}]
+        set_io_pin_constraint -region top:[expr {$margin + 1}]-[expr {$sram_east - $sram_channel}] \
+            -pin_names [get_ports {pclk presetn apb_* scan_*}]
+        place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+    }
 }
 
 # Insert taps at the kit's distance and at each row end

@@ -12,6 +12,10 @@ SIM_PLUSARGS = +period_ns=0.800
 # top, so both are built in makes of their own before sign-off reads them
 FROZEN_STARTS = build/l6/lane_tile/final.def build/l6eco/aerial_engine/final.def
 
+# The top's pins keep release 1.2's edges, layers and order
+$(B)/aerial_engine/2_floorplan.odb: export PIN_ORDER_DEF = build/l6eco/aerial_engine/final.def
+$(B)/aerial_engine/2_floorplan.odb: build/l6eco/aerial_engine/final.def
+
 build/l6/lane_tile/final.def: FORCE
 	@$(MAKE) --no-print-directory VARIANT=l6 $@
 build/l6eco/aerial_engine/final.def: FORCE
