@@ -186,7 +186,7 @@ if {$design eq "lane_tile"} {
         set old_height [expr {double($old_height) / $dbu}]
         set shift [expr {round(($die_height - $old_height) / 2 / 0.192) * 0.192}]
         set held 0
-        foreach {-> name layer x1 y1 x2 y2 x y} [regexp -all -inline \
+        foreach {-> name layer x1 y1 x2 y2 x y} [regexp -all -inline -- \
                 {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
                 $text] {
             set centre_x [expr {($x + ($x1 + $x2) / 2.0) / $dbu}]

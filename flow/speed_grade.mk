@@ -16,10 +16,11 @@ FROZEN_STARTS = build/l6/lane_tile/final.def build/l6eco/aerial_engine/final.def
 $(B)/aerial_engine/2_floorplan.odb: export PIN_ORDER_DEF = build/l6eco/aerial_engine/final.def
 $(B)/aerial_engine/2_floorplan.odb: build/l6eco/aerial_engine/final.def
 
+# The releases' own makes must not see the speed grade's pin order, which the top's floorplan passes on to them
 build/l6/lane_tile/final.def: FORCE
-	@$(MAKE) --no-print-directory VARIANT=l6 $@
+	@unset PIN_ORDER_DEF && $(MAKE) --no-print-directory VARIANT=l6 $@
 build/l6eco/aerial_engine/final.def: FORCE
-	@$(MAKE) --no-print-directory VARIANT=l6eco $@
+	@unset PIN_ORDER_DEF && $(MAKE) --no-print-directory VARIANT=l6eco $@
 
 endif
 
