@@ -169,7 +169,7 @@ removal (loops 16.8, tap copy 15.3, multiplier 17.1 ps).
   run R3 and the closure findings describes.
 - Magnitude unit, -68.0 ps (``power[43]`` to ``scale_terms[95]``, 20 cells, 1
   RVT, an ``AND2x2`` with fan-out 20). With every cell on its failing paths
-  SLVT, trial V1 still left -30.6 ps (``square_re`` to ``power``) and
+  SLVT, the threshold-voltage trial still left -30.6 ps (``square_re`` to ``power``) and
   -18.1 ps (``scale_terms`` to ``scaled``), so it needs RTL, another register
   split like the one that registered the squares in two halves (commit
   0bb08b7).
@@ -273,6 +273,6 @@ and only mode ``func`` at SS and FF. TT, mode ``shift``, slew, capacitance and
 fan-out limits, pulse width and the drop were not checked. The tile's views
 are release 1.2's, written at its own constraints, and were not written
 again. The layout tool's joint timing of gate inputs was left on, as in the
-flow. Trial V1 covered the tile only, with no top and no layout. Every figure
+flow. The threshold-voltage trial covered the tile only, with no top and no layout. Every figure
 here rests on the SRAMs' typical-only view and is an estimate where an SRAM
 is on the path.

@@ -14,6 +14,21 @@ aerial_engine,setup_slack_ns,0.101362
 aerial_engine,synth_cells,10486
 aerial_engine,timed_endpoints,15812
 aerial_engine,wire_length_um,185881
+aerial_engine_1g25,bench_cycles_per_source_point,256
+aerial_engine_1g25,bench_pixels_per_pass,48
+aerial_engine_1g25,cell_area_um2,2203.97
+aerial_engine_1g25,core_area_um2,144345
+aerial_engine_1g25,die_area_um2,146092
+aerial_engine_1g25,excepted_endpoints,344
+aerial_engine_1g25,exceptions,18
+aerial_engine_1g25,hold_slack_ns,0.011442
+aerial_engine_1g25,max_delays_ns,0.8
+aerial_engine_1g25,period_ns,0.8
+aerial_engine_1g25,power_mw,172.909
+aerial_engine_1g25,setup_slack_ns,0.026739
+aerial_engine_1g25,synth_cells,10596
+aerial_engine_1g25,timed_endpoints,15828
+aerial_engine_1g25,wire_length_um,191881
 aerial_engine_l6,bench_cycles_per_source_point,256
 aerial_engine_l6,bench_pixels_per_pass,48
 aerial_engine_l6,cell_area_um2,2206.89
@@ -58,6 +73,20 @@ lane_tile,setup_slack_ns,0.023454
 lane_tile,synth_cells,29220
 lane_tile,timed_endpoints,29040
 lane_tile,wire_length_um,135258
+lane_tile_1g25,bench_cycles_per_source_point,256
+lane_tile_1g25,bench_pixels_per_pass,48
+lane_tile_1g25,cell_area_um2,6018.8
+lane_tile_1g25,core_area_um2,10558.3
+lane_tile_1g25,die_area_um2,11016
+lane_tile_1g25,excepted_endpoints,0
+lane_tile_1g25,exceptions,2
+lane_tile_1g25,hold_slack_ns,0.005892
+lane_tile_1g25,period_ns,0.8
+lane_tile_1g25,power_mw,11.4969
+lane_tile_1g25,setup_slack_ns,0.019044
+lane_tile_1g25,synth_cells,35091
+lane_tile_1g25,timed_endpoints,33728
+lane_tile_1g25,wire_length_um,163164
 lane_tile_l6,bench_cycles_per_source_point,256
 lane_tile_l6,bench_pixels_per_pass,48
 lane_tile_l6,cell_area_um2,5924.23
