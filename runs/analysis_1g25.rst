@@ -1,5 +1,5 @@
-Speed-grade analysis of release 1.2, run A1
-===========================================
+Timing analysis of release 1.2 at 800 ps
+========================================
 
 Run A1 times release 1.2's routed layouts at the speed grade's core clock of
 800 ps, before any change is made for it. It shows which path classes fail,

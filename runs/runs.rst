@@ -15,6 +15,12 @@ layouts in the same clone and found their DEF and GDS equal to what commit
 top (``make VARIANT=l6eco``), is commit 5c55bf8, signed off by run E4 from a
 clean clone after the first run E1; runs R8 and R9 rebuilt 1.0's and 1.1's
 layouts in the same clone and found them equal to what their commits build.
+Release 1.3, the 1.25 GHz speed grade (``make VARIANT=1g25``), is commit
+c2fbbf2, signed off by run G5 from a clean clone after run G4, whose layouts
+G5 repeats byte for byte; runs R11 to R13 rebuilt the layouts of 1.0, 1.1 and
+1.2 in the same clone and found them equal to what their commits build (for
+1.2, run R10, a fresh build of commit 5c55bf8). Runs A1 and A2 time release
+1.2's and release 1.3's layouts at 800 ps with one script.
 
 RTL freeze: the RTL is frozen at commit 5897797, after the changes that the
 runs called for: the magnitude unit's squares registered in two halves
@@ -476,3 +482,124 @@ a reason from a report, a review or a failing test.
      - \-
      - \-
      - ``release_e4.rst``
+   * - A1
+     - 7a74125
+     - release 1.2 at 800 ps
+     - ``make speed-grade-analysis``, release 1.2's routed levels timed at 800 ps
+     - -73.5 (flat)
+     - \-
+     - +6.9 (FF, tile)
+     - \-
+     - \-
+     - \-
+     - ``analysis_1g25.rst``
+   * - R10
+     - 5c55bf8
+     - both levels of 1.2
+     - a fresh build of release 1.2's layouts for ``runs/release_1.2_layouts.txt``
+     - +20.3 tile, +38.4 top
+     - 0
+     - +7.5 tile, +11.9 top (FF)
+     - 0
+     - 0
+     - \-
+     - ``speed_grade_g4.rst``
+   * - G1
+     - 78177ee
+     - both levels, release 1.3
+     - ``make signoff VARIANT=1g25`` without ``--record``; the tile passed all but ``record``, the top's sign-off was stopped since its pins were placed in a new order
+     - +15.5 tile, +39.2 top
+     - 0
+     - +5.8 tile, +7.2 top (FF)
+     - 0
+     - 0
+     - \-
+     - ``speed_grade_g4.rst``
+   * - G2
+     - 21dd547
+     - both levels, release 1.3
+     - ``make signoff VARIANT=1g25``, stopped in the tile's sign-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``speed_grade_g4.rst``
+   * - G3
+     - 7a74125
+     - both levels, release 1.3
+     - ``make signoff VARIANT=1g25``, failed in the layout step on the held pins' script
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``speed_grade_g4.rst``
+   * - G4
+     - 5e1ea10
+     - both levels, release 1.3
+     - ``make signoff VARIANT=1g25`` with ``--record``, SIGNOFF PASS at both levels
+     - +15.5 tile, +27.7 top
+     - 0
+     - +5.8 tile, +11.2 top (FF)
+     - 0
+     - 0
+     - tile 6018.8, top 2204.0 without macros
+     - ``speed_grade_g4.rst``
+   * - GF4
+     - 5e1ea10
+     - flat, release 1.3
+     - flat timing in ``make signoff VARIANT=1g25``
+     - +6.2
+     - 0
+     - +5.8 (FF)
+     - \-
+     - \-
+     - \-
+     - ``speed_grade_g4.rst``
+   * - A2
+     - 5e1ea10
+     - G4's levels
+     - ``make speed-grade-analysis`` on G4's layouts
+     - +6.2 (flat)
+     - 0
+     - +5.8 (FF, flat)
+     - \-
+     - \-
+     - \-
+     - ``speed_grade_g4.rst``
+   * - G5
+     - c2fbbf2
+     - both levels, release 1.3
+     - ``make signoff VARIANT=1g25`` with the release bars from a clean clone, release 1.3
+     - +15.5 tile, +27.7 top
+     - 0
+     - +5.8 tile, +11.2 top (FF)
+     - 0
+     - 0
+     - tile 6018.8, top 2204.0 without macros
+     - ``release_g5.rst``
+   * - GF5
+     - c2fbbf2
+     - flat, release 1.3
+     - flat timing in ``make signoff VARIANT=1g25``
+     - +6.2
+     - 0
+     - +5.8 (FF)
+     - \-
+     - \-
+     - \-
+     - ``release_g5.rst``
+   * - R11 to R13
+     - c2fbbf2
+     - both levels of 1.0, 1.1 and 1.2
+     - ``make layouts-1.0``, ``make layouts-1.1`` and ``make layouts-1.2`` in G5's clone
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release_g5.rst``
