@@ -200,7 +200,8 @@ Change requests
          ``make VARIANT=1g25 full-scale-mutants``)
        * hand-off, the consumer check on the written views (``make VARIANT=1g25 handoff-check``)
 
-       ``make signoff VARIANT=1g25`` runs all of these but run A1 on the same layouts.
+       ``make signoff VARIANT=1g25`` runs all of these but run A1 on the same layouts. Runs G4 and G5 (the release
+       run) passed every one of them, and run A2, A1's script on G4's layouts, found no failing class.
 
 Speed-grade review
 ------------------
@@ -226,9 +227,9 @@ because S1 to S3 already name the second review's findings in this document.
      - high
      - No goal on die area. Both outlines are sized for 58% as in 1.1, the top's pin order is held instead, and the
        release record gives both die areas against 1.1's.
-     - the routed utilization and outlines in the release run (``make signoff VARIANT=1g25
-       SIGNOFF_FLAGS=--release``), from its targets check (tile utilization against 58%, channels) and sign-off's
-       die figure
+     - the routed utilization and outlines in the release run G5 (``make signoff VARIANT=1g25
+       SIGNOFF_FLAGS=--release``), from its targets check (tile utilization 57.5% against 58%, channels of 7.956 to
+       8.004 um and a 12.0 um spine) and sign-off's die figures (11,016 and 146,092 um2)
    * - V2
      - The speed grade's locked pending row, ``*``, matches every check of every level, so a row listed under it
        could leave ``frozen``, ``goals`` or a released level open.
@@ -237,7 +238,7 @@ because S1 to S3 already name the second review's findings in this document.
        timing check, the drop check or an own timing check of a speed-grade level, never ``frozen``, ``goals``,
        ``bench``, ``equiv``, ``rtl``, ``levels`` or a released level, and a release has nothing open.
      - the pending list at release, sign-off with ``--release`` at both levels
-       (``make signoff VARIANT=1g25 SIGNOFF_FLAGS=--release``)
+       (``make signoff VARIANT=1g25 SIGNOFF_FLAGS=--release``, run G5), with no pending row
    * - V3
      - A port budget read against the insertion delay, with ``tap_accept`` carrying the tile's insertion delay
        within its 280 ps and the stream ports the top's, would invite an early clock at the port registers and move
@@ -248,4 +249,5 @@ because S1 to S3 already name the second review's findings in this document.
        balanced against the top's.
      - the port paths and the port registers' skew in run A1 (``make speed-grade-analysis``, record "Timing
        analysis of release 1.2 at 800 ps") and in sign-off's ``slack`` and ``clocks`` checks at both levels
-       (``make signoff VARIANT=1g25``)
+       (``make signoff VARIANT=1g25``, runs G4 and G5: port registers within 4.0 ps of the mean in the tile and
+       11.9 ps at the top)

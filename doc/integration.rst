@@ -969,3 +969,192 @@ The new crossings meet their bound of 888.8 ps with +176 ps (clear mask bit 6
 to the flag) and +238 ps (the flag to its synchroniser) at SS. The hand-off
 check's path out through ``m_axis_tvalid`` reads 21 ps less setup slack than
 in 1.1, since the flag's logic reads that register's output.
+
+The speed grade, release 1.3
+----------------------------
+
+Release 1.3 is release 1.2 at a core clock of 1.25 GHz (800 ps). The
+function, the registers, the ID, the packet formats and the throughput of
+256 cycles per source point are 1.2's, and everything under the earlier
+sections holds but for the figures below. It is placed and routed afresh from
+1.2's sources by ``make VARIANT=1g25``. Its release commit is named in the
+README; it passed sign-off at both levels with the release bars in run G5,
+whose layouts are those of run G4, and every figure in this section is G4's
+and G5's.
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+* Drive ``clk`` at 800 ps. ``pclk`` stays at 100 MHz, and both clocks stay
+  at 100 MHz in scan shift.
+* The stream ports keep their budgets of 1.0: inputs arrive at most 400 ps
+  and outputs are taken at least 445 ps before the capturing edge, counted
+  from the mean arrival of the engine's clock at its registers (see What the
+  port budgets count from). At 800 ps that leaves the engine 400 ps inside
+  for an input and 355 ps for an output, where 1.2 had 488.8 and 443.8 ps.
+* The outline is larger, so pin and strap positions move. The pins keep 1.2's
+  edges, layers and order. Take the LEF from the speed grade's hand-off.
+* The timing views (Liberty at SS, TT and FF) are written at 800 ps, and the
+  power and drop are higher.
+* The crossings between ``clk`` and ``pclk`` and the reset inputs are bounded
+  to 800 ps.
+
+Views
+~~~~~
+
+``make VARIANT=1g25 handoff`` writes the same files as for 1.0 into
+``build/1g25/handoff/``, with a manifest, and ``make VARIANT=1g25
+handoff-check`` reads them back at 800 ps. In G4 the check's path into the
+engine through ``s_axis_tvalid`` had +443.7 ps of setup and +238.3 ps of hold,
+and its path out through ``m_axis_tvalid`` +635.1 ps and +143.5 ps, with
+ideal clocks. The tile's views are the speed grade's tile's.
+
+Outline
+~~~~~~~
+
+==================  ========================================================
+die                 540.54 x 270.27 um (2:1)
+die area            146,092 um2 (1.6% more than 1.1's and 1.2's 143,766)
+core                1.08 um inside the die on each side
+placed cells        15,655 in the top
+==================  ========================================================
+
+The tiles stand in the same two rows of four, 7.96 to 8.00 um apart, with
+the 12 um spine between the rows (129.06 to 141.06 um) and the SRAMs at the
+west end. The spine is 1.08 um higher than in 1.2, since each tile is that
+much taller.
+
+Pins
+~~~~
+
+Every pin keeps the edge, layer and order that it has in 1.2. The west and
+east pins move up with the spine by 1.152 um, a whole number of both the M4
+and the M6 track pitch, and the east pins move out with the die by 4.32 um.
+The north pins keep their x, since the SRAMs below them keep their places.
+Positions in um from the die's south-west corner, as G4's DEF places them:
+
+========================  =====  =====  =================  ==================
+port                      width  edge   layer              position (um)
+========================  =====  =====  =================  ==================
+``s_axis_tdata[127:0]``   128    west   M4 (73), M6 (55)   y 130.14 to 140.12
+``s_axis_tvalid``         1      west   M6                 y 139.73
+``s_axis_tlast``          1      west   M6                 y 139.60
+``s_axis_tready``         1      west   M4                 y 139.64
+``m_axis_tdata[127:0]``   128    east   M4 (74), M6 (54)   y 130.14 to 140.12
+``m_axis_tvalid``         1      east   M4                 y 137.24
+``m_axis_tlast``          1      east   M4                 y 137.53
+``m_axis_tready``         1      east   M6                 y 137.30
+``clk``                   1      west   M4                 y 138.88
+``rst_n``                 1      west   M4                 y 135.71
+``apb_psel``              1      north  M5                 x 53.82
+``apb_penable``           1      north  M5                 x 3.61
+``apb_pwrite``            1      north  M5                 x 54.20
+``apb_paddr[11:0]``       12     north  M5 (9), M7 (3)     x 54.49 to 55.76
+``apb_pwdata[31:0]``      32     north  M5 (19), M7 (13)   x 2.17 to 51.71
+``apb_prdata[31:0]``      32     north  M5 (17), M7 (15)   x 54.74 to 62.17
+``apb_pready``            1      north  M7                 x 53.97
+``apb_pslverr``           1      north  M7                 x 55.63
+``pclk``                  1      north  M5                 x 57.66
+``presetn``               1      north  M5                 x 51.13
+``scan_en``               1      north  M7                 x 103.50
+``scan_in[7:0]``          8      north  M5 (5), M7 (3)     x 103.07 to 103.45
+``scan_in[8]``            1      north  M7                 x 2.13
+``scan_out[7:0]``         8      north  M5 (5), M7 (3)     x 103.55 to 103.93
+``scan_out[8]``           1      north  M7                 x 99.54
+========================  =====  =====  =================  ==================
+
+Clocks and insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Arrivals from the clock pin on G4's extracted layout, each midway between its
+early and late value with the derates applied, in ps:
+
+========================  =====  =====  =====  =====  =====  =====  =====
+sinks                     count  SS     SS     SS     FF     FF     FF
+                                 min    mean   max    min    mean   max
+========================  =====  =====  =====  =====  =====  =====  =====
+top registers on ``clk``  2,825  327.8  338.5  363.0  220.8  226.1  243.5
+tile registers            8      358.2  360.4  363.2  237.2  239.5  242.3
+SRAM clock pins           8      346.0  354.5  363.0  229.2  236.3  243.5
+registers on ``pclk``     197    74.9   77.7   80.0   47.7   49.4   50.5
+========================  =====  =====  =====  =====  =====  =====  =====
+
+The tile registers add the tile's own mean insertion delay (185.0 ps at SS,
+117.2 ps at FF) to the arrival at each tile's ``clk`` pin, and arrive 21.9 ps
+(SS) and 13.4 ps (FF) after the mean of the top's registers. In clock tree
+synthesis, give the ``clk`` pin an insertion delay of 339 ps at SS (226 ps
+at FF) and the ``pclk`` pin one of 78 ps (49 ps). G4's sign-off, with its own
+extraction, measured the means at 351.7 ps (SS), 277.3 ps (TT) and 238.1 ps
+(FF) for ``clk`` and 76.6, 57.9 and 49.0 ps for ``pclk``, with every register
+on a port path within 11.9 ps of its mean.
+
+Worst slacks
+~~~~~~~~~~~~
+
+G4's sign-off gives these worst slacks in mode ``func``, in ps:
+
+======  =======  ================================  =====  ====================================
+corner  setup    worst setup path                  hold   worst hold path
+======  =======  ================================  =====  ====================================
+SS      +26.7    ``m_axis_tready`` to the          +40.3  between two window-feeder registers
+                 FULL_SCALE flag                          on the scan path
+TT      +109.6   the same                          +24.7  ``scan_in[8]`` to the scan input of
+                                                          an APB read-data register
+FF      +153.7   the same                          +11.4  between two mask-ring read registers
+                                                          on the scan path
+======  =======  ================================  =====  ====================================
+
+The worst setup path enters at the east edge and ends in the flag at the west
+end of the spine, so it uses most of the 400 ps that the input budget leaves
+inside the engine. If your comparator drives ``m_axis_tready`` later than
+400 ps after the clock, this path fails first.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The supply structure is 1.0's, with 50 M9 straps of each net over the wider
+die. The drop analysis fed each net at 500 points, ten on each of its 50 M9
+straps, every 25 um from y 22.9 um to y 247.9 um, and added 6.7 mW to each
+256x128 SRAM and 4.5 mW to each 256x64 SRAM. Power at TT on the testbench's
+workload at 800 ps (15,633 ns):
+
+=============================  ===========
+part                           power (mW)
+=============================  ===========
+eight tiles, 11.50 mW each     91.98
+eight SRAMs                    73.07
+the top's own cells            7.86
+engine                         172.91
+=============================  ===========
+
+The top's own cells leak 1.06 mW and a tile 0.064 mW at TT. The engine takes
+172.9 mW where 1.2 took 154.4 mW, nearly all of it from the shorter period:
+a tile's energy for the workload rose 1.6%.
+
+=====  ========  ===============  ================  ==============
+level  net       drop             budget            worst place
+=====  ========  ===============  ================  ==============
+top    VDD       12.2 mV, 1.74%   2.2% (15.4 mV)    an SRAM clock buffer at (49.1, 128.8) um
+top    VSS       10.5 mV, 1.50%   2.2% (15.4 mV)    the same buffer at (49.1, 129.1) um
+tile   VDD       2.2 mV, 0.32%    0.8% (5.6 mV)     a clock buffer at (20.8, 33.8) um in the tile
+tile   VSS       2.5 mV, 0.36%    0.8% (5.6 mV)     the clock root buffer at (29.9, 56.2) um in the tile
+=====  ========  ===============  ================  ==============
+
+The drops reached leave 3.0% - 0.32% - 1.74% = 0.94% on VDD and
+3.0% - 0.36% - 1.50% = 1.14% on VSS for the chip's grid.
+
+The speed-grade tile
+~~~~~~~~~~~~~~~~~~~~
+
+==================  =============================================================
+die                 86.076 x 127.980 um (11,016 um2, 1.8% more than 1.1's)
+core                83.916 x 125.820 um, 57.5% used, margin 1.08 um
+signal pins         126 on M5 on the south edge, in 1.1's order
+==================  =============================================================
+
+The insertion delay to its 8,449 registers is 177.9 / 185.0 / 193.2 ps (min,
+mean, max) at SS and 111.1 / 117.2 / 124.9 ps at FF. The tile's sign-off in
+G4 has +19.0 ps of setup at SS, in the magnitude unit, +5.9 ps of hold at FF,
+on a scan path, and 11.50 mW on the workload at TT. The scan chains hold
+2,113, 2,113, 2,113 and 2,110 flops, and the top's as in 1.2, 8,792 to 8,805
+and 197.

@@ -7,7 +7,7 @@ wide over a 128-bit AXI4-Stream input, and returns one row of 32-bit
 intensities for every 16 mask rows on a 128-bit AXI4-Stream output, with APB
 registers for control and status. It is built on ASAP7 at 1.125 GHz as eight
 hardened lane tiles (`lane_tile`) under a top (`aerial_engine`) with its own
-logic and eight SRAMs. Three releases are built from the same RTL:
+logic and eight SRAMs. Four releases are built from the same RTL:
 
 - **Release 1.0, commit 4f503c3**: four lanes a tile (`LANES = 4`, the width
   that the sizing rule chose in run T1), 32 pixels a pass, 272,783 cells
@@ -33,21 +33,34 @@ logic and eight SRAMs. Three releases are built from the same RTL:
   and `aerial_engine_l6_eco` (31 checks passed). In the same clone
   `make layouts-1.0` (run R8) and `make layouts-1.1` (run R9) found the DEF
   and GDS of both earlier releases equal to those that their commits build.
+- **Release 1.3, commit c2fbbf2**: the 1.25 GHz speed grade of release 1.2,
+  its function closed at a core clock of 800 ps at both levels. It is placed
+  and routed afresh from 1.2's sources, with the top's pins on 1.2's edges
+  and in 1.2's order, 324,583 cells routed in all. `make signoff VARIANT=1g25
+  SIGNOFF_FLAGS=--release` on a fresh clone of that commit with an empty
+  build folder (run G5) ended in `SIGNOFF PASS` with the release bars for
+  `lane_tile_1g25` (28 checks passed) and `aerial_engine_1g25` (31 checks
+  passed), and in the same clone
+  `make layouts-1.0`, `make layouts-1.1` and `make layouts-1.2` (runs R11 to
+  R13) found the three earlier releases' DEF and GDS equal to those that
+  their commits build.
 
 At every release the top's `levels` check read the tile's run, nothing is on a
 pending list, and every check of the project's own passed on the same layouts,
 where `make handoff` also wrote the hand-off views. Between the releases the
-make files, scripts and checks changed for the derivatives, and runs R5, R8
-and R9 show that 1.0's and 1.1's layouts stay those of their commits. Commits
-after release 1.2 change only documents and run records. The integration notes
-are in [doc/integration.rst](doc/integration.rst), with a section for 1.1 and
-one for 1.2, on the register change and on how the ECO was made.
+make files, scripts and checks changed for the derivatives, and runs R5, R8,
+R9 and R11 to R13 show that the earlier releases' layouts stay those of their
+commits. Commits after release 1.3 change only documents and run records. The
+integration notes are in [doc/integration.rst](doc/integration.rst), with a
+section for each later release.
 
 ![routed top level, release 1.0](runs/pictures/aerial_engine_routed.png)
 
 ![routed top level, release 1.1](runs/pictures/l6/aerial_engine_routed.png)
 
 ![the cells that the ECO added to the top, release 1.2, with their wires alone](runs/pictures/l6eco/aerial_engine_eco.png)
+
+![routed top level, release 1.3](runs/pictures/1g25/aerial_engine_routed.png)
 
 **RTL freeze** is declared at commit 5897797, the last RTL change, which wired
 the tiles' scan chains in the top's RTL after sign-off's equivalence checks
@@ -58,7 +71,8 @@ own configuration package, `rtl/l6/engine_config.sv`, in place of
 inspector's software (review table, Change requests), is a patch,
 `eco/full_scale_rtl.patch`, that make applies to a copy of `rtl/` for
 `VARIANT=l6eco`, so `rtl/` still builds 1.0 and 1.1 as released; the bench's
-change is a patch on a copy of `tb/` in the same way.
+change is a patch on a copy of `tb/` in the same way. Release 1.3 changes no
+RTL: it builds 1.2's patched sources at 800 ps.
 
 ## Targets and results
 
@@ -176,6 +190,51 @@ The sign-off command's console output of both levels is in
 and their wires, with close-ups of the output and register areas, is in
 `runs/pictures/l6eco/`.
 
+### Release 1.3, the 1.25 GHz speed grade (LANES = 6, 800 ps)
+
+Every figure below comes from the release run G5 (commit c2fbbf2), recorded
+in [runs/release_g5.rst](runs/release_g5.rst), whose layouts and sign-off
+figures equal those of run G4 (commit 5e1ea10,
+[runs/speed_grade_g4.rst](runs/speed_grade_g4.rst)). The comparison with
+release 1.2 and the path classes before and after closure come from runs A1
+([runs/analysis_1g25.rst](runs/analysis_1g25.rst)) and A2, which time 1.2's
+and 1.3's layouts at 800 ps with the same script.
+
+| target | specification | measured |
+|---|---|---|
+| core clock, tile | 800 ps at every corner, both modes | setup +19.0 ps, in the magnitude unit; hold +5.9 ps at FF, on a scan path (1.1 at 888.8 ps: +26.6 and +7.2) |
+| core clock, top | 800 ps at every corner, both modes | setup +26.7 ps, from `m_axis_tready` into the FULL_SCALE flag; hold +11.4 ps at FF (1.2: +48.2 and +11.3) |
+| core clock, flat | the engine timed flat | setup +6.2 ps, the same path; hold +16.8 ps at SS, +5.8 ps at FF (GF5) |
+| accumulator loops | each of the 96 loops, one carry-propagate add, no exception | worst setup +52.9 ps (`gen_lane[1]` `accumulator_im`, every tile); hold +120.9 ps at SS and +51.7 ps at FF; all 96 listed (GF5) |
+| tile's tap ports | 520 ps outside, 280 ps inside | `tap_*` +71.6 ps, other ports +60.8 ps (A2); port registers within 4.0 ps of the mean (sign-off) |
+| stream ports | 400 ps in, 445 ps out | worst +26.7 ps, `m_axis_tready` (sign-off); top's port registers within 11.9 ps of the mean |
+| crossings | 800 ps | worst +299.6 ps, the clear mask into the flag (A2; A1 +105.5 ps) |
+| throughput | at most 256 cycles per source point | 256 (bench `test=workload` at `+period_ns=0.800`) |
+| pixels per pass | 48 | 48 |
+| bit-exact output and ERROR | the model after every job | every bench run passes on the RTL and on both levels' netlists |
+| tile size | ceiling 48,000 cells | 35,091 synthesized; 36,877 placed; 38,616 routed (1.1: 33,840, 35,648, 37,399) |
+| top's own logic | ceiling 24,000 cells | 10,596 synthesized; 12,867 placed; 15,655 routed |
+| engine | the top and eight tiles | 324,583 cells routed (1.2: 314,850) |
+| outline, tile | 1.5:1, sized for 58% | die 86.076 x 127.980 um (11,016 um2, 1.1: 10,820) |
+| outline, top | 2:1, sized from the tiles | die 540.54 x 270.27 um (146,092 um2, 1.1: 143,766) |
+| tile utilization | 58% | 57.5% routed |
+| channels between tiles | at most 12 um | 7.956 to 8.004 um between columns, 12.0 um spine |
+| pin order | the top's pins on 1.2's edges and order, the tile's in 1.1's order | sign-off's `frozen` `pin_order`: 0 changes at both levels |
+| SLVT share | at most 32% of cells at each level and over the engine | tile 9.9%, top 11.6%, engine 10.0% (1.2: 6.2%, 4.8%, 6.1%) |
+| static IR drop | 0.8% in the tile, 2.2% at the top | tile 0.32% (VDD), 0.36% (VSS); top 1.74% (VDD), 1.50% (VSS) |
+| scan | every chain shifts in order | tile chains of 2,110 to 2,113 flops; top chains of 8,792 to 8,805 and 197 |
+| coverage | 90% of lines and branches | 99.7% of lines and 99.2% of branches at the top |
+| mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 95.0%; top 100% and 95.0%; the ten full-scale faults caught |
+| power | recorded, at TT on the workload | tile 11.50 mW (leakage 0.064 mW), top 172.9 mW (the top's own leakage 1.06 mW); 1.2: 10.24 and 154.4 mW |
+| sign-off | SIGNOFF PASS at both levels | `lane_tile_1g25` SIGNOFF PASS; `aerial_engine_1g25` SIGNOFF PASS |
+
+The speed grade needed no change beyond the period: synthesis at 800 ps
+built faster adders and used more SLVT cells, and every class that failed in
+A1 passes (runs/speed_grade_g4.rst, section Path classes after closure). The
+sign-off command's console output of both levels is in
+[runs/signoff_g5.rst](runs/signoff_g5.rst), and the pictures are in
+`runs/pictures/1g25/`.
+
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`), the interface
@@ -190,9 +249,14 @@ simulation, all in one `make signoff` run with the release bars, for release
 holds for the full-scale flag: its specification, interface and review row,
 the model and cases, the bench's checks, the ECO netlist and stage, the
 frozen layout, equivalence, the hand-off views, and the flag's own mutant
-test.
+test. For release 1.3 it holds at 800 ps: the speed grade's specification
+and review row, its constraints, the analysis of 1.2 at the new period, both
+levels placed and routed afresh with the top's pin order held, flat timing
+with all 96 loops, the targets, and every own check, in one
+`make signoff VARIANT=1g25` run with the release bars.
 
-Open: nothing that a check fails, at any release.
+Open: nothing that a check fails, at any release. The speed grade's pending
+list holds no row.
 
 Known weaknesses of release 1.0, none of them a failing check:
 
@@ -271,6 +335,34 @@ hold for it too:
   stage rerouted on purpose: the router redrew a few nets beside the new
   cells, which the stage does not hold.
 
+Known weaknesses of release 1.3, none of them a failing check; those of 1.2
+hold for it too:
+
+- The worst path at the top and flat is the stream port `m_axis_tready` into
+  the FULL_SCALE flag, +26.7 ps at sign-off and +6.2 ps flat. The placer put
+  the flag at the west end of the spine, beside the APB registers that clear
+  it, while `m_axis_tready` enters at the east edge, so the path crosses the
+  die through six repeaters after the 400 ps that the comparator's budget
+  takes. A register beside the output would remove it, at the cost of an RTL
+  change that the speed grade did not need.
+- The tile's hold margin at FF is 5.9 ps at sign-off and flat timing's is
+  5.8 ps, both on scan paths between neighbouring registers, less than in
+  1.1 (7.2 and 7.5 ps).
+- At the top the tiles' registers arrive 21.9 ps (SS) and 13.4 ps (FF) after
+  the mean of the top's own registers, against 8.8 and 4.6 ps in 1.1. The
+  paths between the levels keep at least +88.2 ps, and sign-off's port
+  skew check passes with 11.9 ps, but the top's tree is less balanced
+  against the tiles than in 1.1.
+- Both outlines grew with the cells that synthesis spent on the shorter
+  period: the tile by 1.8% and the top by 1.6% of die area. The top's pins
+  keep 1.2's edges and order, but their positions move with the spine by
+  1.152 um and the east edge by the die's width.
+- The drop at the top rose to 1.74% on VDD with the scaled SRAM power, which
+  leaves 0.94% on VDD and 1.14% on VSS of the 3% for the chip's grid (1.2:
+  1.25% and 1.37%).
+- The power and drop figures rest, as before, on the SRAMs' assumed power and
+  typical-only timing view.
+
 ## Using it
 
 You need the installed tools of this machine: the ASAP7 platform of
@@ -293,8 +385,13 @@ top, and runs the early sign-off checks at both levels, all for release 1.0.
 For the six-lane derivative it runs the lock, design, bench, coverage and
 mutant checks on its cases and the lane clock-gate test, and for release 1.2
 the same sign-off checks on its patched RTL and bench and the full-scale
-mutant test. It takes about 20 minutes on 15 cores. `.ci/run`
-installs what it needs and calls it.
+mutant test. For release 1.3 it runs the lock, design, bench, coverage and
+mutant checks on 1.2's patched RTL and bench at `+period_ns=0.800`, and the
+early sign-off checks at both levels at 800 ps (the tile synthesized and
+placed through global placement, the top synthesized). It leaves every
+layout beyond that, the sign-off command's layout checks, flat timing, the
+targets and the other own checks to `make signoff`. It takes about
+25 minutes on 15 cores. `.ci/run` installs what it needs and calls it.
 
 To rebuild both levels from the committed files and sign them off:
 
@@ -339,6 +436,21 @@ configurations `signoff/lane_tile_l6.toml` and
 
     make signoff VARIANT=l6eco SIGNOFF_FLAGS=--release
 
+`VARIANT=1g25` selects release 1.3, the speed grade. It builds copies of
+`rtl/` and `tb/` with the patches in `eco/` as release 1.2 does, reads
+`rtl/l6eco/engine_config.sv`, the cases in `tests/cases_l6eco/`, the
+constraints in `constraints/1g25/` and the configurations
+`signoff/lane_tile_1g25.toml` and `signoff/aerial_engine_1g25.toml`, and
+builds both levels into `build/1g25/`. It first builds release 1.2's routed
+top through a make of `VARIANT=l6eco`, because the top's floorplan takes its
+pins from it, and sign-off compares each level's pin order with 1.1's tile
+and 1.2's top. The release run is
+
+    make signoff VARIANT=1g25 SIGNOFF_FLAGS=--release
+
+and `make layouts-1.2` rebuilds 1.2's layouts and compares them with a fresh
+build of commit 5c55bf8 (`runs/release_1.2_layouts.txt`).
+
 Other targets:
 
 | target | what it does |
@@ -356,10 +468,12 @@ Other targets:
 | `make window-survivor` | a probe: runs every bench run on the window's beat-4 survivor and reports how many catch it and the highest beat that reaches a tile |
 | `make placed-paths` | names the placed tile's tap path into the lanes' multipliers and every field-accumulator loop with its slack |
 | `make placed-pictures` | draws both placed levels into the variant's pictures |
-| `make layouts-1.0`, `make layouts-1.1` | rebuild a release's layouts and compare them with those of its commit |
+| `make layouts-1.0`, `make layouts-1.1`, `make layouts-1.2` | rebuild a release's layouts and compare them with those of its commit |
 | `make eco VARIANT=l6eco` | the ECO stage on 1.1's routed top, with `gds-aerial_engine` its GDS |
 | `make eco-neutral` | applies the RTL patch with FULL_SCALE at 0 and checks that both earlier tops synthesize from it byte for byte |
 | `make full-scale-mutants VARIANT=l6eco` | runs the bench's full-scale run on the patched RTL and sees it fail on ten faults of the flag's logic |
+| `make speed-grade-analysis` | times release 1.2's routed levels at 800 ps, per level and flat, and counts the failing paths by class (run A1); with `ANALYSIS`, `ANALYSIS_TILE` and `ANALYSIS_TOP` it times other layouts, as run A2 did |
+| `make frozen-starts VARIANT=1g25` | builds 1.1's routed tile and 1.2's routed top, which the speed grade's pins and `frozen` check read |
 | `make handoff` | writes the hand-off views and their manifest into `build/handoff/` |
 | `make handoff-check` | reads the top's LEF and Liberty as an integrator would, times a path into and out of the engine, and compares pins with the netlist; `make handoff-check-broken` runs it on a LEF with a pin removed, which must fail |
 | `make tile-context` | times tile paths alone, on the tile's view at the top and flat, after a sign-off run of each level |
@@ -376,7 +490,7 @@ rebuilt when the content of its inputs changes.
 | `designs/` | the design descriptions of the tile and of the derivatives' levels, beside `design.json` of the top |
 | `tb/`, `tests/` | the testbench, its SRAM and clock-gate models, the generated cases of each width and of release 1.2, the four-state test, the lane clock-gate test, the full-scale mutants and the window-survivor probe |
 | `model/` | the reference model and the case generator |
-| `constraints/` | SDC of each level by mode (`func`, `shift`) |
+| `constraints/` | SDC of each level by mode (`func`, `shift`), and the speed grade's at 800 ps in `constraints/1g25/` |
 | `flow/`, `scripts/` | the stage scripts and make rules, and the project's own checks |
 | `signoff/` | the sign-off configurations and the specification's limits |
 | `doc/` | specification, interface, review table and integration notes |
