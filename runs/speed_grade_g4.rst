@@ -121,6 +121,19 @@ top port registers           within 13.6 ps of the mean (D2)    11.9 ps at SS, 0
 The flat figures are GF4, the flat timing of G4 (``make flat-timing``, the
 flow's extraction), with all 96 loops listed and no exception over any loop.
 
+What limits the worst paths after closure: in the tile, the magnitude unit's
+rounding and scaling add, from ``scale_round`` to ``scaled[23]`` at sign-off
+and from ``power[43]`` to ``scale_terms[94]`` in A2 (18 cells, 10 of them
+SLVT, four ``FAx1``, wire under 1%), is limited by its gates, and a further
+register split there, as A1 proposed, would be the next step if more margin
+were needed. At the top and flat, the path from ``m_axis_tready`` into the
+FULL_SCALE flag is limited by the wire across the die, described below. The
+tile's hold at FF is set by a scan path between neighbouring registers with
+one flop and no buffer (``window.shifter[38]`` to a multiplier's scan input).
+
+The routed levels are drawn in ``runs/pictures/1g25/lane_tile_routed.png``
+and ``runs/pictures/1g25/aerial_engine_routed.png``.
+
 Path classes after closure, run A2
 ----------------------------------
 

@@ -5,9 +5,10 @@ summation, for a mask inspector's reference-image accelerator. It takes a
 kernel set of 16 illumination source points and jobs of mask rows 64 samples
 wide over a 128-bit AXI4-Stream input, and returns one row of 32-bit
 intensities for every 16 mask rows on a 128-bit AXI4-Stream output, with APB
-registers for control and status. It is built on ASAP7 at 1.125 GHz as eight
-hardened lane tiles (`lane_tile`) under a top (`aerial_engine`) with its own
-logic and eight SRAMs. Four releases are built from the same RTL:
+registers for control and status. It is built on ASAP7 at 1.125 GHz, and at
+1.25 GHz as a speed grade, as eight hardened lane tiles (`lane_tile`) under a
+top (`aerial_engine`) with its own logic and eight SRAMs. Four releases are
+built from the same RTL:
 
 - **Release 1.0, commit 4f503c3**: four lanes a tile (`LANES = 4`, the width
   that the sizing rule chose in run T1), 32 pixels a pass, 272,783 cells
