@@ -211,6 +211,23 @@ is on the bench's workload (``test=workload``), which at 800 ps takes
 shorter period. The drop rose with the clock and with the SRAMs' power for
 the analysis (6.7 and 4.5 mW in place of 6 and 4 mW).
 
+Checks seen to fail
+-------------------
+
+Two checks are new for the speed grade, and each was run once on a bad input:
+
+- The floorplan's count of held pins, run alone on the speed grade's
+  synthesized top with a copy of release 1.2's routed DEF without
+  ``s_axis_tlast``, stopped the stage with exit 1::
+
+      FINDING pins: 365 of 366 ports placed from /tmp/fpcheck/broken.def
+
+- The engine's SLVT share, now a check of ``make targets`` like each level's,
+  failed on G1's layouts (324,231 cells in the engine) in a copy of the script
+  with the ceiling at 9.5%, which the line prints rounded::
+
+      FAIL  engine SLVT share: 9.9% of 324231 cells in the top and 8 tiles (at most 10%)
+
 What was not done
 -----------------
 
