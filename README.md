@@ -392,7 +392,7 @@ early sign-off checks at both levels at 800 ps (the tile synthesized and
 placed through global placement, the top synthesized). It leaves every
 layout beyond that, the sign-off command's layout checks, flat timing, the
 targets and the other own checks to `make signoff`. It takes about
-25 minutes on 15 cores. `.ci/run` installs what it needs and calls it.
+30 minutes on 15 cores. `.ci/run` installs what it needs and calls it.
 
 To rebuild both levels from the committed files and sign them off:
 
