@@ -19,9 +19,10 @@ SRAMS = fakeram_256x128 fakeram_256x64
 # Variant: none builds release 1.0 into build/, VARIANT=l6 the six-lane derivative into build/l6/,
 # with its own configuration package, bench cases, sign-off configurations and pictures. VARIANT=l6eco is
 # release 1.2, an ECO on l6's routed top (flow/eco.mk). VARIANT=1g25 is the 1.25 GHz speed grade of release 1.2,
-# built from release 1.2's sources into build/1g25/ with its own constraints (flow/speed_grade.mk).
+# built from release 1.2's sources into build/1g25/ with its own constraints (flow/speed_grade.mk). VARIANT=1g25sp is
+# release 1.4, the speed grade with spare cells and the revision register in its base layers (flow/spare_cells.mk).
 VARIANT ?=
-VARIANTS = l6 l6eco 1g25
+VARIANTS = l6 l6eco 1g25 1g25sp
 ifeq ($(VARIANT),)
 B = build
 SUFFIX =
@@ -33,10 +34,11 @@ $(error VARIANT=$(VARIANT) is none of: $(VARIANTS))
 endif
 
 # Constraints of the variant, the speed grade's at its own period
-export CONSTRAINTS = constraints$(if $(filter 1g25,$(VARIANT)),/1g25)
+SPEED_GRADE_VARIANTS = 1g25 1g25sp
+export CONSTRAINTS = constraints$(if $(filter $(SPEED_GRADE_VARIANTS),$(VARIANT)),/1g25)
 
 # The variant whose configuration package the build takes: the speed grade takes release 1.2's
-PACKAGE_VARIANT = $(if $(filter 1g25,$(VARIANT)),l6eco,$(VARIANT))
+PACKAGE_VARIANT = $(if $(filter $(SPEED_GRADE_VARIANTS),$(VARIANT)),l6eco,$(VARIANT))
 
 # Sign-off configurations, bench cases and pictures of the variant
 SIGNOFF_CONFIG = signoff/$(1)$(SUFFIX).toml
@@ -80,11 +82,12 @@ build/stamps/%.sha: FORCE
 	$(call STAMP,$*,)
 
 include tools/tools.mk
+include flow/spare_cells.mk
 include flow/eco.mk
 include flow/speed_grade.mk
 include flow/stages.mk
 -include flow/scan.mk flow/checks.mk flow/handoff.mk flow/analysis.mk tests/lane_gates/lane_gates.mk tests/window_survivor/window_survivor.mk \
-	tests/full_scale/full_scale.mk
+	tests/full_scale/full_scale.mk tests/revision/revision.mk
 
 # Synthesis
 SYNTH_INPUTS = tools/synth.tcl tools/tools.mk
@@ -178,9 +181,11 @@ early-aerial_engine: $(B)/aerial_engine/1_synth.v
 floorplan-lane_tile: $(TILE_PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
-# The derivatives' benches and clock-gate test, and the speed grade's bench and early sign-off checks, beside release
-# 1.0's steps in CI: STEP-VARIANT runs STEP for VARIANT
-VARIANT_STEPS = bench-l6 lane-gates-l6 bench-l6eco full-scale-mutants-l6eco bench-1g25 early-lane_tile-1g25 early-aerial_engine-1g25
+# The derivatives' benches and clock-gate test, the speed grade's early sign-off checks, and release 1.4's bench,
+# revision mutants and early sign-off checks, beside release 1.0's steps in CI: STEP-VARIANT runs STEP for VARIANT.
+# Release 1.4's bench runs every case of release 1.3's bench on a superset of its RTL, so it stands in for that step.
+VARIANT_STEPS = bench-l6 lane-gates-l6 bench-l6eco full-scale-mutants-l6eco early-lane_tile-1g25 early-aerial_engine-1g25 \
+	bench-1g25sp revision-mutants-1g25sp early-lane_tile-1g25sp early-aerial_engine-1g25sp
 .PHONY: $(VARIANT_STEPS)
 $(VARIANT_STEPS):
 	$(MAKE) --no-print-directory VARIANT=$(lastword $(subst -, ,$@)) $(@:%-$(lastword $(subst -, ,$@))=%)
@@ -212,17 +217,19 @@ signoff:
 # Released layouts: build both levels of a release to GDS at the pinned thread count, and compare their DEF and
 # GDS with the digests of a fresh build of its commit (a GDS without its header dates, which the writer stamps per
 # run). Release 1.0 is commit 4f503c3, built without VARIANT; release 1.1 is commit fa05856, built with VARIANT=l6;
-# release 1.2 is commit 5c55bf8, built with VARIANT=l6eco.
+# release 1.2 is commit 5c55bf8, built with VARIANT=l6eco; release 1.3 is commit c2fbbf2, built with VARIANT=1g25.
 RELEASE_LAYOUTS_1.0 = runs/release_1.0_layouts.txt
 RELEASE_LAYOUTS_1.1 = runs/release_1.1_layouts.txt
 RELEASE_LAYOUTS_1.2 = runs/release_1.2_layouts.txt
+RELEASE_LAYOUTS_1.3 = runs/release_1.3_layouts.txt
 RELEASE_VARIANT_1.0 =
 RELEASE_VARIANT_1.1 = l6
 RELEASE_VARIANT_1.2 = l6eco
+RELEASE_VARIANT_1.3 = 1g25
 LAYOUT_FILES = $(foreach level,$(LAYOUT_DESIGNS),$(1)/$(level)/final.def $(1)/$(level)/final.gds)
 
-.PHONY: layouts-1.0 layouts-1.1 layouts-1.2
-layouts-1.0 layouts-1.1 layouts-1.2: layouts-%:
+.PHONY: layouts-1.0 layouts-1.1 layouts-1.2 layouts-1.3
+layouts-1.0 layouts-1.1 layouts-1.2 layouts-1.3: layouts-%:
 ifneq ($(VARIANT),)
 	$(error $@ builds its release's own variant: call it without VARIANT)
 endif

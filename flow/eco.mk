@@ -5,16 +5,16 @@ ECO_PICTURE =
 
 # Release 1.2's sources, for the ECO and for its speed grade: copies of rtl/ and tb/ with the ECO's patches, and
 # the ECO's bench cases
-ifneq ($(filter $(VARIANT),l6eco 1g25),)
+ifneq ($(filter $(VARIANT),l6eco 1g25 1g25sp),)
 CASES = tests/cases_l6eco
 CASES_OPTIONS = --full-scale
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(REVISION_PATCHES)
 ECO_SOURCES = $(B)/src/patched.sha
 RTL_DIR = $(B)/src/rtl
 TB_DIR = $(B)/src/tb
 
 # The ECO's layout scripts find the tile beside the top, so the ECO links the derivative's tile folder in
-$(ECO_SOURCES): $(call CONTENT,$(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv)) $(ECO_PATCHES))
+$(ECO_SOURCES): $(call CONTENT,$(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv)) $(ECO_PATCHES) $(REVISION_FILES))
 	@rm -rf $(B)/src && mkdir -p $(B)/src
 	cp -r rtl tb $(B)/src/
 	@for patch in $(ECO_PATCHES); do \

@@ -1,7 +1,7 @@
 # Release 1.3: the 1.25 GHz speed grade of release 1.2, re-implemented from release 1.2's sources at 800 ps
 
-SIM_PLUSARGS =
-FROZEN_STARTS =
+SIM_PLUSARGS ?=
+FROZEN_STARTS ?=
 
 ifeq ($(VARIANT),1g25)
 

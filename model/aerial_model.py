@@ -29,6 +29,9 @@ KERNEL_LENGTH = 1 << 4
 NO_KERNEL = 1 << 5
 FULL_SCALE = 1 << 6
 
+MAP_VERSION = 1
+BASE_REVISION = 1
+
 Beat = namedtuple("Beat", "data last")
 Result = namedtuple("Result", "beats error rows_done jobs_done raised jobs", defaults=((), ()))
 Job = namedtuple("Job", "end_beat out_beats error")
@@ -181,6 +184,26 @@ def result_beats(intensities):
         beats.append(Beat(data, False))
     beats[-1] = beats[-1]._replace(last=True)
     return beats
+
+
+# Registers
+
+def identity(lanes, map_version=MAP_VERSION):
+    """ID: the signature, the register map's version in [7:4] and LANES in [3:0].
+
+    Releases before the revision register have map version 0, where ID reads the signature and
+    LANES alone.
+    """
+    if not 0 < lanes < 16 or not 0 <= map_version < 16:
+        raise ValueError(f"LANES {lanes} or map version {map_version} does not fit its field")
+    return SIGNATURE << 8 | map_version << 4 | lanes
+
+
+def revision(metal, base=BASE_REVISION):
+    """REVISION: the base revision in [15:8] and the metal revision in [7:0]."""
+    if not 0 <= metal < 256 or not 0 <= base < 256:
+        raise ValueError(f"metal revision {metal} or base revision {base} does not fit its field")
+    return base << 8 | metal
 
 
 # Stream

@@ -131,11 +131,25 @@ def test_wrong_input():
     check("mirrored kernel load is caught", result.beats != expected)
 
 
+def test_registers():
+    check("ID of release 1.4 holds map version 1 and LANES", model.identity(6) == 0x41494716)
+    check("ID at map version 0 reads as in releases 1.0 to 1.3",
+          model.identity(4, map_version=0) == 0x41494704 and model.identity(6, map_version=0) == 0x41494706)
+    check("REVISION holds the base revision above the metal revision",
+          model.revision(0) == 0x100 and model.revision(3) == 0x103 and model.revision(0xA5, base=2) == 0x2A5)
+    for name, call in (("LANES 16", lambda: model.identity(16)), ("metal revision 256", lambda: model.revision(256))):
+        try:
+            call()
+            check(f"{name} is refused", False)
+        except ValueError:
+            check(f"{name} is refused", True)
+
+
 def main():
     start = time.time()
     for test in (test_rounding, test_clamp, test_impulse, test_orientation, test_convolution,
                  test_extreme_field,
-                 test_stream, test_wrong_input):
+                 test_stream, test_wrong_input, test_registers):
         print(f"running {test.__name__[5:]}", flush=True)
         test()
     print(f"took {time.time() - start:.1f} s")

@@ -1,0 +1,95 @@
+{
+  "top": "lane_tile",
+  "files": [
+    "rtl/l6eco/engine_config.sv",
+    "build/1g25sp/src/rtl/lane_tile.sv",
+    "build/1g25sp/src/rtl/clock_gate.sv",
+    "build/1g25sp/src/rtl/tile_accumulator.sv",
+    "build/1g25sp/src/rtl/tile_lane.sv",
+    "build/1g25sp/src/rtl/tile_magnitude.sv",
+    "build/1g25sp/src/rtl/tile_multiplier.sv",
+    "build/1g25sp/src/rtl/tile_results.sv",
+    "build/1g25sp/src/rtl/tile_window.sv",
+    "build/1g25sp/src/rtl/spare_cells.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "aerial_engine_tb",
+    "files": [
+      "build/1g25sp/src/rtl/aerial_engine.sv",
+      "build/1g25sp/src/rtl/apb_registers.sv",
+      "build/1g25sp/src/rtl/error_flags.sv",
+      "build/1g25sp/src/rtl/gray_count_sync.sv",
+      "build/1g25sp/src/rtl/job_queue.sv",
+      "build/1g25sp/src/rtl/kernel_store.sv",
+      "build/1g25sp/src/rtl/mask_ring.sv",
+      "build/1g25sp/src/rtl/output_fifo.sv",
+      "build/1g25sp/src/rtl/result_collector.sv",
+      "build/1g25sp/src/rtl/sequencer.sv",
+      "build/1g25sp/src/rtl/skid_buffer.sv",
+      "build/1g25sp/src/rtl/sram_256x128.sv",
+      "build/1g25sp/src/rtl/sram_256x64.sv",
+      "build/1g25sp/src/rtl/stream_input.sv",
+      "build/1g25sp/src/rtl/sync_cell.sv",
+      "build/1g25sp/src/rtl/tap_feeder.sv",
+      "build/1g25sp/src/rtl/window_feeder.sv",
+      "build/1g25sp/src/rtl/revision_tie.sv",
+      "build/1g25sp/src/tb/fakeram_256x128.sv",
+      "build/1g25sp/src/tb/fakeram_256x64.sv",
+      "build/1g25sp/src/tb/ICGx1_ASAP7_75t_R.sv",
+      "build/1g25sp/src/tb/aerial_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases_l6eco",
+      "tests/registers_1g25sp.hex"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload +cases=tests/cases_l6eco +registers=tests/registers_1g25sp.hex +period_ns=0.800",
+      "+test=backpressure +cases=tests/cases_l6eco +registers=tests/registers_1g25sp.hex +period_ns=0.800",
+      "+test=gaps +cases=tests/cases_l6eco +registers=tests/registers_1g25sp.hex +period_ns=0.800",
+      "+test=reload +cases=tests/cases_l6eco +registers=tests/registers_1g25sp.hex +period_ns=0.800",
+      "+test=impulse +cases=tests/cases_l6eco +registers=tests/registers_1g25sp.hex +period_ns=0.800",
+      "+test=malformed +cases=tests/cases_l6eco +registers=tests/registers_1g25sp.hex +period_ns=0.800",
+      "+test=midkernel +cases=tests/cases_l6eco +registers=tests/registers_1g25sp.hex +period_ns=0.800",
+      "+test=saturation,full_scale,near_full_scale +cases=tests/cases_l6eco +registers=tests/registers_1g25sp.hex +period_ns=0.800",
+      "+test=apb +cases=tests/cases_l6eco +registers=tests/registers_1g25sp.hex +period_ns=0.800",
+      "+test=core_reset +cases=tests/cases_l6eco +registers=tests/registers_1g25sp.hex +period_ns=0.800",
+      "+test=apb_reset +cases=tests/cases_l6eco +registers=tests/registers_1g25sp.hex +period_ns=0.800",
+      "+test=lengths +cases=tests/cases_l6eco +registers=tests/registers_1g25sp.hex +period_ns=0.800"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/aerial_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/1g25/lane_tile/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
