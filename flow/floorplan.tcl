@@ -174,23 +174,42 @@ if {$design eq "lane_tile"} {
     }
     cut_rows -halo_width_x 0 -halo_width_y 0
 
-    if {[info exists env(PIN_ORDER_DEF)]} {
+    if {[info exists env(PIN_ORDER_DEF)] || [info exists env(PIN_ORDER)]} {
         # Hold the pins of an earlier routed top on their edges, layers and order. The spine pins move with the
         # spine by a whole number of 0.192 um, which keeps both the M4 and the M6 pins on their tracks, and the
-        # north pins keep their x, since the SRAMs below them do not move.
-        set stream [open $env(PIN_ORDER_DEF)]
-        set text [read $stream]
-        close $stream
-        regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> old_width old_height
+        # north pins keep their x, since the SRAMs below them do not move. The pins come as boxes in database
+        # units, from the list that flow/pin_order.tcl wrote from the earlier database, or else from its DEF.
+        set pins {}
+        if {[info exists env(PIN_ORDER)]} {
+            set source $env(PIN_ORDER)
+            set stream [open $source]
+            foreach line [split [read $stream] \n] {
+                switch -- [lindex $line 0] {
+                    die {lassign $line -> old_width old_height}
+                    pin {lappend pins [lrange $line 1 end]}
+                }
+            }
+            close $stream
+        } else {
+            set source $env(PIN_ORDER_DEF)
+            set stream [open $source]
+            set text [read $stream]
+            close $stream
+            regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> old_width old_height
+            foreach {-> name layer x1 y1 x2 y2 x y} [regexp -all -inline -- \
+                    {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+                    $text] {
+                lappend pins [list [string map {\\ {}} $name] $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+            }
+        }
         set old_width [expr {double($old_width) / $dbu}]
         set old_height [expr {double($old_height) / $dbu}]
         set shift [expr {round(($die_height - $old_height) / 2 / 0.192) * 0.192}]
         set held 0
-        foreach {-> name layer x1 y1 x2 y2 x y} [regexp -all -inline -- \
-                {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
-                $text] {
-            set centre_x [expr {($x + ($x1 + $x2) / 2.0) / $dbu}]
-            set centre_y [expr {($y + ($y1 + $y2) / 2.0) / $dbu}]
+        foreach pin $pins {
+            lassign $pin name layer x1 y1 x2 y2
+            set centre_x [expr {($x1 + $x2) / 2.0 / $dbu}]
+            set centre_y [expr {($y1 + $y2) / 2.0 / $dbu}]
             set size [list [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
             if {$centre_x < 1} {
                 set location [list $centre_x [expr {$centre_y + $shift}]]
@@ -199,14 +218,14 @@ if {$design eq "lane_tile"} {
             } else {
                 set location [list $centre_x [expr {$die_height - $old_height + $centre_y}]]
             }
-            place_pin -pin_name [string map {\\ {}} $name] -layer $layer -location $location -pin_size $size
+            place_pin -pin_name $name -layer $layer -location $location -pin_size $size
             incr held
         }
         set pin_count [llength [get_ports *]]
         if {$held != $pin_count} {
-            lappend findings "pins: $held of $pin_count ports placed from $env(PIN_ORDER_DEF)"
+            lappend findings "pins: $held of $pin_count ports placed from $source"
         }
-        puts [format "pins: %d held from %s, the spine's moved by %.3f um" $held $env(PIN_ORDER_DEF) $shift]
+        puts [format "pins: %d held from %s, the spine's moved by %.3f um" $held $source $shift]
     } else {
         # Place the streams at the spine, and APB and scan above the kernel store
         set spine_pins [list [expr {$spine_bottom + 1}] [expr {$spine_top - 1}]]
@@ -220,6 +239,11 @@ if {$design eq "lane_tile"} {
 
 # Insert taps at the kit's distance and at each row end
 tapcell -tapcell_master $tap -endcap_master $tap -distance 25
+
+# Place the spare cells
+if {[info exists env(SPARE_CELLS)]} {
+    source flow/spare_cells.tcl
+}
 
 # Check the macros, and report findings
 lappend findings {*}[check_macros]

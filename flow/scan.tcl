@@ -30,13 +30,29 @@ foreach inst [$block getInsts] {
     set flop [$inst getName]
     $inst rename ${flop}_plain
     set scan [odb::dbInst_create $block [$db findMaster $twin] $flop]
+
+    # Keep a spare flop where the floorplan fixed it
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        $scan setOrient [$inst getOrient]
+        $scan setLocation {*}[$inst getLocation]
+        $scan setPlacementStatus FIRM
+    }
+    # A spare flop's data input is on its group's kept tie net, which is released while the pins move
+    set kept {}
     foreach pin {D CLK QN} {
         set net [[$inst findITerm $pin] getNet]
         if {$net ne "NULL"} {
+            if {[$net isDoNotTouch]} {
+                lappend kept $net
+                $net setDoNotTouch 0
+            }
             [$scan findITerm $pin] connect $net
         }
     }
     odb::dbInst_destroy $inst
+    foreach net $kept {
+        $net setDoNotTouch 1
+    }
     set output [[$scan findITerm QN] getNet]
 
     # Tie SI to the flop's own output until the chains are stitched, so that placement sees no new nets
