@@ -1,6 +1,6 @@
 # Checks beyond sign-off
 
-.PHONY: flat-timing targets four-state
+.PHONY: flat-timing targets targets-broken four-state
 
 # Check each level's routed layout once it has one, else its placed one
 LEVEL_DIR = $(if $(filter lane_tile,$(1)),$(T),$(B))/$(1)
@@ -55,10 +55,17 @@ $(B)/aerial_engine/reports/flat_summary.rpt: $(FLAT_SUMMARIES)
 flat-timing: $(B)/aerial_engine/reports/flat_summary.rpt
 	@cat $<
 
-# Targets of cell flavour, tile utilization and tile channels
+# Targets of cell flavour, tile utilization and tile channels, and of spare cells and revision ties in the releases
+# that have them
+SPARE_VARIANTS = 1g25sp
+TARGETS_INPUTS = --tile-def $(call CHECK_DEF,lane_tile) --top-def $(call CHECK_DEF,aerial_engine) --tile-lef $(T)/lane_tile/lane_tile.lef
+
 targets: $(call CHECK_DEF,lane_tile) $(call CHECK_DEF,aerial_engine) $(T)/lane_tile/lane_tile.lef
-	python3 scripts/targets.py --tile-def $(call CHECK_DEF,lane_tile) --top-def $(call CHECK_DEF,aerial_engine) \
-		--tile-lef $(T)/lane_tile/lane_tile.lef
+	python3 scripts/targets.py $(TARGETS_INPUTS) $(if $(filter $(SPARE_VARIANTS),$(VARIANT)),--spares)
+
+# The spare and tie targets on broken copies of the layouts, each of which must fail
+targets-broken: $(call CHECK_DEF,lane_tile) $(call CHECK_DEF,aerial_engine) $(T)/lane_tile/lane_tile.lef
+	python3 tests/spares/targets_broken.py $(TARGETS_INPUTS) --work $(B)/targets_broken
 
 # Simulate FILES in four states into build/four_state/NAME.log: $(call FOUR_STATE,NAME,FILES)
 define FOUR_STATE

@@ -15,6 +15,9 @@ HANDOFF_LIBS = $(HANDOFF)/aerial_engine_ss.lib $(HANDOFF)/aerial_engine_ff.lib $
 HANDOFF_TILE_VIEWS = $(HANDOFF)/lane_tile.lef $(HANDOFF)/lane_tile_ss.lib $(HANDOFF)/lane_tile_ff.lib $(HANDOFF)/lane_tile_tt.lib
 HANDOFF_FILES = $(HANDOFF_GDS) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF)/aerial_engine.lef $(HANDOFF_LIBS) \
 	$(HANDOFF_TILE_VIEWS)
+ifneq ($(filter $(SPARE_VARIANTS),$(VARIANT)),)
+HANDOFF_FILES += $(HANDOFF)/spare_cells.txt
+endif
 
 .PHONY: handoff handoff-check handoff-check-broken
 
@@ -41,6 +44,12 @@ $(HANDOFF_GDS): $(HANDOFF)/%.gds: $(HANDOFF)/work/layouts.sha
 $(HANDOFF_TILE_VIEWS): $(HANDOFF)/%: $(HANDOFF)/work/layouts.sha
 	@mkdir -p $(@D)
 	cp $(T)/lane_tile/$* $@
+
+# List the spare cells and revision ties with their places, for metal fixes
+$(HANDOFF)/spare_cells.txt: $(HANDOFF)/work/layouts.sha scripts/spare_list.py scripts/targets.py scripts/check_floorplan.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_list.py --tile-def $(call LEVEL_DIR,lane_tile)/final.def \
+		--top-def $(call LEVEL_DIR,aerial_engine)/final.def --out $@
 
 # Netlists and parasitics, one session a level
 $(HANDOFF_LEVELS:%=$(HANDOFF)/%.v): export LEVEL = $*

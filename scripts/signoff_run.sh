@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 # Variant: none is release 1.0 in build/, l6 the six-lane derivative in build/l6/, l6eco its ECO in build/l6eco/,
-# 1g25 the ECO's speed grade in build/1g25/
+# 1g25 the ECO's speed grade in build/1g25/, 1g25sp the speed grade with spare cells in build/1g25sp/
 variant=${VARIANT:-}
 build=build${variant:+/$variant}
 run=$build/signoff_run
@@ -18,8 +18,12 @@ signoff_jobs=${SIGNOFF_JOBS:-8}
 signoff_flags=${SIGNOFF_FLAGS:-}
 own_steps="scan-lane_tile scan-aerial_engine four-state flat-timing targets lane-gates handoff"
 full_scale_steps=
-if [ "$variant" = l6eco ] || [ "$variant" = 1g25 ]; then
+if [ "$variant" = l6eco ] || [ "$variant" = 1g25 ] || [ "$variant" = 1g25sp ]; then
     full_scale_steps=full-scale
+fi
+spare_steps=
+if [ "$variant" = 1g25sp ]; then
+    spare_steps="revision targets-broken"
 fi
 
 # Start the run folder with the commit it builds
@@ -77,11 +81,16 @@ if step layout make --no-print-directory route-lane_tile gds-lane_tile views-lan
     if [ -n "$full_scale_steps" ]; then
         step full-scale make --no-print-directory full-scale-mutants
     fi
+    if [ -n "$spare_steps" ]; then
+        step revision make --no-print-directory revision-mutants
+        step targets-broken make --no-print-directory targets-broken
+    fi
     wait $signoff_chain
 else
-    skip feed-points signoff-lane_tile signoff-aerial_engine $own_steps $full_scale_steps
+    skip feed-points signoff-lane_tile signoff-aerial_engine $own_steps $full_scale_steps $spare_steps
 fi
 
 # Summarize every verdict
 python3 scripts/signoff_summary.py "$run" --build "$build" --package "$package" ${full_scale_steps:+--full-scale} \
+    ${spare_steps:+--spares} \
     --names "$(basename "$tile_config" .toml)" "$(basename "$top_config" .toml)"

@@ -239,6 +239,7 @@ def main():
                         help="the names of the variant's sign-off configurations")
     parser.add_argument("--package", default="rtl/engine_config.sv", help="the variant's configuration package")
     parser.add_argument("--full-scale", action="store_true", help="the variant has release 1.2's function, with the full-scale mutants' step")
+    parser.add_argument("--spares", action="store_true", help="the variant has spare cells and the revision register, with their steps")
     args = parser.parse_args()
     summary = Summary(args.run, args.build, args.names, args.package)
 
@@ -262,6 +263,9 @@ def main():
     parse_plain(summary, "handoff", r"^handoff check: passed")
     if args.full_scale:
         parse_plain(summary, "full-scale", r"^full-scale: all checks passed")
+    if args.spares:
+        parse_plain(summary, "revision", r"^revision: all checks passed")
+        parse_plain(summary, "targets-broken", r"^targets-broken: (\d+) of \1 cases caught$")
     if not commit.exists():
         summary.verdict("run", False, f"{commit} is missing")
 

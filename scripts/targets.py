@@ -2,6 +2,7 @@
 """Layout targets beyond sign-off"""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -17,6 +18,37 @@ TILES = 8
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 MACROS = ("lane_tile", "fakeram_256x128", "fakeram_256x64")
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+
+# Spare groups of each level and the reach of their cells
+SPARE_GROUPS = {
+    "tile": [f"g_spare[{group}].u_spare" for group in range(12)],
+    "top": [f"g_spare[{group}].u_spare" for group in range(23)] + ["u_spare_apb"],
+}
+SPARE_REACH = {"tile": 30.0, "top": 50.0}
+
+# Cells of a group, with the inputs on its tie. The layout holds each flip-flop as its scan twin, because scan
+# insertion swaps the master under the same name.
+SPARE_CELLS = {
+    "u_tie": ("TIELOx1", ()),
+    **{f"u_inverter_{index}": ("INVx1", ("A",)) for index in range(4)},
+    **{f"u_nand_{index}": ("NAND2x1", ("A", "B")) for index in range(2)},
+    **{f"u_nor_{index}": ("NOR2x1", ("A", "B")) for index in range(2)},
+    "u_aoi22": ("AOI22x1", ("A1", "A2", "B1", "B2")),
+    "u_oai22": ("OAI22x1", ("A1", "A2", "B1", "B2")),
+    "u_xor": ("XOR2x1", ("A", "B")),
+    "u_ao22": ("AO22x1", ("A1", "A2", "B1", "B2")),
+    **{f"u_buffer_{index}": ("BUFx2", ("A",)) for index in range(2)},
+    **{f"u_flop_{index}": ("SDFHx1", ("D",)) for index in range(2)},
+}
+SPARE_CELLS = {member: (f"{master}_ASAP7_75t_R", pins) for member, (master, pins) in SPARE_CELLS.items()}
+SPARE_NAME = re.compile(r"^(.*?\bu_spare\w*)\.(\w+)$")
+
+# Revision tie pairs at the top, one a bit of the metal revision
+REVISION_BITS = 8
+TIE_NAME = re.compile(r"^(.*\bg_metal\[(\d+)\]\.u_tie)\.u_(high|low)$")
+TIE_MASTERS = {"high": "TIEHIx1_ASAP7_75t_R", "low": "TIELOx1_ASAP7_75t_R"}
+TIE_OUTPUTS = {"TIEHIx1_ASAP7_75t_R": "H", "TIELOx1_ASAP7_75t_R": "L"}
+TIE_PAIR_DISTANCE_MAX = 3.0
 
 failures = []
 
@@ -117,11 +149,241 @@ def check_channels(layout, tile_size):
               f"{min(widths):.3f} to {max(widths):.3f} um in {len(widths)} channels (at most {CHANNEL_MAX} um)")
 
 
+def plural(items, noun):
+    return f"{len(items)} {noun}{'' if len(items) == 1 else 's'}"
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def centre(master, location, sizes):
+    x, y, orient = location
+    width, height = sizes[master]
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return x + width / 2, y + height / 2
+
+
+def spare_groups(layout):
+    # Collect the spare cells by group, under their plain names
+    groups = {}
+    for name, (master, location) in layout["components"].items():
+        match = SPARE_NAME.match(plain(name))
+        if match:
+            groups.setdefault(match.group(1), {})[match.group(2)] = (name, master, location)
+    return groups
+
+
+def tie_pairs(layout):
+    # Collect the revision ties by bit
+    pairs = {}
+    for name, (master, location) in layout["components"].items():
+        match = TIE_NAME.match(plain(name))
+        if match:
+            pairs.setdefault(int(match.group(2)), {})[match.group(3)] = (name, master, location)
+    return pairs
+
+
+def pin_nets(layout):
+    # Map each instance pin to its net, leaving out the routes' coordinates
+    components = layout["components"]
+    nets = {}
+    for net, pins in layout["nets"].items():
+        for component, pin in pins:
+            if component in components:
+                nets[(component, pin)] = net
+    return nets
+
+
+def net_loads(layout, nets, component, pin):
+    # List the pins that a cell's output reaches, ports included
+    net = nets.get((component, pin))
+    if net is None:
+        return None, []
+    loads = {(other, other_pin) for other, other_pin in layout["nets"][net]
+             if (other in layout["components"] or other == "PIN") and (other, other_pin) != (component, pin)}
+    return net, sorted(loads)
+
+
+def tie_drives(layout, nets, pair):
+    # Tell which ties of a pair reach a load
+    drives = {}
+    for side, (name, master, _) in pair.items():
+        net, loads = net_loads(layout, nets, name, TIE_OUTPUTS.get(master, ""))
+        drives[side] = (net, loads)
+    return drives
+
+
+def check_spare_groups(level, layout, nets):
+    expected = SPARE_GROUPS[level]
+    groups = spare_groups(layout)
+    missing = [group for group in expected if group not in groups]
+    extra = sorted(group for group in groups if group not in expected)
+    check(f"{level} spare groups", not missing and not extra,
+          f"{len(groups)} found, {len(expected)} expected"
+          + (f", missing {', '.join(missing[:3])}" if missing else "")
+          + (f", unexpected {', '.join(extra[:3])}" if extra else ""))
+
+    # Check that every group is complete, with the kit's cells, placed
+    faults = []
+    for group in expected:
+        members = groups.get(group, {})
+        for member, (master, _) in SPARE_CELLS.items():
+            if member not in members:
+                faults.append(f"{group} lacks {member}")
+            elif members[member][1] != master:
+                faults.append(f"{group}.{member} is {members[member][1]}, not {master}")
+            elif not members[member][2]:
+                faults.append(f"{group}.{member} is not placed")
+        faults += [f"{group} has an extra cell {member}" for member in sorted(members) if member not in SPARE_CELLS]
+    cells = sum(len(members) for members in groups.values())
+    check(f"{level} spare cells", not faults,
+          f"{cells} cells, {len(SPARE_CELLS)} expected in each of {len(expected)} groups"
+          + (f", {plural(faults, 'fault')} (first: {faults[0]})" if faults else ", every group complete"))
+
+    # Check that each group's tie holds its gates' inputs and flip-flops' data inputs, and nothing else
+    faults = []
+    tied = 0
+    for group in expected:
+        members = groups.get(group, {})
+        if "u_tie" not in members:
+            faults.append(f"{group} has no tie")
+            continue
+        tie = members["u_tie"][0]
+        net, loads = net_loads(layout, nets, tie, "L")
+        wanted = {(members[member][0], pin) for member, (_, pins) in SPARE_CELLS.items() if member in members for pin in pins}
+        absent = sorted(wanted - set(loads))
+        foreign = sorted(set(loads) - wanted)
+        if net is None:
+            faults.append(f"{group}.u_tie drives no net")
+        elif absent:
+            faults.append(f"{plain(absent[0][0])} {absent[0][1]} is off the tie net {plain(net)}")
+        elif foreign:
+            faults.append(f"the tie net {plain(net)} of {group} also reaches {plain(foreign[0][0])} {foreign[0][1]}")
+        tied += len(wanted & set(loads))
+    check(f"{level} spare inputs tied", not faults,
+          f"{tied} inputs on the ties of {len(expected)} groups"
+          + (f", {plural(faults, 'fault')} (first: {faults[0]})" if faults else ", no other pin on a tie net"))
+    return groups
+
+
+def check_spare_reach(level, layout, sizes, groups):
+    # Centre each expected group on its cells
+    limit = SPARE_REACH[level]
+    centres = {}
+    missing = set()
+    for group, members in groups.items():
+        if group not in SPARE_GROUPS[level]:
+            continue
+        points = []
+        for _, master, location in members.values():
+            if master not in sizes:
+                missing.add(master)
+            elif location:
+                points.append(centre(master, location, sizes))
+        if points:
+            centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+    # Take every placed logic cell outside the groups
+    spare = {name for members in groups.values() for name, _, _ in members.values()}
+    cells = []
+    for name, (master, location) in layout["components"].items():
+        if master.startswith(PHYSICAL_ONLY) or master in MACROS or name in spare or not location:
+            continue
+        if master not in sizes:
+            missing.add(master)
+            continue
+        cells.append((name, master, centre(master, location, sizes)))
+    if not centres or not cells or missing:
+        check(f"{level} spare reach", False,
+              f"{len(centres)} groups, {len(cells)} cells"
+              + (f", {len(missing)} masters without a LEF size (first {sorted(missing)[0]})" if missing else ""))
+        return
+
+    # Measure the straight distance from each cell's centre to the nearest group centre, and keep the worst
+    worst = None
+    for name, master, (x, y) in cells:
+        distance, group = min((math.hypot(x - gx, y - gy), group) for group, (gx, gy) in centres.items())
+        if worst is None or distance > worst[0]:
+            worst = (distance, name, master, x, y, group)
+    distance, name, master, x, y, group = worst
+    gx, gy = centres[group]
+    check(f"{level} spare reach", distance <= limit,
+          f"{distance:.1f} um at most (limit {limit:.0f} um) from {len(cells)} cells, spare cells left out, to the nearest "
+          f"of {len(centres)} group centroids, worst {plain(name)} ({master}) at ({x:.3f}, {y:.3f}) to {group} at ({gx:.3f}, {gy:.3f})")
+
+
+def check_revision_ties(layout, sizes, nets):
+    pairs = tie_pairs(layout)
+
+    # Check that every bit has both ties, of the kit's masters, placed
+    faults = []
+    for bit in range(REVISION_BITS):
+        pair = pairs.get(bit, {})
+        for side, master in TIE_MASTERS.items():
+            if side not in pair:
+                faults.append(f"bit {bit} lacks u_{side}")
+            elif pair[side][1] != master:
+                faults.append(f"bit {bit} u_{side} is {pair[side][1]}, not {master}")
+            elif not pair[side][2]:
+                faults.append(f"bit {bit} u_{side} is not placed")
+    faults += [f"unexpected bit {bit}" for bit in sorted(pairs) if bit >= REVISION_BITS]
+    complete = sum(1 for bit in range(REVISION_BITS) if len(pairs.get(bit, {})) == 2)
+    check("top revision tie pairs", not faults,
+          f"{complete} of {REVISION_BITS} pairs complete" + (f", {plural(faults, 'fault')} (first: {faults[0]})" if faults else ""))
+    if faults:
+        check("top revision ties side by side", False, "not every pair is complete")
+        check("top revision bits on their ties", False, "not every pair is complete")
+        return
+
+    # Check that each pair shares a row, close together
+    faults = []
+    widest = 0.0
+    for bit in range(REVISION_BITS):
+        (_, high_master, high_place), (_, low_master, low_place) = pairs[bit]["high"], pairs[bit]["low"]
+        high_x, high_y = centre(high_master, high_place, sizes)
+        low_x, low_y = centre(low_master, low_place, sizes)
+        if abs(high_y - low_y) > 1e-3:
+            faults.append(f"bit {bit} has u_high at y {high_place[1]:.3f} and u_low at y {low_place[1]:.3f} um")
+        elif abs(high_x - low_x) > TIE_PAIR_DISTANCE_MAX:
+            faults.append(f"bit {bit} has its ties {abs(high_x - low_x):.3f} um apart")
+        widest = max(widest, abs(high_x - low_x))
+    check("top revision ties side by side", not faults,
+          f"each pair on one row, centres at most {widest:.3f} um apart (limit {TIE_PAIR_DISTANCE_MAX:.0f} um)"
+          if not faults else f"{plural(faults, 'fault')} (first: {faults[0]})")
+
+    # Check that each bit's read logic takes exactly one tie of its pair
+    faults = []
+    revision = 0
+    for bit in range(REVISION_BITS):
+        drives = tie_drives(layout, nets, pairs[bit])
+        loaded = [side for side, (_, loads) in drives.items() if loads]
+        if len(loaded) != 1:
+            faults.append(f"bit {bit} has {'both ties' if loaded else 'neither tie'} driving a load")
+        elif loaded == ["high"]:
+            revision |= 1 << bit
+    check("top revision bits on their ties", not faults,
+          f"{REVISION_BITS} bits, each on one tie with the other unloaded, metal revision 0x{revision:02x} from the ties"
+          if not faults else f"{plural(faults, 'fault')} (first: {faults[0]})")
+
+
+def check_spares(level, layout, sizes):
+    nets = pin_nets(layout)
+    check(f"{level} nets read", bool(nets), f"{len(layout['nets'])} nets, {len(nets)} instance pins")
+    groups = check_spare_groups(level, layout, nets)
+    check_spare_reach(level, layout, sizes, groups)
+    if level == "top":
+        check_revision_ties(layout, sizes, nets)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tile-def", required=True, help="tile layout, final or placed")
     parser.add_argument("--top-def", required=True, help="top layout, final or placed")
     parser.add_argument("--tile-lef", required=True, help="tile abstract")
+    parser.add_argument("--spares", action="store_true",
+                        help="require the spare groups and revision ties, which are checked anyway where the layout holds them")
     args = parser.parse_args()
 
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
@@ -151,6 +413,11 @@ def main():
         check_utilization(tile, sizes)
         if tile_size:
             check_channels(top, tile_size)
+
+        # Check the spare groups and revision ties of a release that has them
+        if args.spares or spare_groups(tile) or spare_groups(top) or tie_pairs(top):
+            check_spares("tile", tile, sizes)
+            check_spares("top", top, sizes)
     except (OSError, AttributeError, KeyError, ValueError, IndexError) as error:
         check("inputs readable", False, f"{type(error).__name__}: {error}")
 
