@@ -251,3 +251,80 @@ because S1 to S3 already name the second review's findings in this document.
        analysis of release 1.2 at 800 ps") and in sign-off's ``slack`` and ``clocks`` checks at both levels
        (``make signoff VARIANT=1g25``, runs G4 and G5: port registers within 4.0 ps of the mean in the tile and
        11.9 ps at the top)
+
+Release 1.4 review
+------------------
+
+The plan for release 1.4, spare cells and the revision register, had one
+review, which gave five findings. The plan names them R1 to R5; they are
+listed here as W1 to W5, because R1 to R5 already name the first review's
+findings in this document. Run H1 is the first full sign-off of release 1.4
+(``make signoff VARIANT=1g25sp``), and run M1 the sign-off of the metal-only
+trials.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The plan signed the metal-only trial off on the ``frozen``, ``equiv`` and ``rtl`` checks alone, which judge
+       connectivity. A reroute in the tile, which routed at 57.5% in release 1.3, can end on a pin it cannot reach,
+       leave an open, a short or an antenna, or add a hold miss at FF against margins of +5.9 ps in the tile and
+       +5.8 ps flat (both in run G5). Each of these passes a connectivity check and is a fault of the base layers.
+       Mending an antenna with a diode adds a cell, which the frozen base layers do not allow.
+     - high
+     - Each trial is signed off in full on its own configuration, ``lane_tile_1g25sp_metal`` and
+       ``aerial_engine_1g25sp_metal``: ``frozen`` on the base layers of release 1.4's routed level, equivalence
+       against the changed RTL, routing, antennas, DRC, LVS and timing in both modes at every corner. Antennas are
+       mended by a layer change only.
+     - run M1: sign-off of both trial configurations on the layouts of ``make VARIANT=1g25sp metal-trials``, whose
+       trial stage itself fails on a cell added, removed, moved or resized, an antenna or a routing violation
+   * - W2
+     - The revision bits' tie pairs were not kept. Synthesis drops a tie with no load, which at metal revision 0
+       is every bit's high tie, and merges the constant into the read multiplexer with no failure in equivalence.
+       Tie repair in placement can also swap a tie for a new one. Only a metal change that needs a high tie would
+       find it missing.
+     - medium
+     - Both ties of each bit are kit cells in a kept wrapper, placed fixed side by side beside the APB group, and
+       they and their nets are don't-touch.
+     - ``make VARIANT=1g25sp targets`` (eight complete pairs, each on one row, each bit on one tie with the other
+       unloaded; run H1) and ``make VARIANT=1g25sp targets-broken`` (fails on a missing tie, a tie moved off its
+       row and a bit taken off its tie)
+   * - W3
+     - No spare group reached the spine. The tile rows fill the top's height but for the spine, and the plan put
+       the groups in the logic west and east of the tile rows, so the top's cells on the spine (the tap register,
+       repeaters and hold buffers) stood far from every group. Over such a distance an x1 spare is too weak for a
+       tile port's 520 ps budget at 800 ps.
+     - medium
+     - Groups stand along the spine, at the tap register, mid-way along the tile columns and at each channel
+       between them, 24 in all at the top. Every cell of the top must lie within 50 um of a group, and every cell
+       of the tile within 30 um.
+     - ``make VARIANT=1g25sp targets`` (the largest distance from a cell to its nearest group at each level;
+       run H1) and ``make VARIANT=1g25sp targets-broken`` (fails on a tile group moved away and on a top cell
+       moved beyond the die)
+   * - W4
+     - REVISION could be found only through an access that errors. ID was unchanged, so a driver had to read
+       ``0x018`` on every part. Releases 1.0 to 1.3 answer it with ``apb_pslverr``, which some bridges report as
+       a bus fault or answer with undefined data.
+     - medium
+     - ID's ``[7:4]`` is the register map's version, 0 in releases 1.0 to 1.3 and 1 from release 1.4, with
+       LANES in ``[3:0]``. Software reads REVISION only when the version is 1 or more.
+     - the bench's ID and REVISION reads, in the first cycle after both resets in every run, after reset and with
+       output flowing (``test=apb``), in a core reset and in the first cycle after it (``test=core_reset``), in the
+       first cycle after an APB reset (``test=apb_reset``), a write to REVISION refused with ``apb_pslverr``
+       (``test=apb``); ``make VARIANT=1g25sp revision-mutants`` (the RTL and the trial's RTL with metal revision 3
+       pass, and each of 12 mutants of ID and REVISION fails the bench)
+   * - W5
+     - The plan tied every input of a group yet put its flip-flops on the chains. A flip-flop whose SI and SE sit
+       on the tie cannot shift, and stitching it would drive the tie net from the chain as well.
+     - low
+     - Only the gates' inputs and the flip-flops' D pins are on the tie. The flip-flops are scanned and stitched
+       like every other register.
+     - the scan shift simulation (``make VARIANT=1g25sp scan-check-lane_tile`` and ``scan-check-aerial_engine``),
+       which fails on a scan flop that is on no chain; the ``spare inputs tied`` target at both levels, which
+       fails on any other pin on a tie net (``make VARIANT=1g25sp targets`` and ``targets-broken``; run H1)

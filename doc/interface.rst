@@ -93,29 +93,46 @@ write to a read-only register gives ``apb_pslverr`` and changes nothing.
 =========  ==========  ====  ==============================================================
 address    name        type  fields
 =========  ==========  ====  ==============================================================
-``0x000``  ID          RO    ``[31:8]`` ``24'h414947``, ``[7:0]`` LANES
+``0x000``  ID          RO    ``[31:8]`` ``24'h414947``, ``[7:4]`` map version (from release
+                             1.4), ``[3:0]`` LANES
 ``0x004``  CONTROL     RW    ``[0]`` ENABLE, reset 0; other bits read 0
 ``0x008``  STATUS      RO    ``[0]`` JOB_ACTIVE, ``[1]`` KERNEL_VALID, ``[2]`` CORE_READY
 ``0x00C``  ERROR       W1C   ``[0]`` HEADER, ``[1]`` JOB_ROWS, ``[2]`` JOB_SHORT,
                              ``[3]`` JOB_LONG, ``[4]`` KERNEL_LENGTH, ``[5]`` NO_KERNEL,
-                             ``[6]`` FULL_SCALE (release 1.2 only)
+                             ``[6]`` FULL_SCALE (from release 1.2)
 ``0x010``  ROWS_DONE   RO    output rows sent (TLAST beats taken), modulo 2^32
 ``0x014``  JOBS_DONE   RO    jobs whose last pass has been issued, modulo 2^32
+``0x018``  REVISION    RO    ``[7:0]`` metal revision, ``[15:8]`` base revision, ``[31:16]``
+                             0 (from release 1.4)
 =========  ==========  ====  ==============================================================
 
 JOB_ACTIVE is high while a job is outstanding. KERNEL_VALID is high while a
 complete kernel set is loaded. CORE_READY is high while the core is out of
 reset. The error flags are defined in the specification, Errors.
 
+ID's ``[7:4]`` holds the register map's version, 1 from release 1.4. Releases
+1.0 to 1.3 hold LANES in ``[7:0]``, and because LANES is at most 6 their map
+version reads 0. Release 1.4 reads ID as ``32'h41494716``.
+
+REVISION is new in release 1.4 and reads ``32'h00000100`` there, base revision
+1 and metal revision 0. The base revision changes with the base layers and the
+metal revision with a change in the metal and via layers alone (see the
+specification, Spare cells and revision register). Releases 1.0 to 1.3 do not
+list ``0x018``, so a read there gives ``apb_pslverr`` and 0, like any address
+that is not listed. Read REVISION only when the map version is 1 or more.
+
 A write to ERROR takes bits ``[5:0]`` of ``apb_pwdata`` in releases 1.0 and
-1.1, and bits ``[6:0]`` in release 1.2. Writing 1 to a flag's bit clears the
+1.1, and bits ``[6:0]`` from release 1.2 on. Writing 1 to a flag's bit clears the
 flag, and writing 0 leaves it. Bits above the last flag read 0 and ignore
 writes, so bit 6 reads 0 in releases 1.0 and 1.1. FULL_SCALE is cleared
 through the same request and handshake as the other flags.
 
 ERROR, STATUS and the counts are core state, reset by ``rst_n``, and read
 through synchronisers. A change in the core reaches the registers within four
-``pclk`` cycles. CONTROL is in the APB domain and reset by ``presetn``.
+``pclk`` cycles. CONTROL is in the APB domain and reset by ``presetn``. ID and
+REVISION are constants with no reset. They read the same during a core reset,
+in the first access after either reset and while the streams run, with no wait
+state except those of the first access after an APB reset (see Outcomes).
 
 Tile ports
 ----------

@@ -204,7 +204,7 @@ JOB_LONG        a job packet runs on after its last row
 KERNEL_LENGTH   a kernel packet is not exactly 1027 beats long
 NO_KERNEL       a job header arrives while no valid kernel set is loaded
 FULL_SCALE      an output beat is taken with an intensity of 2^32 - 1
-                (release 1.2 only)
+                (from release 1.2)
 ==============  ===========================================================
 
 A job header is checked in this order, and only the first failing check sets
@@ -229,8 +229,9 @@ set in the same cycle stays set. This holds for every flag. For FULL_SCALE it
 means that a full-scale beat taken in the cycle the clear is applied leaves
 the flag set after the write, as does any full-scale beat taken later.
 
-FULL_SCALE exists only in release 1.2, the six-lane derivative whose
-configuration package enables the flag. Release 1.2 is a functional change of
+FULL_SCALE exists from release 1.2 on, in the six-lane derivative whose
+configuration package enables the flag, and so in releases 1.3 and 1.4, which
+are built from 1.2's sources. Release 1.2 is a functional change of
 release 1.1's routed top, and its tiles and their layout are those of 1.1. In
 releases 1.0 and 1.1 ERROR has six flags, and its bit 6 reads 0 and ignores
 writes.
@@ -591,3 +592,130 @@ figure and cause. Such a row names only a timing check or the drop check of a
 speed-grade level, or one of the project's own timing checks. It never names
 ``frozen``, ``goals``, ``bench``, ``equiv``, ``rtl`` or ``levels``, nor a level
 of an earlier release. A release has nothing open.
+
+Spare cells and revision register
+---------------------------------
+
+Release 1.4 is release 1.3 with spare cells and a revision register in its
+base layers, so that a fix after tape-out changes only the metal and via
+layers and software can tell the releases apart. Its function, budgets and
+limits are those of release 1.3 (see Speed grade), apart from the ID and
+REVISION registers of the interface description. You build it with
+``make VARIANT=1g25sp``, which patches a copy of the sources after the
+full-scale patch and places and routes both levels afresh.
+
+Spare groups
+~~~~~~~~~~~~
+
+A spare group, the module ``spare_cells``, holds 17 RVT cells of the kit:
+
+============  =====  ======================================================
+cell          count  note
+============  =====  ======================================================
+``TIELOx1``   1      the group's tie
+``INVx1``     4
+``NAND2x1``   2
+``NOR2x1``    2
+``AOI22x1``   1
+``OAI22x1``   1
+``XOR2x1``    1
+``AO22x1``    1      a multiplexer, with a spare inverter on the select
+``BUFx2``     2
+``DFFHQNx1``  2      swapped for ``SDFHx1`` at scan insertion, like every flop
+============  =====  ======================================================
+
+A group takes about 1.9 um2, or 2.0 um2 with its scan twins. The gate inputs
+and the flip-flops' D pins are tied low on the group's tie, and the outputs are
+left open. The flip-flops take their clock from the tree and are scanned and
+stitched like every other register, so SI and SE are on a chain and on
+``scan_en``, never on the tie.
+
+The tile has 12 groups on a grid of 3 columns by 4 rows over its core. The top
+has 24 groups in its own logic, 23 on ``clk`` and one on ``pclk``:
+
+================  ======  ======================================================
+unit              groups  place
+================  ======  ======================================================
+stream input      1       on the spine at the west edge
+kernel store      3       in the channels between its SRAMs
+mask ring         5       in the channels between its SRAMs, and two south of it
+sequencer         1       between the kernel store and the tiles
+window feeder     1       between the ring and the tiles
+status counters   1       north of the kernel store, at its east end
+APB registers     1       north of the kernel store by the APB pins, on ``pclk``
+tap register      1       on the spine in line with the third SRAM channel,
+                          beside the tap feeder
+spine             6       on the spine, mid-way along each of the three western
+                          tile columns and each channel between columns
+result collector  1       on the spine, mid-way along the eastern tile column
+output FIFO       3       in the east strip, at the spine and 80 um north and
+                          south of it
+================  ======  ======================================================
+
+Every cell must lie within 30 um of a group in the tile and within 50 um at
+the top, measured from the cell's centre to the nearest group's centroid.
+
+No logic reads a spare cell, so each is a kit-cell instance with a keep
+attribute for synthesis. The floorplan script places each group after the taps
+and before global placement, as fixed cells on two adjacent rows at the free
+place nearest its point. It marks the gates, the tie and the tie net
+don't-touch, so that repair neither resizes, removes nor buffers them, and
+leaves the flip-flops free for the clock tree but fixed in place. The scan swap
+keeps a fixed flip-flop's twin where the flip-flop stood.
+
+A fix uses a spare where it stands. Its input is disconnected from the tie and
+connected to the net that it must read, the loads move onto its output, and
+only the touched nets are routed again. No cell is added, removed, moved or
+resized, and an antenna is mended by a layer change, because a diode would be
+a new cell.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+The base revision in REVISION is a constant of the read logic and changes with
+the base layers. Each of the eight metal revision bits is wired to one of its
+own pair of kit tie cells, a ``TIEHIx1`` and a ``TIELOx1`` side by side, and a
+metal change moves the wire to the other tie. Release 1.4 wires every bit to
+its low tie, for metal revision 0. The pairs are kept, fixed and marked
+don't-touch like the spare cells, in one row beside the APB group. The keep
+attribute matters here, since a tie with no load would otherwise vanish in
+synthesis and the bit would become a constant of the read logic.
+
+Outlines, pins and the flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile is sized for 58% at 1.5:1 from its cell area, spare cells counted,
+and the top from the tile, as in release 1.3. Both levels keep release 1.3's
+pin order, which sign-off's ``frozen`` check holds against release 1.3's
+routed levels.
+The top reads its pins' edges, layers and order from release 1.3's routed
+database.
+
+The floorplan also places the full-scale flag fixed in the east strip beside
+the output stream. In release 1.3 the placer put it at x = 143 um, at the
+west end of the spine, and the path from ``m_axis_tready`` at the east edge to
+the flag was the worst at the top and in flat timing (run G4).
+
+Metal-only trials
+~~~~~~~~~~~~~~~~~
+
+One trial at each level shows that the spares can be used. They are not
+released.
+
+=====  ==========================================================================
+level  change
+=====  ==========================================================================
+top    metal revision 3: bit 0 moves to its high tie, and bit 1 is taken from its
+       low tie through the APB group's spare inverter
+tile   a register is cloned into a spare flip-flop, whose output drives part of
+       the register's load through a spare buffer
+=====  ==========================================================================
+
+``make VARIANT=1g25sp metal-trials`` makes each change on the routed level in
+metal and via layers alone. Each trial is signed off in full on its own
+configuration, with release 1.4's limits, the base layers frozen to release
+1.4's routed level and equivalence against the changed RTL (the tile's own
+RTL, since a clone changes no function). Every check applies, routing,
+antennas, DRC, LVS and timing in both modes at every corner included,
+because a fault there would lie in base layers that cannot be mended after
+tape-out.
