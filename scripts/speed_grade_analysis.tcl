@@ -341,6 +341,16 @@ if {$context ne "tile"} {
     set stream_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready}]
     set stream_outputs [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast s_axis_tready}]
     lappend classes "stream ports" {max min} [list [list -from $stream_inputs] [list -to $stream_outputs]]
+
+    # Time the output handshake into the full-scale flag apart, where the flag exists
+    set flag [lmap cell $top_registers {
+        if {![string match {u_error_flags.flags\[6\]*} [get_full_name $cell]]} continue
+        set cell
+    }]
+    if {[llength $flag]} {
+        lappend classes "m_axis_tready to the full-scale flag" {max min} \
+            [list [list -from [get_ports m_axis_tready] -to [data_pins $flag]]]
+    }
     # The crossings are bounded by set_max_delay and have no hold check, so only setup is timed
     lappend classes "clk/pclk crossings" {max} \
         [list [list -from [get_clocks clk] -to [get_clocks pclk]] [list -from [get_clocks pclk] -to [get_clocks clk]]]
