@@ -86,6 +86,7 @@ include flow/spare_cells.mk
 include flow/eco.mk
 include flow/speed_grade.mk
 include flow/stages.mk
+include flow/metal_trial.mk
 -include flow/scan.mk flow/checks.mk flow/handoff.mk flow/analysis.mk tests/lane_gates/lane_gates.mk tests/window_survivor/window_survivor.mk \
 	tests/full_scale/full_scale.mk tests/revision/revision.mk
 
