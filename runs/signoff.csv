@@ -44,6 +44,21 @@ aerial_engine_1g25sp,setup_slack_ns,0.035598
 aerial_engine_1g25sp,synth_cells,11046
 aerial_engine_1g25sp,timed_endpoints,15924
 aerial_engine_1g25sp,wire_length_um,198271
+aerial_engine_1g25sp_metal,bench_cycles_per_source_point,256
+aerial_engine_1g25sp_metal,bench_pixels_per_pass,48
+aerial_engine_1g25sp_metal,cell_area_um2,2286.64
+aerial_engine_1g25sp_metal,core_area_um2,144345
+aerial_engine_1g25sp_metal,die_area_um2,146092
+aerial_engine_1g25sp_metal,excepted_endpoints,344
+aerial_engine_1g25sp_metal,exceptions,18
+aerial_engine_1g25sp_metal,hold_slack_ns,0.010218
+aerial_engine_1g25sp_metal,max_delays_ns,0.8
+aerial_engine_1g25sp_metal,period_ns,0.8
+aerial_engine_1g25sp_metal,power_mw,173.076
+aerial_engine_1g25sp_metal,setup_slack_ns,0.035598
+aerial_engine_1g25sp_metal,synth_cells,11051
+aerial_engine_1g25sp_metal,timed_endpoints,15924
+aerial_engine_1g25sp_metal,wire_length_um,198290
 aerial_engine_l6,bench_cycles_per_source_point,256
 aerial_engine_l6,bench_pixels_per_pass,48
 aerial_engine_l6,cell_area_um2,2206.89
@@ -116,6 +131,20 @@ lane_tile_1g25sp,setup_slack_ns,0.020948
 lane_tile_1g25sp,synth_cells,34829
 lane_tile_1g25sp,timed_endpoints,33776
 lane_tile_1g25sp,wire_length_um,160894
+lane_tile_1g25sp_metal,bench_cycles_per_source_point,256
+lane_tile_1g25sp_metal,bench_pixels_per_pass,48
+lane_tile_1g25sp_metal,cell_area_um2,6027.9
+lane_tile_1g25sp_metal,core_area_um2,10544.7
+lane_tile_1g25sp_metal,die_area_um2,11002.2
+lane_tile_1g25sp_metal,excepted_endpoints,0
+lane_tile_1g25sp_metal,exceptions,2
+lane_tile_1g25sp_metal,hold_slack_ns,0.005071
+lane_tile_1g25sp_metal,period_ns,0.8
+lane_tile_1g25sp_metal,power_mw,11.4652
+lane_tile_1g25sp_metal,setup_slack_ns,0.020948
+lane_tile_1g25sp_metal,synth_cells,34829
+lane_tile_1g25sp_metal,timed_endpoints,33778
+lane_tile_1g25sp_metal,wire_length_um,160913
 lane_tile_l6,bench_cycles_per_source_point,256
 lane_tile_l6,bench_pixels_per_pass,48
 lane_tile_l6,cell_area_um2,5924.23
