@@ -21,6 +21,11 @@ G5 repeats byte for byte; runs R11 to R13 rebuilt the layouts of 1.0, 1.1 and
 1.2 in the same clone and found them equal to what their commits build (for
 1.2, run R10, a fresh build of commit 5c55bf8). Runs A1 and A2 time release
 1.2's and release 1.3's layouts at 800 ps with one script.
+Release 1.4, spare cells and the revision register (``make VARIANT=1g25sp``),
+is commit 5cb3e4e, signed off by run H2 from a clean clone after run H1;
+runs R14 to R17 rebuilt the layouts of 1.0 to 1.3 in the same clone. Runs A3
+and A4 time 1.4's and 1.3's layouts with the flag's path as a class of its
+own, and run M1 is the metal-only trial at each level, not released.
 
 RTL freeze: the RTL is frozen at commit 5897797, after the changes that the
 runs called for: the magnitude unit's squares registered in two halves
@@ -603,3 +608,91 @@ a reason from a report, a review or a failing test.
      - \-
      - \-
      - ``release_g5.rst``
+   * - H1
+     - 08a4188
+     - both levels, release 1.4
+     - ``make signoff VARIANT=1g25sp`` with ``--record``, the first full sign-off of 1.4
+     - +20.9 tile, +35.6 top
+     - 0
+     - +5.1 tile, +10.2 top (FF)
+     - 0
+     - 0
+     - tile 6027.9, top 2286.6 without macros
+     - ``spare_cells_h1.rst``
+   * - HF1
+     - 08a4188
+     - flat, release 1.4
+     - flat timing in H1
+     - +6.2
+     - 0
+     - +5.9 (FF)
+     - \-
+     - \-
+     - \-
+     - ``spare_cells_h1.rst``
+   * - A3
+     - 3505c95
+     - H1's levels
+     - ``make speed-grade-analysis`` on H1's layouts, the flag timed as a class
+     - +83.5 top, +58.0 flat, into the flag
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``spare_cells_h1.rst``
+   * - A4
+     - 3505c95
+     - G5's levels
+     - ``make speed-grade-analysis`` on release 1.3's layouts, the flag timed as a class
+     - +27.7 top, +6.2 flat, into the flag
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``spare_cells_h1.rst``
+   * - M1
+     - 4f2609c
+     - both trial levels
+     - ``make VARIANT=1g25sp metal-trials``, each trial signed off on its own configuration with ``--record``
+     - +20.9 tile, +35.6 top
+     - 0
+     - +5.1 tile, +10.2 top (FF)
+     - 0
+     - 0
+     - tile 6027.9, top 2286.6 without macros
+     - ``metal_trials_m1.rst``
+   * - H2
+     - 5cb3e4e
+     - both levels, release 1.4
+     - ``make signoff VARIANT=1g25sp`` with the release bars from a clean clone, release 1.4
+     - +20.9 tile, +35.6 top
+     - 0
+     - +5.1 tile, +10.2 top (FF)
+     - 0
+     - 0
+     - tile 6027.9, top 2286.6 without macros
+     - ``release_h2.rst``
+   * - HF2
+     - 5cb3e4e
+     - flat, release 1.4
+     - flat timing in H2
+     - +6.2
+     - 0
+     - +5.9 (FF)
+     - \-
+     - \-
+     - \-
+     - ``release_h2.rst``
+   * - R14 to R17
+     - 5cb3e4e
+     - both levels of 1.0, 1.1, 1.2 and 1.3
+     - ``make layouts-1.0`` to ``make layouts-1.3`` in H2's clone
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release_h2.rst``
