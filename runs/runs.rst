@@ -655,7 +655,7 @@ a reason from a report, a review or a failing test.
    * - M1
      - 4f2609c
      - both trial levels
-     - ``make VARIANT=1g25sp metal-trials``, each trial signed off on its own configuration with ``--record``
+     - ``make VARIANT=1g25sp metal-trials``, each trial signed off on its own configuration with ``--record``; repeated in H2's clone, record passed
      - +20.9 tile, +35.6 top
      - 0
      - +5.1 tile, +10.2 top (FF)
