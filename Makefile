@@ -191,7 +191,9 @@ VARIANT_STEPS = bench-l6 lane-gates-l6 bench-l6eco full-scale-mutants-l6eco earl
 $(VARIANT_STEPS):
 	$(MAKE) --no-print-directory VARIANT=$(lastword $(subst -, ,$@)) $(@:%-$(lastword $(subst -, ,$@))=%)
 
-# Continuous integration: each step runs, and the summary counts them
+# Continuous integration: each step runs, and the summary counts them. The sign-off command's simulations (bench
+# cases and mutants) take CI_JOBS jobs, one core of the machine's 15 left free; their verdicts do not depend on it.
+CI_JOBS = 14
 CI_STEPS = bench synth-lane_tile findings-lane_tile equivalence-lane_tile floorplan-lane_tile synth-aerial_engine early-lane_tile early-aerial_engine \
 	$(VARIANT_STEPS)
 
@@ -199,7 +201,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		echo "== $$step"; start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdict=passed; \
+		if $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=$(CI_JOBS); then passed=$$((passed + 1)); verdict=passed; \
 		else failed=$$((failed + 1)); verdict=FAILED; fi; \
 		echo "== $$step $$verdict in $$(($$(date +%s) - start)) s"; \
 	done; \
