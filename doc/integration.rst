@@ -1158,3 +1158,96 @@ G4 has +19.0 ps of setup at SS, in the magnitude unit, +5.9 ps of hold at FF,
 on a scan path, and 11.50 mW on the workload at TT. The scan chains hold
 2,113, 2,113, 2,113 and 2,110 flops, and the top's as in 1.2, 8,792 to 8,805
 and 197.
+
+Spare cells and the revision register, release 1.4
+---------------------------------------------------
+
+Release 1.4 is release 1.3 with spare cells and a revision register in its
+base layers, so that a later fix or revision change needs new masks for the
+metal and via layers only. The function, the packet formats, the budgets and
+the core clock of 800 ps are 1.3's, and everything under the section for 1.3
+holds but for what follows. It is placed and routed afresh by
+``make VARIANT=1g25sp``. Its release commit is named in the README; the
+figures in this section are those of run H1 (``runs/spare_cells_h1.rst``).
+
+ID and REVISION for software
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ID's ``[7:4]`` now holds the register map's version, and LANES stays in
+``[3:0]``. Release 1.4 reads ID as ``32'h41494716``, version 1 and six lanes.
+Releases 1.0 to 1.3 read 0 in those bits, since LANES is at most 6 there.
+
+REVISION at ``0x018`` is read-only: ``[7:0]`` the metal revision,
+``[15:8]`` the base revision, and 0 above. Release 1.4 reads
+``32'h00000100``, base revision 1 and metal revision 0. A write to it gives
+``apb_pslverr`` and changes nothing. Releases 1.0 to 1.3 answer ``0x018``
+with ``apb_pslverr``, so your driver should read REVISION only when ID's map
+version is 1 or more. ID and REVISION are constants, with no reset, and read
+the same during and after either reset. The interface description gives the
+full register map.
+
+Outline and LEF
+~~~~~~~~~~~~~~~
+
+The top's die is 1.3's, 540.54 x 270.27 um, with the tiles, SRAMs and spine
+in the same places. Every pin keeps 1.3's edge, layer, order and position,
+which sign-off's ``frozen`` check holds against 1.3's routed top, so the
+LEF's pins equal 1.3's. The tile is 85.968 x 127.980 um, 0.108 um narrower
+than 1.3's, with its 126 pins on M5 in the same order. Take the LEF and the
+GDS from ``make VARIANT=1g25sp handoff``, which writes the views of 1.4 into
+``build/1g25sp/handoff/`` with a manifest.
+
+The hand-off also holds ``spare_cells.txt``, the list of every spare cell
+and revision tie at both levels with its master, place and orientation, and
+for each tie the bit that it drives. Whoever makes the next metal change
+starts from it. The tile holds 12 groups of 17 cells, the top 24, one of them
+on ``pclk`` beside the APB registers. Every cell of the tile lies within
+21.0 um of a group, and every cell of the top within 41.3 um.
+
+Timing views
+~~~~~~~~~~~~
+
+The Liberty views at SS, TT and FF are written at 800 ps as for 1.3. In
+H1's hand-off check the path into the engine through ``s_axis_tvalid`` had
++465.1 ps of setup and +242.6 ps of hold, and the path out through
+``m_axis_tvalid`` +645.5 ps and +134.1 ps, with ideal clocks.
+
+H1's sign-off gives these worst slacks in mode ``func``, in ps:
+
+======  =======  ======================================  =====  ==================================
+corner  setup    worst setup path                        hold   worst hold path
+======  =======  ======================================  =====  ==================================
+SS      +35.6    ``s_axis_tdata[14]`` into the input     +42.0  an input skid buffer scan path
+                 skid buffer
+TT      +131.1   ``m_axis_tready`` into the output FIFO  +23.6  a window-feeder scan path
+FF      +178.7   the same                                +10.2  the same
+======  =======  ======================================  =====  ==================================
+
+The path from ``m_axis_tready`` into the FULL_SCALE flag, 1.3's worst, now
+has +83.5 ps at SS on the tile's views, since the flag stands beside the
+output. In flat timing the worst path is still +6.2 ps, now from
+``m_axis_tready`` into the output FIFO's data, so a comparator that drives
+``m_axis_tready`` later than the 400 ps budget fails there first.
+
+Clocks
+~~~~~~
+
+Arrivals from the clock pins on H1's extracted layout, in ps (min, mean,
+max): the top's ``clk`` registers 334.7 / 348.9 / 366.6 at SS and 227.1 /
+234.2 / 248.1 at FF; the tiles' registers, with the tile's own 189.1 ps (SS)
+and 119.1 ps (FF), 17.2 ps and 9.2 ps after the mean of the top's registers;
+the ``pclk`` registers 237.8 / 247.2 / 248.1 at SS and 160.8 / 163.7 / 165.3
+at FF. The ``pclk`` tree is 170 ps longer than in 1.3, because the first
+stage of the flag's ``pclk`` synchroniser stands beside the flag in the east
+strip. In clock tree synthesis, give the ``clk`` pin an insertion delay of
+349 ps at SS (234 ps at FF) and the ``pclk`` pin one of 247 ps (164 ps).
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Power at TT on the testbench's workload at 800 ps is 11.47 mW a tile and
+173.1 mW for the engine, the top's own cells leaking 1.06 mW and a tile
+0.064 mW, as in 1.3. The spare cells switch only with their clocks. The drop
+is 0.37% (VDD) and 0.29% (VSS) in the tile and 1.73% and 1.33% at the top,
+with 1.3's feed points and SRAM power, which leaves 3.0% - 0.37% - 1.73% =
+0.90% on VDD and 3.0% - 0.29% - 1.33% = 1.38% on VSS for the chip's grid.

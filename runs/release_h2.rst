@@ -136,7 +136,13 @@ Continuous integration
 
 ``.ci/run`` on a fresh clone of 5cb3e4e with an empty ``HOME``, started
 beside H2 (whose layouts, sign-offs and R14 to R17 ran at the same time),
-ended ``ci: 18 passed, 0 failed`` in 2,545 s (42 minutes). Release 1.4's
-steps took 540 s (``bench-1g25sp``), 12 s (``revision-mutants-1g25sp``),
-155 s (``early-lane_tile-1g25sp``) and 55 s (``early-aerial_engine-1g25sp``).
-The four bench steps, 376 s, 402 s, 498 s and 540 s, are most of it.
+ended ``ci: 18 passed, 0 failed`` in 2,545 s. Run alone on a fresh clone of
+6281b20 (the same make files) it took 2,803 s, 47 minutes: the four bench
+steps took 379 s, 424 s, 535 s and 649 s (``bench-1g25sp``), most of it in
+the mutants, and the steps that place the tile took about twice G5's time on
+the earlier machine (``early-lane_tile-1g25`` 180 s against 93 s).
+Commit 72b5d00 gives the sign-off command's simulations in CI 14 jobs in
+place of 8; on a fresh clone of it, alone, CI ended ``ci: 18 passed, 0
+failed`` in 2,512 s, 42 minutes, with the bench steps at 331 s, 374 s,
+462 s and 485 s. That is more than the 30 minutes of release 1.3's CI and
+the 20 aimed at.

@@ -7,7 +7,7 @@ wide over a 128-bit AXI4-Stream input, and returns one row of 32-bit
 intensities for every 16 mask rows on a 128-bit AXI4-Stream output, with APB
 registers for control and status. It is built on ASAP7 at 1.125 GHz, and at
 1.25 GHz as a speed grade, as eight hardened lane tiles (`lane_tile`) under a
-top (`aerial_engine`) with its own logic and eight SRAMs. Four releases are
+top (`aerial_engine`) with its own logic and eight SRAMs. Five releases are
 built from the same RTL:
 
 - **Release 1.0, commit 4f503c3**: four lanes a tile (`LANES = 4`, the width
@@ -45,14 +45,30 @@ built from the same RTL:
   `make layouts-1.0`, `make layouts-1.1` and `make layouts-1.2` (runs R11 to
   R13) found the three earlier releases' DEF and GDS equal to those that
   their commits build.
+- **Release 1.4, commit 5cb3e4e**: release 1.3 with spare cells and a revision
+  register in its base layers, so that a later fix or revision change needs
+  only metal and via masks. Each tile holds 12 spare groups of 17 cells, the
+  top 24, and each metal revision bit has its own pair of tie cells; ID's
+  `[7:4]` gives the register map's version and REVISION (`0x018`) the base
+  and metal revisions. It is placed and routed afresh from 1.3's sources with
+  a second patch, with both levels' pins in 1.3's order. `make signoff
+  VARIANT=1g25sp SIGNOFF_FLAGS=--release` on a fresh clone of that commit
+  with an empty build folder (run H2) ended in `SIGNOFF PASS` with the
+  release bars for `lane_tile_1g25sp` (28 checks passed) and
+  `aerial_engine_1g25sp` (31 checks passed), and in the same clone
+  `make layouts-1.0` to `make layouts-1.3` (runs R14 to R17) found the four
+  earlier releases' DEF and GDS equal to those that their commits build. A
+  metal-only trial at each level (run M1), not released, showed the spares
+  usable and passed sign-off in full on its own configuration.
 
 At every release the top's `levels` check read the tile's run, nothing is on a
 pending list, and every check of the project's own passed on the same layouts,
 where `make handoff` also wrote the hand-off views. Between the releases the
 make files, scripts and checks changed for the derivatives, and runs R5, R8,
-R9 and R11 to R13 show that the earlier releases' layouts stay those of their
-commits. Commits after release 1.3 change only documents and run records. The
-integration notes are in [doc/integration.rst](doc/integration.rst), with a
+R9, R11 to R13 and R14 to R17 show that the earlier releases' layouts stay
+those of their commits. Commits after release 1.4 change only documents, run
+records and the number of jobs that CI gives the sign-off command's
+simulations (commit 72b5d00), which no layout reads. The integration notes are in [doc/integration.rst](doc/integration.rst), with a
 section for each later release.
 
 ![routed top level, release 1.0](runs/pictures/aerial_engine_routed.png)
@@ -62,6 +78,8 @@ section for each later release.
 ![the cells that the ECO added to the top, release 1.2, with their wires alone](runs/pictures/l6eco/aerial_engine_eco.png)
 
 ![routed top level, release 1.3](runs/pictures/1g25/aerial_engine_routed.png)
+
+![release 1.4's top: each spare group a red square within its 50 um circle, the revision ties green, over the cells and macros](runs/pictures/1g25sp/aerial_engine_spares.png)
 
 **RTL freeze** is declared at commit 5897797, the last RTL change, which wired
 the tiles' scan chains in the top's RTL after sign-off's equivalence checks
@@ -73,7 +91,12 @@ inspector's software (review table, Change requests), is a patch,
 `eco/full_scale_rtl.patch`, that make applies to a copy of `rtl/` for
 `VARIANT=l6eco`, so `rtl/` still builds 1.0 and 1.1 as released; the bench's
 change is a patch on a copy of `tb/` in the same way. Release 1.3 changes no
-RTL: it builds 1.2's patched sources at 800 ps.
+RTL: it builds 1.2's patched sources at 800 ps. Release 1.4's RTL and bench
+changes, the spare groups, the tie pairs, ID's map version and REVISION, are
+a second pair of patches, `eco/revision/revision_rtl.patch` and
+`eco/revision/revision_tb.patch`, that make applies after 1.2's for
+`VARIANT=1g25sp`, so `rtl/` and 1.2's patches still build 1.0 to 1.3 as
+released.
 
 ## Targets and results
 
@@ -236,6 +259,53 @@ sign-off command's console output of both levels is in
 [runs/signoff_g5.rst](runs/signoff_g5.rst), and the pictures are in
 `runs/pictures/1g25/`.
 
+### Release 1.4, spare cells and the revision register (LANES = 6, 800 ps)
+
+Every figure below comes from run H1 (commit 08a4188), recorded in
+[runs/spare_cells_h1.rst](runs/spare_cells_h1.rst). The release run H2
+(commit 5cb3e4e, [runs/release_h2.rst](runs/release_h2.rst)) repeats them:
+every sign-off figure and own check of H2 equals H1's, and sign-off's
+`record` passed against H1's rows. H1's layout files were lost with the
+machine that built them, so H2's were not compared with them byte for
+byte. The flag's path comes from runs A3 and A4, which time 1.4's
+and 1.3's layouts with the same script, and the trials' figures from run M1
+([runs/metal_trials_m1.rst](runs/metal_trials_m1.rst)). Release 1.3's figures
+in brackets are those of G4 and G5.
+
+| target | specification | measured |
+|---|---|---|
+| core clock, tile | 800 ps at every corner, both modes | setup +20.9 ps, in the magnitude unit; hold +5.1 ps at FF, on a scan path (1.3: +19.0 and +5.9) |
+| core clock, top | 800 ps at every corner, both modes | setup +35.6 ps, `s_axis_tdata[14]` into the input skid buffer; hold +10.2 ps at FF (1.3: +26.7 and +11.4) |
+| core clock, flat | the engine timed flat | setup +6.2 ps, `m_axis_tready` into the output FIFO's data; hold +16.1 ps at SS, +5.9 ps at FF (1.3: +6.2, +16.8, +5.8) |
+| accumulator loops | each of the 96 loops, one carry-propagate add, no exception | worst setup +43.9 ps (`gen_lane[1]` `accumulator_re`); hold +120.4 ps at SS and +51.7 ps at FF; all 96 listed (1.3: +52.9) |
+| the full-scale flag | kept by the output stream | `m_axis_tready` into the flag +83.5 ps at the top and +58.0 ps flat (A3), against +27.7 and +6.2 ps in 1.3 (A4) |
+| spare groups | 12 in a tile, about 24 at the top, 17 cells each | 12 groups, 204 cells in a tile; 24 groups, 408 cells at the top, one of them on `pclk`; every gate input and flop D on its group's tie (`make targets`) |
+| spare reach | every cell within 30 um of a group in the tile, 50 um at the top | 21.0 um in the tile, 41.3 um at the top (`make targets`) |
+| revision ties | eight pairs side by side, each bit on one tie | 8 pairs on one row beside the APB group, each bit on its low tie, metal revision 0 (`make targets`) |
+| ID and REVISION | ID `[7:4]` version 1, REVISION base 1, metal 0, read-only | the bench reads them after each reset alone, in the first cycle after it and in mid-traffic, and refuses a write; 12 revision mutants caught (`make revision-mutants`) |
+| metal-only trials | metal and via layers only, signed off in full | top metal revision 3 and a tile register cloned into spare cells: 0 cells added, moved or resized, 5 nets rerouted at each level, SIGNOFF PASS on both trial configurations (M1) |
+| throughput | at most 256 cycles per source point | 256 (bench `test=workload` at `+period_ns=0.800`) |
+| pixels per pass | 48 | 48 |
+| tile size | ceiling 48,000 cells | 34,829 synthesized; 36,626 placed; 38,560 routed (1.3: 35,091, 36,877, 38,616) |
+| top's own logic | ceiling 24,000 cells | 11,046 synthesized; 13,436 placed; 16,269 routed (1.3: 10,596, 12,867, 15,655) |
+| engine | the top and eight tiles | 324,749 cells routed (1.3: 324,583) |
+| outline, tile | 1.5:1, sized for 58% with the spare cells | die 85.968 x 127.980 um (11,002 um2, 1.3: 11,016) |
+| outline, top | 2:1, sized from the tiles | die 540.54 x 270.27 um (146,092 um2, as 1.3) |
+| tile utilization | 58% | 57.6% routed |
+| channels between tiles | at most 12 um | 7.968 to 8.016 um between columns, 12.0 um spine |
+| pin order | both levels in 1.3's order | sign-off's `frozen` `pin_order`: 0 changes at both levels; the top's signal pins are 1.3's in place too |
+| SLVT share | at most 32% of cells at each level and over the engine | tile 9.6%, top 12.2%, engine 9.7% (1.3: 9.9%, 11.6%, 10.0%) |
+| static IR drop | 0.8% in the tile, 2.2% at the top | tile 0.37% (VDD), 0.29% (VSS); top 1.73% (VDD), 1.33% (VSS) |
+| scan | every chain shifts in order, spare flops included | tile chains of 2,116 to 2,119 flops; top chains of 8,822 to 8,834 and 199 |
+| coverage | 90% of lines and branches | 99.7% of lines and 99.2% of branches at the top, 100% of the tile's |
+| mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 95.0%; top 100% and 95.0% |
+| power | recorded, at TT on the workload | tile 11.47 mW (leakage 0.064 mW), top 173.1 mW (the top's own leakage 1.06 mW) |
+| sign-off | SIGNOFF PASS at both levels | `lane_tile_1g25sp` SIGNOFF PASS; `aerial_engine_1g25sp` SIGNOFF PASS |
+
+The sign-off command's console output of both levels is in
+[runs/signoff_h2.rst](runs/signoff_h2.rst), and the pictures, the routed
+levels and the spare maps, are in `runs/pictures/1g25sp/`.
+
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`), the interface
@@ -254,10 +324,17 @@ test. For release 1.3 it holds at 800 ps: the speed grade's specification
 and review row, its constraints, the analysis of 1.2 at the new period, both
 levels placed and routed afresh with the top's pin order held, flat timing
 with all 96 loops, the targets, and every own check, in one
-`make signoff VARIANT=1g25` run with the release bars.
+`make signoff VARIANT=1g25` run with the release bars. For release 1.4 it
+holds for the spare cells and the revision register: their specification,
+interface and review rows, the RTL and bench patches, the model's register
+values, the revision mutants, the floorplan's fixed groups and ties, the
+targets on groups, reach and ties with a test that each fails on a bad
+layout, the spare list in the hand-off, and the metal-only trial at each
+level signed off in full, with both levels in one
+`make signoff VARIANT=1g25sp` run with the release bars.
 
-Open: nothing that a check fails, at any release. The speed grade's pending
-list holds no row.
+Open: nothing that a check fails, at any release. No pending list holds a
+row for releases 1.3 and 1.4 or the trials.
 
 Known weaknesses of release 1.0, none of them a failing check:
 
@@ -364,6 +441,44 @@ hold for it too:
 - The power and drop figures rest, as before, on the SRAMs' assumed power and
   typical-only timing view.
 
+Known weaknesses of release 1.4, none of them a failing check; those of 1.3
+hold for it too, but for the flag's place, the missing spare cells and the
+ID that could not tell the releases apart, which 1.4 closes:
+
+- Flat timing's worst path stays at +6.2 ps. Moving the FULL_SCALE flag by
+  the output gained it 51.8 ps flat, but `m_axis_tready` into the output
+  FIFO's data registers, whose clock arrives 69 ps before the one that the
+  400 ps budget is counted from, now sets the same figure.
+- The `pclk` tree's insertion delay rose from 77 to 247 ps at SS, because
+  the first stage of the flag's `pclk` synchroniser stands beside the flag
+  in the east strip. The APB budget is 4 ns and the port registers are
+  within 0.9 ps of their mean, so no check is near its limit.
+- The tile's hold margin at FF fell from 5.9 to 5.1 ps, on a scan path
+  between neighbouring registers.
+- A spare is an RVT x1 or x2 cell. A fix across a tile port budget or on the
+  spine can need several in a row, and the 50 um reach at the top was met
+  with 41.3 um, so some fixes will need two groups.
+- The spare flops sit on the scan chains, so a metal change that uses one
+  changes what the chain shifts through that flop; the scan patterns must be
+  regenerated for each metal revision.
+- The targets check counts reach from each cell's centre to its group's
+  centroid, not to the nearest free spare of the kind a fix needs.
+- In the tile's metal-only trial, sign-off's `equiv` and `rtl` checks have
+  no register to pair the cloned flop with, so its configuration lists it
+  under `[[retimed]]` and the clone's two loads rest on those checks' random
+  runs, not on a proof (runs/metal_trials_m1.rst).
+- The kit has no antenna rules, so the trials' antenna count of 0 shows
+  nothing about mending an antenna fault by layer changes; none arose.
+- CI takes 42 minutes on this machine (runs/release_h2.rst), against about
+  30 for release 1.3's and an aim of 20: release 1.4 adds a bench step that
+  is slower than the 1.3 step it replaces, and its early checks. The steps
+  run one after another; running the releases' bench steps side by side was
+  not tried.
+- H2's layouts equal H1's in every sign-off figure but were not compared
+  with H1's files byte for byte, which were lost with the machine that
+  built them; `runs/release_1.4_layouts.txt` holds H2's digests for the
+  next rebuild.
+
 ## Using it
 
 You need the installed tools of this machine: the ASAP7 platform of
@@ -389,10 +504,19 @@ the same sign-off checks on its patched RTL and bench and the full-scale
 mutant test. For release 1.3 it runs the lock, design, bench, coverage and
 mutant checks on 1.2's patched RTL and bench at `+period_ns=0.800`, and the
 early sign-off checks at both levels at 800 ps (the tile synthesized and
-placed through global placement, the top synthesized). It leaves every
-layout beyond that, the sign-off command's layout checks, flat timing, the
-targets and the other own checks to `make signoff`. It takes about
-30 minutes on 15 cores. `.ci/run` installs what it needs and calls it.
+placed through global placement, the top synthesized). For release 1.4 it
+runs the lock, design, bench, coverage and mutant checks on its patched RTL
+and bench at `+period_ns=0.800`, the revision mutants, and the early
+sign-off checks at both levels. Release 1.4's bench runs every case of
+1.3's on a superset of its RTL, so it takes the place of 1.3's bench step.
+CI leaves every layout beyond global placement, the sign-off command's
+layout, timing and deck checks, flat timing, the targets, the metal-only
+trials and the other own checks to `make signoff`. Its sign-off
+simulations run 14 jobs at a time. On a fresh clone with an empty `HOME` it
+took 42 minutes on this machine's 15 cores (runs/release_h2.rst): more than
+the 20 minutes aimed at, since each release's bench step runs every case and
+50 mutants, and four such steps, about two thirds of the time, stand in CI.
+`.ci/run` installs what it needs and calls it.
 
 To rebuild both levels from the committed files and sign them off:
 
@@ -452,6 +576,30 @@ and 1.2's top. The release run is
 and `make layouts-1.2` rebuilds 1.2's layouts and compares them with a fresh
 build of commit 5c55bf8 (`runs/release_1.2_layouts.txt`).
 
+`VARIANT=1g25sp` selects release 1.4. It builds copies of `rtl/` and `tb/`
+with 1.2's patches and then those in `eco/revision/`, reads the constraints
+in `constraints/1g25/`, the bench's expected ID and REVISION in
+`tests/registers_1g25sp.hex` and the configurations
+`signoff/lane_tile_1g25sp.toml` and `signoff/aerial_engine_1g25sp.toml`,
+and builds both levels into `build/1g25sp/`. It first builds release 1.3's
+routed levels through a make of `VARIANT=1g25`, because the top's floorplan
+reads its pins from 1.3's routed database and sign-off compares each level's
+pin order with 1.3's. The release run is
+
+    make signoff VARIANT=1g25sp SIGNOFF_FLAGS=--release
+
+and `make layouts-1.3` rebuilds 1.3's layouts and compares them with a fresh
+build of commit c2fbbf2 (`runs/release_1.3_layouts.txt`, from run G5).
+`make VARIANT=1g25sp metal-trials` makes the metal-only trials on 1.4's
+routed levels into `build/1g25sp_metal/`, and each is signed off on its own
+configuration:
+
+    signoff run signoff/lane_tile_1g25sp_metal.toml
+    signoff run signoff/aerial_engine_1g25sp_metal.toml
+
+`make VARIANT=1g25sp handoff` also writes `spare_cells.txt`, every spare
+cell and revision tie with its place, for the next metal change.
+
 Other targets:
 
 | target | what it does |
@@ -463,18 +611,21 @@ Other targets:
 | `make route-lane_tile gds-lane_tile views-lane_tile route-aerial_engine gds-aerial_engine pictures PNR_THREADS=8` | both layouts, their GDS, the tile's views and the pictures, as `make signoff` builds them |
 | `make scan-check-lane_tile scan-check-aerial_engine` | simulates a shift through every scan chain of the finished netlists |
 | `make flat-timing` | flat timing of the engine with the loop report |
-| `make targets` | SLVT share, tile utilization and channels |
+| `make targets` | SLVT share, tile utilization and channels; for `VARIANT=1g25sp` also the spare groups, their reach and the revision ties |
+| `make targets-broken VARIANT=1g25sp` | runs the spare and tie targets on ten broken copies of the layouts, each of which must fail |
+| `make revision-mutants VARIANT=1g25sp` | runs the bench on the RTL and on the metal trial's RTL, and sees it fail on twelve faults of ID and REVISION |
+| `make registers VARIANT=1g25sp` | writes the bench's expected ID and REVISION from the reference model |
 | `make four-state` | four-state simulation: no control output unknown after reset |
 | `make lane-gates` | runs the bench on the RTL with a checker that every lane clock gate closes once its tile is idle, and sees it fail on four faults |
 | `make window-survivor` | a probe: runs every bench run on the window's beat-4 survivor and reports how many catch it and the highest beat that reaches a tile |
 | `make placed-paths` | names the placed tile's tap path into the lanes' multipliers and every field-accumulator loop with its slack |
 | `make placed-pictures` | draws both placed levels into the variant's pictures |
-| `make layouts-1.0`, `make layouts-1.1`, `make layouts-1.2` | rebuild a release's layouts and compare them with those of its commit |
+| `make layouts-1.0` to `make layouts-1.3` | rebuild a release's layouts and compare them with those of its commit |
 | `make eco VARIANT=l6eco` | the ECO stage on 1.1's routed top, with `gds-aerial_engine` its GDS |
 | `make eco-neutral` | applies the RTL patch with FULL_SCALE at 0 and checks that both earlier tops synthesize from it byte for byte |
 | `make full-scale-mutants VARIANT=l6eco` | runs the bench's full-scale run on the patched RTL and sees it fail on ten faults of the flag's logic |
-| `make speed-grade-analysis` | times release 1.2's routed levels at 800 ps, per level and flat, and counts the failing paths by class (run A1); with `ANALYSIS`, `ANALYSIS_TILE` and `ANALYSIS_TOP` it times other layouts, as run A2 did |
-| `make frozen-starts VARIANT=1g25` | builds 1.1's routed tile and 1.2's routed top, which the speed grade's pins and `frozen` check read |
+| `make speed-grade-analysis` | times release 1.2's routed levels at 800 ps, per level and flat, and counts the failing paths by class (run A1); with `ANALYSIS`, `ANALYSIS_TILE` and `ANALYSIS_TOP` it times other layouts, as runs A2 to A4 did |
+| `make frozen-starts VARIANT=1g25` | builds 1.1's routed tile and 1.2's routed top, which the speed grade's pins and `frozen` check read; with `VARIANT=1g25sp`, 1.3's routed levels |
 | `make handoff` | writes the hand-off views and their manifest into `build/handoff/` |
 | `make handoff-check` | reads the top's LEF and Liberty as an integrator would, times a path into and out of the engine, and compares pins with the netlist; `make handoff-check-broken` runs it on a LEF with a pin removed, which must fail |
 | `make tile-context` | times tile paths alone, on the tile's view at the top and flat, after a sign-off run of each level |
@@ -487,11 +638,11 @@ rebuilt when the content of its inputs changes.
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file; `rtl/l6/` and `rtl/l6eco/` hold the derivatives' configuration packages |
-| `eco/` | release 1.2's patches to the RTL and the bench, and its ECO netlist with the script that writes it |
+| `eco/` | release 1.2's patches to the RTL and the bench, and its ECO netlist with the script that writes it; in `eco/revision/` release 1.4's patches, the metal trial's RTL patch and the trials' edits |
 | `designs/` | the design descriptions of the tile and of the derivatives' levels, beside `design.json` of the top |
 | `tb/`, `tests/` | the testbench, its SRAM and clock-gate models, the generated cases of each width and of release 1.2, the four-state test, the lane clock-gate test, the full-scale mutants and the window-survivor probe |
 | `model/` | the reference model and the case generator |
-| `constraints/` | SDC of each level by mode (`func`, `shift`), and the speed grade's at 800 ps in `constraints/1g25/` |
+| `constraints/` | SDC of each level by mode (`func`, `shift`), and the speed grades' at 800 ps in `constraints/1g25/` |
 | `flow/`, `scripts/` | the stage scripts and make rules, and the project's own checks |
 | `signoff/` | the sign-off configurations and the specification's limits |
 | `doc/` | specification, interface, review table and integration notes |
