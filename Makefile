@@ -220,19 +220,22 @@ signoff:
 # Released layouts: build both levels of a release to GDS at the pinned thread count, and compare their DEF and
 # GDS with the digests of a fresh build of its commit (a GDS without its header dates, which the writer stamps per
 # run). Release 1.0 is commit 4f503c3, built without VARIANT; release 1.1 is commit fa05856, built with VARIANT=l6;
-# release 1.2 is commit 5c55bf8, built with VARIANT=l6eco; release 1.3 is commit c2fbbf2, built with VARIANT=1g25.
+# release 1.2 is commit 5c55bf8, built with VARIANT=l6eco; release 1.3 is commit c2fbbf2, built with VARIANT=1g25;
+# release 1.4 is commit 5cb3e4e, built with VARIANT=1g25sp.
 RELEASE_LAYOUTS_1.0 = runs/release_1.0_layouts.txt
 RELEASE_LAYOUTS_1.1 = runs/release_1.1_layouts.txt
 RELEASE_LAYOUTS_1.2 = runs/release_1.2_layouts.txt
 RELEASE_LAYOUTS_1.3 = runs/release_1.3_layouts.txt
+RELEASE_LAYOUTS_1.4 = runs/release_1.4_layouts.txt
 RELEASE_VARIANT_1.0 =
 RELEASE_VARIANT_1.1 = l6
 RELEASE_VARIANT_1.2 = l6eco
 RELEASE_VARIANT_1.3 = 1g25
+RELEASE_VARIANT_1.4 = 1g25sp
 LAYOUT_FILES = $(foreach level,$(LAYOUT_DESIGNS),$(1)/$(level)/final.def $(1)/$(level)/final.gds)
 
-.PHONY: layouts-1.0 layouts-1.1 layouts-1.2 layouts-1.3
-layouts-1.0 layouts-1.1 layouts-1.2 layouts-1.3: layouts-%:
+.PHONY: layouts-1.0 layouts-1.1 layouts-1.2 layouts-1.3 layouts-1.4
+layouts-1.0 layouts-1.1 layouts-1.2 layouts-1.3 layouts-1.4: layouts-%:
 ifneq ($(VARIANT),)
 	$(error $@ builds its release's own variant: call it without VARIANT)
 endif
