@@ -5,7 +5,7 @@ ECO_PICTURE =
 
 # Release 1.2's sources, for the ECO and for its speed grade: copies of rtl/ and tb/ with the ECO's patches, and
 # the ECO's bench cases
-ifneq ($(filter $(VARIANT),l6eco 1g25 1g25sp),)
+ifneq ($(filter $(VARIANT),l6eco 1g25 1g25sp 1g25m1),)
 CASES = tests/cases_l6eco
 CASES_OPTIONS = --full-scale
 ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(REVISION_PATCHES)
@@ -22,6 +22,7 @@ $(ECO_SOURCES): $(call CONTENT,$(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv)) $
 		patch --quiet --no-backup-if-mismatch -p1 -d $(B)/src < $$patch || exit 1; \
 	done
 	$(if $(filter l6eco,$(VARIANT)),@ln -sfn ../l6/lane_tile $(B)/lane_tile)
+	$(if $(filter 1g25m1,$(VARIANT)),@ln -sfn ../1g25sp/lane_tile $(B)/lane_tile)
 	@sha256sum $(ECO_PATCHES) > $@
 endif
 

@@ -17,7 +17,7 @@ $(METAL)/lane_tile/final.odb: private export METAL_ECO_EDITS = eco/revision/meta
 $(METAL)/aerial_engine/final.odb: private export METAL_ECO_START = $(METAL_BASE)/aerial_engine/final.odb
 $(METAL)/aerial_engine/final.odb: private export METAL_ECO_EDITS = eco/revision/metal_aerial_engine.tcl
 $(LAYOUT_DESIGNS:%=$(METAL)/%/final.odb): $(METAL)/%/final.odb: $(METAL_BASE)/%/final.odb $(METAL_BASE)/%/final.def \
-		$(call CONTENT,flow/common.tcl flow/metal_eco.tcl eco/revision/metal_%.tcl)
+		$(call CONTENT,flow/common.tcl flow/metal_eco.tcl flow/metal_edit.tcl eco/revision/metal_%.tcl)
 	$(call PNR_RUN,$*,metal_eco)
 
 # The top's scripts read the tile's views beside it, so release 1.4's are linked in

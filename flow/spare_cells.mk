@@ -3,15 +3,27 @@
 REVISION_PATCHES =
 REVISION_FILES =
 
-ifeq ($(VARIANT),1g25sp)
+ifneq ($(filter $(VARIANT),1g25sp 1g25m1),)
 
-# Release 1.3's sources with the revision patches on top, the RTL's after the full-scale patch
-REVISION_PATCHES = eco/revision/revision_rtl.patch eco/revision/revision_tb.patch
+# Release 1.3's sources with the revision patches on top, the RTL's after the full-scale patch, and in release 1.5
+# metal revision 1's patches after them
+REVISION_PATCHES = eco/revision/revision_rtl.patch eco/revision/revision_tb.patch \
+	$(if $(filter 1g25m1,$(VARIANT)),eco/output_held/output_held_rtl.patch eco/output_held/output_held_tb.patch)
 RTL_lane_tile += $(RTL_DIR)/spare_cells.sv
 RTL_aerial_engine += $(RTL_DIR)/spare_cells.sv $(RTL_DIR)/revision_tie.sv
 
 # The bench runs the core clock at the speed grade's period
 SIM_PLUSARGS = +period_ns=0.800
+
+# The own simulations take the kit's models of the cells that the RTL instantiates
+KIT_MODELS = $(B)/four_state/cells.v
+BENCH_FILES += $(KIT_MODELS)
+full-scale-mutants lane-gates revision-mutants output-held-mutants: $(KIT_MODELS)
+four-state: private RTL_aerial_engine += $(KIT_MODELS)
+
+endif
+
+ifeq ($(VARIANT),1g25sp)
 
 # The floorplans place the spare groups, the revision ties and the full-scale flag
 $(B)/lane_tile/2_floorplan.odb $(B)/aerial_engine/2_floorplan.odb: export SPARE_CELLS = 1
@@ -41,12 +53,16 @@ registers:
 	python3 model/gen_registers.py --lanes $(LANES) --out $(REGISTERS)
 	python3 model/gen_registers.py --lanes $(LANES) --metal 3 --out $(REGISTERS_METAL)
 
-# The own simulations take the kit's models of the cells that the RTL instantiates
-KIT_MODELS = $(B)/four_state/cells.v
-BENCH_FILES += $(KIT_MODELS)
-full-scale-mutants lane-gates revision-mutants: $(KIT_MODELS)
-four-state: private RTL_aerial_engine += $(KIT_MODELS)
+endif
 
+# Release 1.5's bench expects metal revision 1
+ifeq ($(VARIANT),1g25m1)
+REGISTERS = tests/registers_1g25m1.hex
+SIM_PLUSARGS += +registers=$(REGISTERS)
+
+.PHONY: registers
+registers:
+	python3 model/gen_registers.py --lanes $(LANES) --metal 1 --out $(REGISTERS)
 endif
 
 ifeq ($(VARIANT),1g25sp)
