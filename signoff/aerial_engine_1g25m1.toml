@@ -72,8 +72,8 @@ output_ns = [0.0, 5.0]
 # Levels that cross between clk and pclk, each through a two-stage synchroniser
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_registers.clear_request", "u_apb_registers.enable", "u_error_flags.clear_ack", "u_error_flags.flags", "u_jobs_done.gray", "u_rows_done.gray", "u_stream_input.job_active", "u_stream_input.kernel_valid", "core_reset_n", "g_spare[20].u_spare.u_flop_0"]
-reason = "ENABLE, the status and flag levels, the clear toggle and its acknowledge, Gray-coded counts, the core-ready status and the output-held sample in a spare flop, as the specification's crossing table gives them"
+from = ["u_apb_registers.clear_request", "u_apb_registers.enable", "u_error_flags.clear_ack", "u_error_flags.flags", "u_jobs_done.gray", "u_rows_done.gray", "u_stream_input.job_active", "u_stream_input.kernel_valid", "core_reset_n", "g_spare[15].u_spare.u_flop_0"]
+reason = "ENABLE, the status and flag levels, the clear toggle and its acknowledge, Gray-coded counts, the core-ready status and the output-held sample in the spine group's spare flop, as the specification's crossing table gives them"
 
 # Reset pins into their synchronisers
 [[crossing]]

@@ -29,33 +29,40 @@ foreach stage {u_buffer_0 u_buffer_1 u_inverter_0 u_inverter_1 u_inverter_2 u_in
 }
 connect $group.u_flop_0/D $sample
 
-# Repeat the crossing along the spine through the groups' buffers, then up to the APB group
-# Each stage spans about 60 to 110 um against the 800 ps bound from clk to pclk.
-set crossing [pin_net $group.u_flop_0/QN]
-foreach stage {19 17 15 13 4 11} {
-    set buffer "g_spare\\\[$stage\\\].u_spare.u_buffer_0"
-    expect_net $buffer/A [pin_net "g_spare\\\[$stage\\\].u_spare.u_tie/L"]
-    connect $buffer/A $crossing
-    set crossing [pin_net $buffer/Y -create]
+# Register the sample again in the spine group halfway to the APB registers, through two groups' buffers
+# Each stage spans about 60 to 110 um. One stretch from the output FIFO group to the APB group took 722 to
+# 772 ps at SS against the 800 ps bound from clk to pclk, which leaves 752 ps after setup.
+proc repeat_through {net stages} {
+    foreach stage $stages {
+        set buffer "g_spare\\\[$stage\\\].u_spare.u_buffer_0"
+        expect_net $buffer/A [pin_net "g_spare\\\[$stage\\\].u_spare.u_tie/L"]
+        connect $buffer/A $net
+        set net [pin_net $buffer/Y -create]
+    }
+    return $net
 }
+set spine {g_spare\[15\].u_spare}
+expect_net $spine.u_flop_0/D [pin_net $spine.u_tie/L]
+connect $spine.u_flop_0/D [repeat_through [pin_net $group.u_flop_0/QN] {19 17}]
+dict set reported_paths spine [list $group.u_flop_0/CLK $spine.u_flop_0/D "800 ps clock period"]
 
-# Synchronise to pclk in the APB group's two flops
+# Cross to the APB group through three more groups' buffers, and synchronise to pclk in its two flops
 set apb_tie [pin_net u_spare_apb.u_tie/L]
 expect_net u_spare_apb.u_flop_0/D $apb_tie
 expect_net u_spare_apb.u_flop_1/D $apb_tie
-connect u_spare_apb.u_flop_0/D $crossing
+connect u_spare_apb.u_flop_0/D [repeat_through [pin_net $spine.u_flop_0/QN] {13 4 11}]
 connect u_spare_apb.u_flop_1/D [pin_net u_spare_apb.u_flop_0/QN]
-dict set reported_paths crossing [list $group.u_flop_0/CLK u_spare_apb.u_flop_0/D "800 ps maximum delay"]
+dict set reported_paths crossing [list $spine.u_flop_0/CLK u_spare_apb.u_flop_0/D "800 ps maximum delay"]
 
-# Read the synchronised bit into read data bit 3 for STATUS: the second flop's output is the bit inverted
-# The read value's bit 3 goes into the data register's hold mux, and the STATUS decode already drives other bits.
+# Read the synchronised bit into read data bit 3 for STATUS, through the APB group's AO22
+# The read value's bit 3 goes into the data register's hold mux. The STATUS decode is the net that selects
+# status bits 0 to 2; its neighbour _08553_ is REVISION's decode and selects the metal revision bits.
 set read_bit [pin_net {_16607_/A2}]
-set status_select [$block findNet _08553_]
+set status_select [$block findNet _08551_]
 expect_net {_16607_/Y} [$block findNet _08644_]
 expect_net {u_apb_registers.apb_prdata\[3\]$_DFFE_PP_/D} [$block findNet _08644_]
-connect u_spare_apb.u_inverter_0/A [pin_net u_spare_apb.u_flop_1/QN]
 connect u_spare_apb.u_ao22/A1 $status_select
-connect u_spare_apb.u_ao22/A2 [pin_net u_spare_apb.u_inverter_0/Y -create]
+connect u_spare_apb.u_ao22/A2 [pin_net u_spare_apb.u_flop_1/QN]
 connect u_spare_apb.u_ao22/B1 $read_bit
 connect u_spare_apb.u_ao22/B2 $read_bit
 connect {_16607_/A2} [pin_net u_spare_apb.u_ao22/Y -create]

@@ -1,19 +1,20 @@
-Metal revision 1, release 1.5: STATUS bit 3 OUTPUT_HELD through three spare flip-flops, and metal revision 1
+Metal revision 1, release 1.5: STATUS bit 3 OUTPUT_HELD through four spare flip-flops, and metal revision 1
 
 diff --git a/rtl/aerial_engine.sv b/rtl/aerial_engine.sv
 --- a/rtl/aerial_engine.sv
 +++ b/rtl/aerial_engine.sv
-@@ -41,6 +41,9 @@
+@@ -41,6 +41,10 @@
    // Error flags: six, and FULL_SCALE as bit 6 where the configuration builds it
    localparam int FLAGS = engine_config::FULL_SCALE ? 7 : 6;
  
-+  // Spare group beside the output FIFO, whose first flop holds the output-held sample
++  // Spare groups whose first flops hold the output-held sample: beside the output FIFO, and on the spine
 +  localparam int OUTPUT_HELD_GROUP = 20;
++  localparam int OUTPUT_HELD_SPINE_GROUP = 15;
 +
    logic                core_reset_synced;
    logic                core_reset_n;
    logic [7:0]          tile_reset_n;
-@@ -111,6 +114,10 @@
+@@ -111,6 +115,10 @@
    logic                row_sent;
    logic [31:0]         rows_done;
    logic [31:0]         jobs_done;
@@ -24,7 +25,7 @@ diff --git a/rtl/aerial_engine.sv b/rtl/aerial_engine.sv
  
    // Synchronize the resets
    sync_cell u_core_reset_sync (
-@@ -569,17 +576,38 @@
+@@ -569,17 +577,41 @@
      .clear_ack     (clear_ack),
      .rows_done     (rows_done),
      .jobs_done     (jobs_done),
@@ -38,16 +39,19 @@ diff --git a/rtl/aerial_engine.sv b/rtl/aerial_engine.sv
 +  assign output_held_next = m_axis_tvalid & ~m_axis_tready;
 +
    // Spare cells for metal changes, on the core clock and one group on the APB clock
-+  // Metal revision 1 uses three spare flip-flops, which have no reset: the output FIFO group's
-+  // first flop samples the held stream, and the APB group's two flops synchronise it to pclk.
-+  // The flops' outputs are inverted, so the synchroniser's output is the held level inverted.
++  // Metal revision 1 uses four spare flip-flops, which have no reset: the output FIFO group's first
++  // flop samples the held stream, the spine group's first flop registers it again halfway to the APB
++  // registers, because the wire is too long for the clk to pclk bound in one stretch, and the APB
++  // group's two flops synchronise it to pclk. Each flop's output is inverted, and the four inversions
++  // give the held level at the synchroniser's output.
    for (genvar group = 0; group < 23; group++) begin : g_spare
 -    spare_cells u_spare (.clk(clk));
 +    spare_cells #(
-+      .FLOPS_USED (group == OUTPUT_HELD_GROUP ? 2'b01 : 2'b00)
++      .FLOPS_USED (group == OUTPUT_HELD_GROUP || group == OUTPUT_HELD_SPINE_GROUP ? 2'b01 : 2'b00)
 +    ) u_spare (
 +      .clk       (clk),
-+      .flop_data (group == OUTPUT_HELD_GROUP ? {1'b0, output_held_next} : 2'b00),
++      .flop_data (group == OUTPUT_HELD_GROUP ? {1'b0, output_held_next} :
++                  group == OUTPUT_HELD_SPINE_GROUP ? {1'b0, spare_q_n[OUTPUT_HELD_GROUP][0]} : 2'b00),
 +      .flop_q_n  (spare_q_n[group])
 +    );
    end
@@ -57,11 +61,11 @@ diff --git a/rtl/aerial_engine.sv b/rtl/aerial_engine.sv
 +    .FLOPS_USED (2'b11)
 +  ) u_spare_apb (
 +    .clk       (pclk),
-+    .flop_data ({apb_spare_q_n[0], spare_q_n[OUTPUT_HELD_GROUP][0]}),
++    .flop_data ({apb_spare_q_n[0], spare_q_n[OUTPUT_HELD_SPINE_GROUP][0]}),
 +    .flop_q_n  (apb_spare_q_n)
 +  );
 +
-+  assign output_held = ~apb_spare_q_n[1];
++  assign output_held = apb_spare_q_n[1];
  
    // Scan outputs: each core chain leaves its row's last tile, and the APB chain is tied off until
    // scan insertion, which also puts the top's flops ahead of these outputs
