@@ -57,11 +57,12 @@ flat-timing: $(B)/aerial_engine/reports/flat_summary.rpt
 
 # Targets of cell flavour, tile utilization and tile channels, and of spare cells and revision ties in the releases
 # that have them
-SPARE_VARIANTS = 1g25sp
+SPARE_VARIANTS = 1g25sp 1g25m1
 TARGETS_INPUTS = --tile-def $(call CHECK_DEF,lane_tile) --top-def $(call CHECK_DEF,aerial_engine) --tile-lef $(T)/lane_tile/lane_tile.lef
 
 targets: $(call CHECK_DEF,lane_tile) $(call CHECK_DEF,aerial_engine) $(T)/lane_tile/lane_tile.lef
-	python3 scripts/targets.py $(TARGETS_INPUTS) $(if $(filter $(SPARE_VARIANTS),$(VARIANT)),--spares)
+	python3 scripts/targets.py $(TARGETS_INPUTS) $(if $(filter $(SPARE_VARIANTS),$(VARIANT)),--spares) $(SPARE_TARGETS_OPTIONS) \
+		$(if $(METAL_TARGETS),; status=$$?; $(METAL_TARGETS) || status=1; exit $$status)
 
 # The spare and tie targets on broken copies of the layouts, each of which must fail
 targets-broken: $(call CHECK_DEF,lane_tile) $(call CHECK_DEF,aerial_engine) $(T)/lane_tile/lane_tile.lef

@@ -40,6 +40,15 @@ net-survey: $(METAL_BASE)/aerial_engine/final.odb $(METAL_BASE)/lane_tile/lane_t
 	@ln -sfn ../1g25sp/lane_tile $(B)/lane_tile
 	$(call PNR_RUN,aerial_engine,../scripts/net_survey)
 
+# Draw the change's wires and used spares over the changed top
+ECO_PICTURE = $(PICTURES)/aerial_engine_metal.png
+METAL_PICTURE_LEFS = $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(SRAMS:%=$(PLATFORM)/lef/%.lef) $(METAL_BASE)/lane_tile/lane_tile.lef
+$(ECO_PICTURE): $(B)/aerial_engine/final.def $(METAL_BASE)/lane_tile/lane_tile.lef $(call CONTENT,scripts/metal_picture.py)
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/metal_picture.py --def $< $(addprefix --lef ,$(METAL_PICTURE_LEFS)) \
+		--nets $(B)/aerial_engine/reports/metal_eco_nets.txt --spares $(B)/aerial_engine/reports/metal_eco_spares.txt --out $@
+
 # Synthesize the patched top too, which sign-off proves the changed layout equal to
 route-aerial_engine: $(B)/aerial_engine/1_synth.v
 

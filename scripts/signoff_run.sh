@@ -4,7 +4,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 # Variant: none is release 1.0 in build/, l6 the six-lane derivative in build/l6/, l6eco its ECO in build/l6eco/,
-# 1g25 the ECO's speed grade in build/1g25/, 1g25sp the speed grade with spare cells in build/1g25sp/
+# 1g25 the ECO's speed grade in build/1g25/, 1g25sp the speed grade with spare cells in build/1g25sp/, 1g25m1 its
+# metal revision 1 in build/1g25m1/
 variant=${VARIANT:-}
 build=build${variant:+/$variant}
 run=$build/signoff_run
@@ -18,12 +19,16 @@ signoff_jobs=${SIGNOFF_JOBS:-8}
 signoff_flags=${SIGNOFF_FLAGS:-}
 own_steps="scan-lane_tile scan-aerial_engine four-state flat-timing targets lane-gates handoff"
 full_scale_steps=
-if [ "$variant" = l6eco ] || [ "$variant" = 1g25 ] || [ "$variant" = 1g25sp ]; then
+if [ "$variant" = l6eco ] || [ "$variant" = 1g25 ] || [ "$variant" = 1g25sp ] || [ "$variant" = 1g25m1 ]; then
     full_scale_steps=full-scale
 fi
 spare_steps=
 if [ "$variant" = 1g25sp ]; then
     spare_steps="revision targets-broken"
+fi
+metal_steps=
+if [ "$variant" = 1g25m1 ]; then
+    metal_steps="revision output-held targets-broken-eco"
 fi
 
 # Start the run folder with the commit it builds
@@ -85,12 +90,20 @@ if step layout make --no-print-directory route-lane_tile gds-lane_tile views-lan
         step revision make --no-print-directory revision-mutants
         step targets-broken make --no-print-directory targets-broken
     fi
+
+    # Release 1.5 takes release 1.4's revision mutants, on 1.4's sources, which its own patch changes only by the
+    # metal revision and STATUS bit 3; its output-held mutants cover those
+    if [ -n "$metal_steps" ]; then
+        step revision make --no-print-directory VARIANT=1g25sp revision-mutants
+        step output-held make --no-print-directory output-held-mutants
+        step targets-broken-eco make --no-print-directory targets-broken-eco
+    fi
     wait $signoff_chain
 else
-    skip feed-points signoff-lane_tile signoff-aerial_engine $own_steps $full_scale_steps $spare_steps
+    skip feed-points signoff-lane_tile signoff-aerial_engine $own_steps $full_scale_steps $spare_steps $metal_steps
 fi
 
 # Summarize every verdict
 python3 scripts/signoff_summary.py "$run" --build "$build" --package "$package" ${full_scale_steps:+--full-scale} \
-    ${spare_steps:+--spares} \
+    ${spare_steps:+--spares} ${metal_steps:+--metal} \
     --names "$(basename "$tile_config" .toml)" "$(basename "$top_config" .toml)"

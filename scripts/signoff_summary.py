@@ -224,6 +224,9 @@ def parse_targets(summary):
             continue
         if re.match(r"targets: (tile|top) from \S+$|targets: all met$", line):
             continue
+        # Release 1.5's own targets print their tables and figures under these names
+        if re.match(r"(eco targets|mask layers): ", line):
+            continue
         problems.append(f"unparsed line: '{line}'")
     text = f"{text}; {results['PASS']} met, {results['FAIL']} missed"
     if problems:
@@ -240,6 +243,7 @@ def main():
     parser.add_argument("--package", default="rtl/engine_config.sv", help="the variant's configuration package")
     parser.add_argument("--full-scale", action="store_true", help="the variant has release 1.2's function, with the full-scale mutants' step")
     parser.add_argument("--spares", action="store_true", help="the variant has spare cells and the revision register, with their steps")
+    parser.add_argument("--metal", action="store_true", help="the variant is a metal revision, with its mutants' and targets' steps")
     args = parser.parse_args()
     summary = Summary(args.run, args.build, args.names, args.package)
 
@@ -266,6 +270,10 @@ def main():
     if args.spares:
         parse_plain(summary, "revision", r"^revision: all checks passed")
         parse_plain(summary, "targets-broken", r"^targets-broken: (\d+) of \1 cases caught$")
+    if args.metal:
+        parse_plain(summary, "revision", r"^revision: all checks passed")
+        parse_plain(summary, "output-held", r"^output-held: all checks passed")
+        parse_plain(summary, "targets-broken-eco", r"^targets-broken-eco: (\d+) of \1 cases caught$")
     if not commit.exists():
         summary.verdict("run", False, f"{commit} is missing")
 

@@ -7,16 +7,16 @@ import sys
 from pathlib import Path
 
 from check_floorplan import read_def
-from targets import SPARE_CELLS, pin_nets, plain, spare_groups, tie_drives, tie_pairs
+from targets import SPARE_CELLS, pin_nets, plain, spare_groups, spare_usage, tie_drives, tie_pairs
 
 
 def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
-def row(level, kind, name, master, location, bit="-", drives="-"):
+def row(level, kind, name, master, location, bit="-", drives="-", used="-"):
     x, y, orient = location if location else (float("nan"), float("nan"), "-")
-    return f"{level:<14} {kind:<6} {plain(name):<44} {master:<22} {x:>9.3f} {y:>9.3f} {orient:<6} {bit:>3} {drives:>6}"
+    return f"{level:<14} {kind:<6} {plain(name):<44} {master:<22} {x:>9.3f} {y:>9.3f} {orient:<6} {bit:>3} {drives:>6} {used:>4}"
 
 
 def main():
@@ -31,8 +31,10 @@ def main():
         "# Positions are each cell's placed origin (its lower left corner) in um in its own level, with its DEF orientation.",
         "# Names are the netlist's, without the DEF's escapes. A revision tie gives its bit of the metal revision and whether",
         "# it drives that bit.",
+        "# A spare cell is used where an input is off its group's tie or an output drives more than the scan chains.",
         "",
-        f"{'level':<14} {'kind':<6} {'instance':<44} {'master':<22} {'x_um':>9} {'y_um':>9} {'orient':<6} {'bit':>3} {'drives':>6}",
+        f"{'level':<14} {'kind':<6} {'instance':<44} {'master':<22} {'x_um':>9} {'y_um':>9} {'orient':<6} {'bit':>3} {'drives':>6} "
+        f"{'used':>4}",
     ]
     faults = []
     for level, path in (("lane_tile", args.tile_def), ("aerial_engine", args.top_def)):
@@ -40,18 +42,22 @@ def main():
         print(f"spare list: {level} from {path}")
         layout = read_def(path)
 
-        # List the spare groups, in the order of their cells
+        # List the spare groups, in the order of their cells, with the cells in use
         groups = spare_groups(layout)
         if not groups:
             faults.append(f"no spare groups in {path}")
+        nets = pin_nets(layout)
+        if not nets:
+            faults.append(f"no nets in {path}")
+        used = spare_usage(layout, nets, groups)
         for group in sorted(groups, key=natural):
             members = groups[group]
             for member in sorted(members, key=lambda member: (list(SPARE_CELLS).index(member) if member in SPARE_CELLS
                                                               else len(SPARE_CELLS), member)):
                 name, master, location = members[member]
-                lines.append(row(level, "spare", name, master, location))
+                lines.append(row(level, "spare", name, master, location, used="yes" if plain(name) in used else "no"))
         cells = sum(len(members) for members in groups.values())
-        print(f"spare list: {level} has {cells} spare cells in {len(groups)} groups")
+        print(f"spare list: {level} has {cells} spare cells in {len(groups)} groups, {len(used)} of them used")
         if level != "aerial_engine":
             continue
 
@@ -59,9 +65,6 @@ def main():
         pairs = tie_pairs(layout)
         if not pairs:
             faults.append(f"no revision ties in {path}")
-        nets = pin_nets(layout)
-        if not nets:
-            faults.append(f"no nets in {path}")
         for bit in sorted(pairs):
             drives = tie_drives(layout, nets, pairs[bit])
             for side in ("high", "low"):

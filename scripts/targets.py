@@ -42,6 +42,11 @@ SPARE_CELLS = {
 }
 SPARE_CELLS = {member: (f"{master}_ASAP7_75t_R", pins) for member, (master, pins) in SPARE_CELLS.items()}
 SPARE_NAME = re.compile(r"^(.*?\bu_spare\w*)\.(\w+)$")
+SPARE_OUTPUTS = {member: "L" if member == "u_tie" else "QN" if member.startswith("u_flop") else "Y" for member in SPARE_CELLS}
+
+# Cells that scan insertion may put on a chain between a flip-flop and the next scan input
+CHAIN_REPEATERS = ("BUF", "HB", "INV")
+CHAIN_DEPTH = 32
 
 # Revision tie pairs at the top, one a bit of the metal revision
 REVISION_BITS = 8
@@ -215,7 +220,66 @@ def tie_drives(layout, nets, pair):
     return drives
 
 
-def check_spare_groups(level, layout, nets):
+def chain_free_loads(layout, nets, component, pin, depth=0):
+    # List the loads of an output beyond the scan chains, through the repeaters of a chain
+    _, loads = net_loads(layout, nets, component, pin)
+    found = []
+    for other, other_pin in loads:
+        if other == "PIN":
+            if not other_pin.startswith("scan_out"):
+                found.append((other, other_pin))
+            continue
+        master = layout["components"][other][0]
+        if other_pin == "SI" and master.startswith("SDF"):
+            continue
+        if master.startswith(CHAIN_REPEATERS) and not SPARE_NAME.match(plain(other)) and depth < CHAIN_DEPTH:
+            found += chain_free_loads(layout, nets, other, "Y", depth + 1)
+        else:
+            found.append((other, other_pin))
+    return found
+
+
+def spare_usage(layout, nets, groups):
+    # Give each spare cell that carries function its inputs off its group's tie and its output's loads other than
+    # scan inputs. A tie is in use when its net reaches beyond its own group's inputs.
+    usage = {}
+    for group, members in groups.items():
+        tie = members.get("u_tie")
+        tie_net = nets.get((tie[0], "L")) if tie else None
+        tied = {(members[member][0], pin) for member, (_, pins) in SPARE_CELLS.items() if member in members for pin in pins}
+        for member, (name, _, _) in members.items():
+            inputs = [f"{pin} on {plain(nets.get((name, pin), 'no net'))}" for pin in SPARE_CELLS.get(member, ("", ()))[1]
+                      if tie_net is None or nets.get((name, pin)) != tie_net]
+            if member == "u_tie":
+                loads = [load for load in net_loads(layout, nets, name, "L")[1] if load not in tied]
+            else:
+                loads = chain_free_loads(layout, nets, name, SPARE_OUTPUTS.get(member, "Y"))
+            outputs = [f"{SPARE_OUTPUTS.get(member, 'Y')} drives {plain(other)} {other_pin}" for other, other_pin in loads]
+            if inputs or outputs:
+                usage[plain(name)] = (inputs, outputs)
+    return usage
+
+
+def read_names(path):
+    # Read one name a line, after '#' comments
+    lines = [line.strip() for line in Path(path).read_text().splitlines()]
+    return {line for line in lines if line and not line.startswith("#")}
+
+
+def read_levels(layout, nets, component, pin, level, depth=0):
+    # Give the levels at which a tie reaches its loads, through buffers and inverters, so that a bit set by a spare
+    # inverter on its low tie reads high
+    levels = set()
+    for other, other_pin in net_loads(layout, nets, component, pin)[1]:
+        master = layout["components"].get(other, ("",))[0]
+        if other_pin == "A" and master.startswith(CHAIN_REPEATERS) and depth < CHAIN_DEPTH:
+            levels |= read_levels(layout, nets, other, "Y", level ^ master.startswith("INV"), depth + 1)
+        else:
+            levels.add(level)
+    return levels
+
+
+def check_spare_groups(level, layout, nets, used=()):
     expected = SPARE_GROUPS[level]
     groups = spare_groups(layout)
     missing = [group for group in expected if group not in groups]
@@ -242,8 +306,10 @@ def check_spare_groups(level, layout, nets):
           f"{cells} cells, {len(SPARE_CELLS)} expected in each of {len(expected)} groups"
           + (f", {plural(faults, 'fault')} (first: {faults[0]})" if faults else ", every group complete"))
 
-    # Check that each group's tie holds its gates' inputs and flip-flops' data inputs, and nothing else
-    faults = []
+    # Check that each group's tie holds its gates' inputs and flip-flops' data inputs, and nothing else. The cells
+    # that a metal change used may leave the tie, and their inputs that stay on it are no fault.
+    faults = [f"{name} is on the used list but no spare cell of the {level}" for name in sorted(used)
+              if not any(plain(entry[0]) == name for members in groups.values() for entry in members.values())]
     tied = 0
     for group in expected:
         members = groups.get(group, {})
@@ -252,9 +318,10 @@ def check_spare_groups(level, layout, nets):
             continue
         tie = members["u_tie"][0]
         net, loads = net_loads(layout, nets, tie, "L")
-        wanted = {(members[member][0], pin) for member, (_, pins) in SPARE_CELLS.items() if member in members for pin in pins}
+        pins = {(members[member][0], pin) for member, (_, pins) in SPARE_CELLS.items() if member in members for pin in pins}
+        wanted = {(name, pin) for name, pin in pins if plain(name) not in used}
         absent = sorted(wanted - set(loads))
-        foreign = sorted(set(loads) - wanted)
+        foreign = [] if plain(tie) in used else sorted(set(loads) - pins)
         if net is None:
             faults.append(f"{group}.u_tie drives no net")
         elif absent:
@@ -264,6 +331,7 @@ def check_spare_groups(level, layout, nets):
         tied += len(wanted & set(loads))
     check(f"{level} spare inputs tied", not faults,
           f"{tied} inputs on the ties of {len(expected)} groups"
+          + (f", {plural(used, 'used cell')} left out" if used else "")
           + (f", {plural(faults, 'fault')} (first: {faults[0]})" if faults else ", no other pin on a tie net"))
     return groups
 
@@ -314,7 +382,7 @@ def check_spare_reach(level, layout, sizes, groups):
           f"of {len(centres)} group centroids, worst {plain(name)} ({master}) at ({x:.3f}, {y:.3f}) to {group} at ({gx:.3f}, {gy:.3f})")
 
 
-def check_revision_ties(layout, sizes, nets):
+def check_revision_ties(layout, sizes, nets, expected=None):
     pairs = tie_pairs(layout)
 
     # Check that every bit has both ties, of the kit's masters, placed
@@ -361,20 +429,28 @@ def check_revision_ties(layout, sizes, nets):
         loaded = [side for side, (_, loads) in drives.items() if loads]
         if len(loaded) != 1:
             faults.append(f"bit {bit} has {'both ties' if loaded else 'neither tie'} driving a load")
-        elif loaded == ["high"]:
+            continue
+        name, master, _ = pairs[bit][loaded[0]]
+        levels = read_levels(layout, nets, name, TIE_OUTPUTS[master], int(loaded == ["high"]))
+        if len(levels) != 1:
+            faults.append(f"bit {bit} reaches its loads both inverted and not")
+        elif levels == {1}:
             revision |= 1 << bit
+    if not faults and expected is not None and revision != expected:
+        faults.append(f"metal revision 0x{revision:02x} from the ties, 0x{expected:02x} expected")
     check("top revision bits on their ties", not faults,
           f"{REVISION_BITS} bits, each on one tie with the other unloaded, metal revision 0x{revision:02x} from the ties"
+          + (" as expected" if expected is not None else "")
           if not faults else f"{plural(faults, 'fault')} (first: {faults[0]})")
 
 
-def check_spares(level, layout, sizes):
+def check_spares(level, layout, sizes, used=(), revision=None):
     nets = pin_nets(layout)
     check(f"{level} nets read", bool(nets), f"{len(layout['nets'])} nets, {len(nets)} instance pins")
-    groups = check_spare_groups(level, layout, nets)
+    groups = check_spare_groups(level, layout, nets, used)
     check_spare_reach(level, layout, sizes, groups)
     if level == "top":
-        check_revision_ties(layout, sizes, nets)
+        check_revision_ties(layout, sizes, nets, revision)
 
 
 def main():
@@ -384,6 +460,8 @@ def main():
     parser.add_argument("--tile-lef", required=True, help="tile abstract")
     parser.add_argument("--spares", action="store_true",
                         help="require the spare groups and revision ties, which are checked anyway where the layout holds them")
+    parser.add_argument("--used-spares", help="top spare cells that a metal change used, one a line, which may leave their tie")
+    parser.add_argument("--revision", type=lambda text: int(text, 0), help="metal revision that the top's ties must give")
     args = parser.parse_args()
 
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
@@ -416,8 +494,11 @@ def main():
 
         # Check the spare groups and revision ties of a release that has them
         if args.spares or spare_groups(tile) or spare_groups(top) or tie_pairs(top):
+            used = read_names(args.used_spares) if args.used_spares else set()
+            if args.used_spares:
+                print(f"targets: {plural(used, 'used spare cell')} from {args.used_spares}")
             check_spares("tile", tile, sizes)
-            check_spares("top", top, sizes)
+            check_spares("top", top, sizes, used, args.revision)
     except (OSError, AttributeError, KeyError, ValueError, IndexError) as error:
         check("inputs readable", False, f"{type(error).__name__}: {error}")
 
