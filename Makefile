@@ -21,8 +21,9 @@ SRAMS = fakeram_256x128 fakeram_256x64
 # release 1.2, an ECO on l6's routed top (flow/eco.mk). VARIANT=1g25 is the 1.25 GHz speed grade of release 1.2,
 # built from release 1.2's sources into build/1g25/ with its own constraints (flow/speed_grade.mk). VARIANT=1g25sp is
 # release 1.4, the speed grade with spare cells and the revision register in its base layers (flow/spare_cells.mk).
+# VARIANT=1g25m1 is release 1.5, metal revision 1 of release 1.4 on its routed top (flow/metal_revision.mk).
 VARIANT ?=
-VARIANTS = l6 l6eco 1g25 1g25sp
+VARIANTS = l6 l6eco 1g25 1g25sp 1g25m1
 ifeq ($(VARIANT),)
 B = build
 SUFFIX =
@@ -34,7 +35,7 @@ $(error VARIANT=$(VARIANT) is none of: $(VARIANTS))
 endif
 
 # Constraints of the variant, the speed grade's at its own period
-SPEED_GRADE_VARIANTS = 1g25 1g25sp
+SPEED_GRADE_VARIANTS = 1g25 1g25sp 1g25m1
 export CONSTRAINTS = constraints$(if $(filter $(SPEED_GRADE_VARIANTS),$(VARIANT)),/1g25)
 
 # The variant whose configuration package the build takes: the speed grade takes release 1.2's
@@ -69,11 +70,12 @@ endif
 BLACKBOXES_aerial_engine = lane_tile
 MACRO_LIBS_aerial_engine = $(SRAMS:%=$(PLATFORM)/lib/NLDM/%.lib)
 
-# Content stamp: $(call STAMP,FILES,WORDS) rewrites the target only when the files or the words change
+# Content stamp: $(call STAMP,FILES,WORDS) rewrites the target only when the files or the words change.
+# The new content goes to a name of its own process first, because makes that run side by side share the stamps.
 define STAMP
 @mkdir -p $(@D)
-@{ echo '$(2)'; sha256sum $(1); } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.$$$$.new; { echo '$(2)'; sha256sum $(1); } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Depend on $(call CONTENT,FILES) in place of FILES, so that new dates alone redo nothing
@@ -85,10 +87,12 @@ include tools/tools.mk
 include flow/spare_cells.mk
 include flow/eco.mk
 include flow/speed_grade.mk
+include flow/metal_revision.mk
 include flow/stages.mk
 include flow/metal_trial.mk
+include flow/metal_targets.mk
 -include flow/scan.mk flow/checks.mk flow/handoff.mk flow/analysis.mk tests/lane_gates/lane_gates.mk tests/window_survivor/window_survivor.mk \
-	tests/full_scale/full_scale.mk tests/revision/revision.mk
+	tests/full_scale/full_scale.mk tests/revision/revision.mk tests/output_held/output_held.mk
 
 # Synthesis
 SYNTH_INPUTS = tools/synth.tcl tools/tools.mk
@@ -168,8 +172,9 @@ variant-names:
 # Sign-off of the sources and the bench, with mutants
 SIGNOFF_JOBS ?= 8
 
+# Release 1.5's tile is release 1.4's, whose sources its own bench step checks
 bench: $(ECO_SOURCES)
-	signoff run $(call SIGNOFF_CONFIG,lane_tile) --only lock,design
+	$(if $(filter 1g25m1,$(VARIANT)),,signoff run $(call SIGNOFF_CONFIG,lane_tile) --only lock,design)
 	signoff run $(call SIGNOFF_CONFIG,aerial_engine) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
 # Constraints and taps before routing, the tile placed and the top synthesized
@@ -182,31 +187,36 @@ early-aerial_engine: $(B)/aerial_engine/1_synth.v
 floorplan-lane_tile: $(TILE_PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
-# The derivatives' benches and clock-gate test, the speed grade's early sign-off checks, and release 1.4's bench,
-# revision mutants and early sign-off checks, beside release 1.0's steps in CI: STEP-VARIANT runs STEP for VARIANT.
+# The derivatives' benches and clock-gate test, the speed grade's early sign-off checks, release 1.4's bench,
+# revision mutants and early sign-off checks, and release 1.5's bench, output-held mutants and the top's early sign-off
+# checks, beside release 1.0's steps in CI: STEP-VARIANT runs STEP for VARIANT.
 # Release 1.4's bench runs every case of release 1.3's bench on a superset of its RTL, so it stands in for that step.
 VARIANT_STEPS = bench-l6 lane-gates-l6 bench-l6eco full-scale-mutants-l6eco early-lane_tile-1g25 early-aerial_engine-1g25 \
-	bench-1g25sp revision-mutants-1g25sp early-lane_tile-1g25sp early-aerial_engine-1g25sp
+	bench-1g25sp revision-mutants-1g25sp early-lane_tile-1g25sp early-aerial_engine-1g25sp \
+	bench-1g25m1 output-held-mutants-1g25m1 early-aerial_engine-1g25m1
 .PHONY: $(VARIANT_STEPS)
 $(VARIANT_STEPS):
 	$(MAKE) --no-print-directory VARIANT=$(lastword $(subst -, ,$@)) $(@:%-$(lastword $(subst -, ,$@))=%)
 
-# Continuous integration: each step runs, and the summary counts them. The sign-off command's simulations (bench
-# cases and mutants) take CI_JOBS jobs, one core of the machine's 15 left free; their verdicts do not depend on it.
-CI_JOBS = 14
-CI_STEPS = bench synth-lane_tile findings-lane_tile equivalence-lane_tile floorplan-lane_tile synth-aerial_engine early-lane_tile early-aerial_engine \
-	$(VARIANT_STEPS)
+# Continuous integration: lanes run side by side, and the steps of a lane one after another (scripts/ci.sh).
+# The steps of one variant share its build folder, so each variant stays in one lane. l6's and l6eco's benches both
+# sign off the tile with signoff/lane_tile_l6.toml into one folder, so they share a lane too. The speed grade's early
+# checks are short and take few cores, so they follow release 1.0's steps. A lane's jobs go to its sign-off
+# simulations and to synthesis, layout and equivalence threads, and the lanes' jobs add up to the machine's 15 cores.
+CI_LANES = base l6 1g25sp 1g25m1
+CI_JOBS_base = 3
+CI_JOBS_l6 = 4
+CI_JOBS_1g25sp = 4
+CI_JOBS_1g25m1 = 4
+CI_STEPS_base = bench synth-lane_tile findings-lane_tile equivalence-lane_tile floorplan-lane_tile synth-aerial_engine \
+	early-lane_tile early-aerial_engine early-lane_tile-1g25 early-aerial_engine-1g25
+CI_STEPS_l6 = bench-l6 lane-gates-l6 bench-l6eco full-scale-mutants-l6eco
+CI_STEPS_1g25sp = bench-1g25sp revision-mutants-1g25sp early-lane_tile-1g25sp early-aerial_engine-1g25sp
+CI_STEPS_1g25m1 = bench-1g25m1 output-held-mutants-1g25m1 early-aerial_engine-1g25m1
+CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		echo "== $$step"; start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=$(CI_JOBS); then passed=$$((passed + 1)); verdict=passed; \
-		else failed=$$((failed + 1)); verdict=FAILED; fi; \
-		echo "== $$step $$verdict in $$(($$(date +%s) - start)) s"; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@MAKE="$(MAKE)" bash scripts/ci.sh $(foreach lane,$(CI_LANES),"$(lane) $(CI_JOBS_$(lane)) $(CI_STEPS_$(lane))")
 
 # Full sign-off: both levels rebuilt to GDS at a pinned thread count, the sign-off command on each, the own checks
 # on the same layouts, and one summary of every verdict in build/signoff_run/summary.txt
