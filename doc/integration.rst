@@ -1251,3 +1251,106 @@ Power at TT on the testbench's workload at 800 ps is 11.47 mW a tile and
 is 0.37% (VDD) and 0.29% (VSS) in the tile and 1.73% and 1.33% at the top,
 with 1.3's feed points and SRAM power, which leaves 3.0% - 0.37% - 1.73% =
 0.90% on VDD and 3.0% - 0.29% - 1.33% = 1.38% on VSS for the chip's grid.
+
+The output-held status, release 1.5
+-----------------------------------
+
+Release 1.5 is metal revision 1 of release 1.4. It adds one status bit,
+OUTPUT_HELD in STATUS ``[3]``, wired from 1.4's spare cells in the top's metal
+and via layers alone. The tile is 1.4's, unchanged, and so are the function,
+the packet formats, the budgets and the clocks, so everything under the
+section for 1.4 holds but for what follows. It is built by
+``make VARIANT=1g25m1`` into ``build/1g25m1/``, starting from 1.4's routed
+top. The figures in this section are those of run R1
+(``make signoff VARIANT=1g25m1``).
+
+STATUS [3] and REVISION for software
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+OUTPUT_HELD is a sample of ``m_axis_tvalid & ~m_axis_tready`` taken in one
+``clk`` cycle, so it reads 1 when the engine offered a beat that your
+comparator did not take in that cycle. A change reaches STATUS within four
+``pclk`` cycles, as for the other status bits. Because the level can change
+in every core cycle, read STATUS a few times when the throughput drops. If
+bit 3 is 1 in most reads, the comparator is holding the output stream. If it
+is 0 in most reads, the output is not held and the engine is delivering
+slowly.
+
+REVISION reads ``32'h00000101``, base revision 1 and metal revision 1. ID is
+unchanged at ``32'h41494716``, map version 1, since the map version changes
+only with the base layers. Releases 1.0 to 1.4 read bit 3 as 0, so a 0 there
+does not show that the output flows. To know that the bit is present, read
+ID, read REVISION if the map version is 1 or more, and on base revision 1
+take STATUS ``[3]`` as valid when the metal revision is 1 or more.
+
+The four flip-flops behind the bit have no reset. A core reset clears it,
+because ``m_axis_tvalid`` falls, and an APB reset alone leaves it running, so
+the first access after an APB reset reads its true value. The interface
+description, section Outcomes where requests meet, gives the cycles. After
+power-up or a scan test the bit may read 1 until both clocks have run a few
+cycles with the output stream idle.
+
+Masks
+~~~~~
+
+Against release 1.4's GDS, the change touches these mask layers and no other:
+
+===========  ====================================================
+layers       release 1.5
+===========  ====================================================
+M1 to M7     remade
+V1 to V6     remade
+all others   release 1.4's, the base layers among them
+===========  ====================================================
+
+Thirteen masks are remade. No cell was added, removed, moved or resized, and
+31 nets were rerouted, the crossing mostly on M4 and M5. The tile's GDS is
+1.4's.
+
+Timing views
+~~~~~~~~~~~~
+
+``make VARIANT=1g25m1 handoff`` writes the top's views again into
+``build/1g25m1/handoff/``, with a manifest, since the rerouted nets change
+its netlist, parasitics and timing. The tile's views are 1.4's. In R1's
+hand-off check the path into the engine through ``s_axis_tvalid`` had
+FIGURE ps of setup and FIGURE ps of hold, and the path out through
+``m_axis_tvalid`` FIGURE ps and FIGURE ps, with ideal clocks.
+
+``m_axis_tready`` now also feeds OUTPUT_HELD's first register through its
+input buffer, and its port net still drives that buffer alone. The sample's NOR2
+also loads the inverted output of ``m_axis_tvalid``'s register. The flat worst path,
++6.2 ps from ``m_axis_tready`` in 1.4, is FIGURE ps in R1. The crossing from
+the spine register to the ``pclk`` synchroniser has FIGURE ps of slack at SS
+against its 800 ps bound in R1's sign-off.
+
+Spare cells after the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off holds ``spare_cells.txt`` as for 1.4, with a ``used`` column. It
+reads ``yes`` for the 17 cells of the top that the change took and ``no`` for
+every other spare, which every tile spare is. The revision ties show bit 0 on
+its high tie. Start the next metal change from this list:
+
+=========  ===========================================================
+group      cells used
+=========  ===========================================================
+20         NOR2, both buffers, all four inverters and flip-flop 0
+19, 17     buffer 0
+15         flip-flop 0
+13, 4, 11  buffer 0
+APB        AO22 and both flip-flops
+=========  ===========================================================
+
+The APB group, the only spare group on ``pclk``, has no flip-flop left. Group
+20 keeps its second NOR2, both NAND2s, the AOI22, OAI22, XOR2 and AO22, and
+flip-flop 1.
+
+Scan
+~~~~
+
+The chains hold the same flops in the same order as in 1.4, but four spare
+flip-flops on them now carry function. In 1.4 they captured 0 from their
+group's tie, and in 1.5 they capture the output-held sample and its copies, so
+patterns made for 1.4 expect the wrong values there. Regenerate your scan
+patterns from 1.5's netlist.

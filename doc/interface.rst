@@ -96,7 +96,8 @@ address    name        type  fields
 ``0x000``  ID          RO    ``[31:8]`` ``24'h414947``, ``[7:4]`` map version (from release
                              1.4), ``[3:0]`` LANES
 ``0x004``  CONTROL     RW    ``[0]`` ENABLE, reset 0; other bits read 0
-``0x008``  STATUS      RO    ``[0]`` JOB_ACTIVE, ``[1]`` KERNEL_VALID, ``[2]`` CORE_READY
+``0x008``  STATUS      RO    ``[0]`` JOB_ACTIVE, ``[1]`` KERNEL_VALID, ``[2]`` CORE_READY,
+                             ``[3]`` OUTPUT_HELD (from release 1.5)
 ``0x00C``  ERROR       W1C   ``[0]`` HEADER, ``[1]`` JOB_ROWS, ``[2]`` JOB_SHORT,
                              ``[3]`` JOB_LONG, ``[4]`` KERNEL_LENGTH, ``[5]`` NO_KERNEL,
                              ``[6]`` FULL_SCALE (from release 1.2)
@@ -108,18 +109,35 @@ address    name        type  fields
 
 JOB_ACTIVE is high while a job is outstanding. KERNEL_VALID is high while a
 complete kernel set is loaded. CORE_READY is high while the core is out of
-reset. The error flags are defined in the specification, Errors.
+reset. OUTPUT_HELD is a sample of ``m_axis_tvalid & ~m_axis_tready`` from one
+recent ``clk`` cycle, so it is 1 when a beat was offered and not taken in that
+cycle. It can change in every core cycle, so read it a few times. The error
+flags are defined in the specification, Errors, and OUTPUT_HELD in its section
+Output-held status.
 
 ID's ``[7:4]`` holds the register map's version, 1 from release 1.4. Releases
 1.0 to 1.3 hold LANES in ``[7:0]``, and because LANES is at most 6 their map
-version reads 0. Release 1.4 reads ID as ``32'h41494716``.
+version reads 0. The table below gives ID and REVISION for each release.
 
-REVISION is new in release 1.4 and reads ``32'h00000100`` there, base revision
-1 and metal revision 0. The base revision changes with the base layers and the
-metal revision with a change in the metal and via layers alone (see the
-specification, Spare cells and revision register). Releases 1.0 to 1.3 do not
-list ``0x018``, so a read there gives ``apb_pslverr`` and 0, like any address
-that is not listed. Read REVISION only when the map version is 1 or more.
+REVISION is new in release 1.4. The base revision changes with the base
+layers and the metal revision with a change in the metal and via layers alone
+(see the specification, Spare cells and revision register). Releases 1.0 to
+1.3 do not list ``0x018``, so a read there gives ``apb_pslverr`` and 0, like
+any address that is not listed. Read REVISION only when the map version is 1
+or more. The map version changes only with the base layers, so release 1.5
+keeps ID at map version 1. On base revision 1, STATUS ``[3]`` is present when
+the metal revision is 1 or more.
+
+=======  ==================  ==================  =====================
+release  ID                  REVISION            STATUS ``[3]``
+=======  ==================  ==================  =====================
+1.0      ``32'h41494704``    not listed          reads 0
+1.1      ``32'h41494706``    not listed          reads 0
+1.2      ``32'h41494706``    not listed          reads 0
+1.3      ``32'h41494706``    not listed          reads 0
+1.4      ``32'h41494716``    ``32'h00000100``    reads 0
+1.5      ``32'h41494716``    ``32'h00000101``    OUTPUT_HELD
+=======  ==================  ==================  =====================
 
 A write to ERROR takes bits ``[5:0]`` of ``apb_pwdata`` in releases 1.0 and
 1.1, and bits ``[6:0]`` from release 1.2 on. Writing 1 to a flag's bit clears the
@@ -128,7 +146,8 @@ writes, so bit 6 reads 0 in releases 1.0 and 1.1. FULL_SCALE is cleared
 through the same request and handshake as the other flags.
 
 ERROR, STATUS and the counts are core state, reset by ``rst_n``, and read
-through synchronisers. A change in the core reaches the registers within four
+through synchronisers. OUTPUT_HELD has no reset and follows the output stream
+instead (see Outcomes). A change in the core reaches the registers within four
 ``pclk`` cycles. CONTROL is in the APB domain and reset by ``presetn``. ID and
 REVISION are constants with no reset. They read the same during a core reset,
 in the first access after either reset and while the streams run, with no wait
@@ -246,6 +265,19 @@ first APB access after an APB reset                  an access whose setup phase
 output during a core reset                           ``m_axis_tvalid`` and ``s_axis_tready`` are low from the
                                                      third rising edge of ``clk`` after ``rst_n`` is sampled
                                                      low; a cut row has no TLAST
+OUTPUT_HELD during a core reset (1.5)                the first of its two core registers reads 0 from the fourth
+                                                     rising edge of ``clk`` after ``rst_n`` is sampled low, and
+                                                     the second from the fifth. STATUS ``[3]`` reads 0 within
+                                                     four ``pclk`` cycles after that
+first APB access after a core reset (1.5)            STATUS ``[3]`` reads 0 when the access comes four ``pclk``
+                                                     cycles or more after that fifth edge, and it stays 0 until
+                                                     a beat is again offered and not taken
+OUTPUT_HELD during an APB reset alone (1.5)          the core registers and the synchroniser keep sampling,
+                                                     since none of them has a reset
+first APB access after an APB reset alone (1.5)      STATUS ``[3]`` reads its true value, with the wait states of
+                                                     any first access after an APB reset
+OUTPUT_HELD after power-up or a scan test (1.5)      may read 1 until ``clk`` and ``pclk`` have run a few cycles
+                                                     with the output stream idle
 result request while a transfer runs                 ignored
 window beat in the cycle of the first tap            forbidden to the top (see Window)
 ===================================================  ==============================================================

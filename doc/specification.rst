@@ -380,6 +380,7 @@ ENABLE                           APB to core    two-stage synchroniser, a level
 core status                      core to APB    two-stage synchroniser per bit, levels
 error flags, ERROR ``[5:0]``     core to APB    two-stage synchroniser per bit, levels
 FULL_SCALE, ERROR ``[6]`` (1.2)  core to APB    two-stage synchroniser, a level
+OUTPUT_HELD (1.5)                core to APB    two-stage synchroniser, a level
 flag clear, mask ``[5:0]``       APB to core    toggle with held mask, acknowledged
 mask ``[6]`` (1.2)               APB to core    held with mask ``[5:0]``, same toggle
 row and job counts               core to APB    Gray-coded counters, two stages per bit
@@ -719,3 +720,178 @@ RTL, since a clone changes no function). Every check applies, routing,
 antennas, DRC, LVS and timing in both modes at every corner included,
 because a fault there would lie in base layers that cannot be mended after
 tape-out.
+
+Output-held status
+------------------
+
+Release 1.5 is metal revision 1 of release 1.4 (base revision 1). It adds one
+status bit, OUTPUT_HELD in STATUS ``[3]``, made in the metal and via layers
+alone on release 1.4's routed top from 1.4's spare cells. The tile, the
+budgets and the limits are those of release 1.4, and so is the function apart
+from STATUS ``[3]`` and REVISION. You build it with ``make VARIANT=1g25m1``,
+which starts from release 1.4's routed top as ``make VARIANT=1g25sp`` builds
+it and writes into ``build/1g25m1/``.
+
+Request
+~~~~~~~
+
+The bit was asked for by the inspector's software. When its throughput drops,
+the software must be able to tell whether the comparator is holding the output
+stream, with beats offered and not taken, or whether the engine is slow to
+deliver them.
+
+Function
+~~~~~~~~
+
+A core register samples ``m_axis_tvalid & ~m_axis_tready`` in every ``clk``
+cycle, so it is high in the cycle after one in which a beat waited and was not
+taken. A second core register on the spine takes its value one ``clk`` cycle
+later, and a two-stage synchroniser on ``pclk`` carries it to STATUS ``[3]``
+at ``0x008``. A change reaches the register within four ``pclk`` cycles, as
+for the other status bits, because the extra ``clk`` cycle (0.8 ns) is well
+inside a ``pclk`` cycle of 10 ns.
+
+The bit is a sample of a level that can change in every core cycle, and one
+read shows one sampled cycle. Software should therefore read it a few times
+before it concludes that the output is held.
+
+The four registers are spare flip-flops of release 1.4:
+
+==============  ==================================  ======  ================================
+register        instance                            clock   place
+==============  ==================================  ======  ================================
+sample          ``g_spare[20].u_spare.u_flop_0``    clk     output FIFO group, east strip
+spine           ``g_spare[15].u_spare.u_flop_0``    clk     spine group 15, mid-spine
+first stage     ``u_spare_apb.u_flop_0``            pclk    APB group, by the APB pins
+second stage    ``u_spare_apb.u_flop_1``            pclk    APB group
+==============  ==================================  ======  ================================
+
+Each has only an inverted output. The four inversions cancel, so the second
+stage's output is the held level and needs no inverter before the read data.
+
+REVISION reads ``32'h00000101``, base revision 1 and metal revision 1. ID is
+that of release 1.4, with map version 1, because the map version changes only
+with the base layers. Software that reads base revision 1 therefore knows
+that STATUS ``[3]`` is present when the metal revision is 1 or more. Releases
+1.0 to 1.4 read STATUS ``[3]`` as 0.
+
+Second core register
+~~~~~~~~~~~~~~~~~~~~
+
+The wire from the output FIFO group to the APB registers is about 600 um
+long. The constraints bound every path from ``clk`` to ``pclk`` by a maximum
+delay of 800 ps with no clock latency, which leaves 752 ps after setup. Taken
+in one stretch through spare buffers, the crossing took 722 to 772 ps at SS,
+and in one trial it missed by 19.9 ps. The sample is therefore registered again
+in the spare flip-flop of spine group 15. The first stretch is then a core path,
+with 274 ps of slack against the 800 ps period, and the crossing from mid-spine
+takes 445 ps, 307 ps of slack at the ECO stage. The crossing's slack is one of
+the ECO's targets.
+
+Resets
+~~~~~~
+
+The four flip-flops are spares and have no reset. The bit follows the stream
+instead. During a core reset ``m_axis_tvalid`` falls, so the sample and then
+the spine register read 0, and STATUS ``[3]`` follows within four ``pclk``
+cycles. The interface description, section Outcomes where requests meet,
+gives the cycles. An APB reset alone leaves the core registers as they are,
+and the synchroniser keeps running on ``pclk``, so STATUS ``[3]`` reads its
+true value in the first access after the reset.
+
+Scan shifts through the spare flip-flops as through every other register.
+After a scan test, as after power-up, they hold whatever they last took, so
+the bit may read 1 until ``clk`` and ``pclk`` have run a few cycles with the
+output stream idle.
+
+RTL
+~~~
+
+``make VARIANT=1g25m1`` applies the output-held patch to its copy of the
+sources after the full-scale and revision patches. The patch writes the four
+registers through the very spare instances that the ECO uses, which gain a
+data input and an output. In every other group the flip-flops keep their data
+input on the tie and their output open. The reference netlist then carries the
+ECO's names, and equivalence pairs every register with no ``[[retimed]]``
+entry. Registers written under new names would have left the reference with
+idle spares beside new flip-flops, which no pairing covers.
+
+The ECO
+~~~~~~~
+
+The metal change runs as a layout stage on release 1.4's routed top, rebuilt
+by make, whose DEF and GDS equal the recorded digests. It makes these edits:
+
+* The NOR2 of group 20 takes the output register's inverted valid and
+  ``m_axis_tready`` after its input buffer, and feeds the group's flip-flop 0
+  through the group's two buffers and two inverter pairs.
+* The sample goes through the buffers of groups 19 and 17 to flip-flop 0 of
+  group 15, and from there through the buffers of groups 13, 4 and 11 to the
+  APB group's two flip-flops.
+* The APB group's AO22 ORs the second stage's output, gated by STATUS's
+  address decode, into bit 3 of the read data ahead of its register.
+* Metal revision bit 0 moves from its low tie to its high tie.
+
+The delay in front of the sample is for hold. The ready input counts from the
+mean clock arrival, and the sample flip-flop is clocked about 55 ps later, so
+straight from the gate hold missed by 39 ps at SS and 30 ps at FF.
+
+The gate never loads the port's own net. In release 1.4 ``m_axis_tready``
+drives only its input buffer, from a ``BUFx4`` driving cell that slows by
+about 2.1 ps for each femtofarad added at SS, and the flat worst path
+(+6.2 ps) starts on that net. A NOR2 pin on the port net would have cost 5 to
+8 ps, against about 0.85 ps per femtofarad after the buffer.
+
+The change uses 17 spare cells:
+
+============  ================================================================
+group         cells used
+============  ================================================================
+20            NOR2, two buffers, four inverters and flip-flop 0 (eight cells)
+19, 17        one buffer each
+15            flip-flop 0
+13, 4, 11     one buffer each
+APB           AO22 and both flip-flops
+============  ================================================================
+
+No cell is added, removed, moved or resized, and 31 nets are rerouted. The
+router put the crossing mostly on M4 and M5. The stage could not hold it to M6
+and M7. With those layers given, the routing guides were on M6 and M7 but the
+detailed routes still ran on M4, and the crossing in one stretch then had
+11.6 ps of slack, against 22.4 ps without them. Against release 1.4's GDS the
+change touches the masks of M1 to M7 and V1 to V6, 13 layers, and no base
+layer.
+
+Levels
+~~~~~~
+
+=========================  ========================  ==============================================
+level                      built by                  content
+=========================  ========================  ==============================================
+``lane_tile_1g25sp``       ``make VARIANT=1g25sp``   release 1.4's tile, unchanged
+``aerial_engine_1g25m1``   ``make VARIANT=1g25m1``   release 1.4's routed top with metal revision 1
+=========================  ========================  ==============================================
+
+Sign-off
+~~~~~~~~
+
+``make signoff VARIANT=1g25m1`` signs off the tile on release 1.4's
+configuration and the top on its own, and runs the project's own checks on the
+same layouts. The top's ``frozen`` check keeps the base layers of release
+1.4's routed top, so a pass shows that only metal and via masks change. Its
+``equiv`` and ``rtl`` checks prove the changed layout equal to the patched RTL,
+with every register paired and no ``[[retimed]]`` entry. Routing, antennas,
+DRC, LVS and timing in both modes at every corner are checked as for the
+metal-only trials, and the crossings check covers the output-held sample from
+the spine register. The ``bench`` check runs the testbench at 800 ps with the
+``output_held`` run among its runs.
+
+Among the project's own checks, the targets add the change's figures
+(no cell added, removed, moved or resized, the nets rerouted, the spares used,
+the crossing's slack and the mask layers changed), flat timing times the tiles
+and the top together with the change in place, the paths from
+``m_axis_tready`` included, and the output-held mutants show that the
+bench catches a wrong STATUS ``[3]`` or metal revision. Before any build,
+``make VARIANT=1g25m1 net-survey`` reports the nets and spares that the change
+needs on release 1.4's routed top, with the edits' timing on placement
+estimates.

@@ -29,8 +29,14 @@ KERNEL_LENGTH = 1 << 4
 NO_KERNEL = 1 << 5
 FULL_SCALE = 1 << 6
 
+JOB_ACTIVE = 1 << 0
+KERNEL_VALID = 1 << 1
+CORE_READY = 1 << 2
+OUTPUT_HELD = 1 << 3
+
 MAP_VERSION = 1
 BASE_REVISION = 1
+OUTPUT_HELD_METAL = 1
 
 Beat = namedtuple("Beat", "data last")
 Result = namedtuple("Result", "beats error rows_done jobs_done raised jobs", defaults=((), ()))
@@ -204,6 +210,22 @@ def revision(metal, base=BASE_REVISION):
     if not 0 <= metal < 256 or not 0 <= base < 256:
         raise ValueError(f"metal revision {metal} or base revision {base} does not fit its field")
     return base << 8 | metal
+
+
+def status_bits(map_version=MAP_VERSION, metal=0, base=BASE_REVISION):
+    """The STATUS bits that a part drives, from its map version and revisions.
+
+    OUTPUT_HELD is metal revision 1 of base revision 1 and is there from that metal revision on. Parts
+    with map version 0 have no REVISION, and they and metal revision 0 read OUTPUT_HELD as 0.
+    """
+    bits = JOB_ACTIVE | KERNEL_VALID | CORE_READY
+    if map_version == 0:
+        return bits
+    if base != BASE_REVISION:
+        raise ValueError(f"base revision {base} is not known to the model")
+    if metal >= OUTPUT_HELD_METAL:
+        bits |= OUTPUT_HELD
+    return bits
 
 
 # Stream

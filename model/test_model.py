@@ -137,7 +137,11 @@ def test_registers():
           model.identity(4, map_version=0) == 0x41494704 and model.identity(6, map_version=0) == 0x41494706)
     check("REVISION holds the base revision above the metal revision",
           model.revision(0) == 0x100 and model.revision(3) == 0x103 and model.revision(0xA5, base=2) == 0x2A5)
-    for name, call in (("LANES 16", lambda: model.identity(16)), ("metal revision 256", lambda: model.revision(256))):
+    check("STATUS bit 3 is there from metal revision 1, and not in releases 1.0 to 1.4",
+          model.status_bits(map_version=0) == 0x7 and model.status_bits(metal=0) == 0x7
+          and model.status_bits(metal=1) == 0xF and model.revision(1) == 0x101)
+    for name, call in (("LANES 16", lambda: model.identity(16)), ("metal revision 256", lambda: model.revision(256)),
+                       ("base revision 2 in STATUS", lambda: model.status_bits(metal=1, base=2))):
         try:
             call()
             check(f"{name} is refused", False)
