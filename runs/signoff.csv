@@ -29,6 +29,21 @@ aerial_engine_1g25,setup_slack_ns,0.026739
 aerial_engine_1g25,synth_cells,10596
 aerial_engine_1g25,timed_endpoints,15828
 aerial_engine_1g25,wire_length_um,191881
+aerial_engine_1g25m1,bench_cycles_per_source_point,256
+aerial_engine_1g25m1,bench_pixels_per_pass,48
+aerial_engine_1g25m1,cell_area_um2,2286.64
+aerial_engine_1g25m1,core_area_um2,144345
+aerial_engine_1g25m1,die_area_um2,146092
+aerial_engine_1g25m1,excepted_endpoints,348
+aerial_engine_1g25m1,exceptions,18
+aerial_engine_1g25m1,hold_slack_ns,0.010218
+aerial_engine_1g25m1,max_delays_ns,0.8
+aerial_engine_1g25m1,period_ns,0.8
+aerial_engine_1g25m1,power_mw,173.077
+aerial_engine_1g25m1,setup_slack_ns,0.032673
+aerial_engine_1g25m1,synth_cells,11047
+aerial_engine_1g25m1,timed_endpoints,15932
+aerial_engine_1g25m1,wire_length_um,198976
 aerial_engine_1g25sp,bench_cycles_per_source_point,256
 aerial_engine_1g25sp,bench_pixels_per_pass,48
 aerial_engine_1g25sp,cell_area_um2,2286.64

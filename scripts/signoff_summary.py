@@ -51,15 +51,15 @@ def parse_layout(summary):
     code, text = summary.status("layout")
     figures = []
     for level in LEVELS:
-        # A level made by an ECO ends in the ECO stage's log, the others in the finish stage's
+        # A level made by an ECO or a metal revision ends in that stage's log, the others in the finish stage's
         logs = summary.build / level / "logs"
-        log = logs / "eco.log" if (logs / "eco.log").exists() else logs / "finish.log"
+        log = next((logs / name for name in ("eco.log", "metal_eco.log") if (logs / name).exists()), logs / "finish.log")
         if code == 0 and not log.exists():
             summary.verdict("layout", False, f"{log} is missing")
             return
         if log.exists():
             for line in log.read_text().splitlines():
-                match = re.match(r"(?:finish: |eco: after the fill, )(SS|FF):? setup (-?[\d.]+) ps, TNS (-?[\d.]+) ps, "
+                match = re.match(r"(?:finish: |eco: after the fill, |metal_eco: )(SS|FF):? setup (-?[\d.]+) ps, TNS (-?[\d.]+) ps, "
                                  r"hold (-?[\d.]+) ps$", line)
                 if match:
                     figures.append(f"{level} {match.group(1)} setup {match.group(2)} hold {match.group(4)} ps")
@@ -222,7 +222,7 @@ def parse_targets(summary):
         if match:
             results[match.group(1)] = results.get(match.group(1), 0) + 1
             continue
-        if re.match(r"targets: (tile|top) from \S+$|targets: all met$", line):
+        if re.match(r"targets: (tile|top) from \S+$|targets: all met$|targets: \d+ used spare cells from \S+$", line):
             continue
         # Release 1.5's own targets print their tables and figures under these names
         if re.match(r"(eco targets|mask layers): ", line):
