@@ -891,7 +891,7 @@ Among the project's own checks, the targets add the change's figures
 the crossing's slack and the mask layers changed), flat timing times the tiles
 and the top together with the change in place, the paths from
 ``m_axis_tready`` included, and the output-held mutants show that the
-bench catches a wrong STATUS ``[3]`` or metal revision. Before any build,
-``make VARIANT=1g25m1 net-survey`` reports the nets and spares that the change
-needs on release 1.4's routed top, with the edits' timing on placement
-estimates.
+bench catches a wrong STATUS ``[3]`` or metal revision. On release 1.4's
+routed top, before the change is made, ``make VARIANT=1g25m1 net-survey``
+reports the nets and spares that the change needs, with the edits' timing on
+placement estimates.
