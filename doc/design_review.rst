@@ -202,6 +202,18 @@ Change requests
 
        ``make signoff VARIANT=1g25`` runs all of these but run A1 on the same layouts. Runs G4 and G5 (the release
        run) passed every one of them, and run A2, A1's script on G4's layouts, found no failing class.
+   * - C3
+     - Requested by the inspector's software. When its throughput drops, the software cannot tell whether the
+       comparator is holding the output stream or the engine is slow to deliver.
+     - medium
+     - Release 1.5 adds STATUS ``[3]`` OUTPUT_HELD, a core sample of ``m_axis_tvalid & ~m_axis_tready``
+       registered again mid-spine and synchronised to ``pclk``. It is made from 17 spare cells of release 1.4's
+       routed top in metal and via layers alone, and REVISION reads ``32'h00000101``. ID is unchanged, and
+       releases 1.0 to 1.4 read bit 3 as 0.
+     - ``test=output_held`` (idle, a held beat, an APB reset alone while it waits, its release timed to the
+       sampled edge, ready patterns that a single read cannot tell from idle, a core reset in mid-traffic) with
+       ``test=apb``, ``test=core_reset`` and ``test=apb_reset`` at ``VARIANT=1g25m1``; sign-off of both levels
+       (runs O2 and O3, SIGNOFF PASS at both levels)
 
 Speed-grade review
 ------------------
@@ -335,9 +347,9 @@ Release 1.5 review
 The plan for release 1.5, metal revision 1 of release 1.4 with STATUS ``[3]``
 OUTPUT_HELD, had one review, which gave four findings, K1 to K4. The review
 read the plan against a fresh build of release 1.4's routed top whose DEF
-equals the recorded digests. The request is listed first as C3, after C1 and
-C2 under Change requests. In this part, run R1 is the full sign-off of
-release 1.5 (``make signoff VARIANT=1g25m1``), not the run R1 of release 1.0.
+equals the recorded digests. The request itself is C3 under Change
+requests. Runs O2 and O3 are release 1.5's full sign-off
+(``make signoff VARIANT=1g25m1``) and its release run from a clean clone.
 
 .. list-table::
    :header-rows: 1
@@ -348,18 +360,6 @@ release 1.5 (``make signoff VARIANT=1g25m1``), not the run R1 of release 1.0.
      - severity
      - fix
      - covered by
-   * - C3
-     - Requested by the inspector's software. When its throughput drops, the software cannot tell whether the
-       comparator is holding the output stream or the engine is slow to deliver.
-     - medium
-     - Release 1.5 adds STATUS ``[3]`` OUTPUT_HELD, a core sample of ``m_axis_tvalid & ~m_axis_tready``
-       registered again mid-spine and synchronised to ``pclk``. It is made from 17 spare cells of release 1.4's
-       routed top in metal and via layers alone, and REVISION reads ``32'h00000101``. ID is unchanged, and
-       releases 1.0 to 1.4 read bit 3 as 0.
-     - ``test=output_held`` (idle, a held beat, an APB reset alone while it waits, its release timed to the
-       sampled edge, ready patterns that a single read cannot tell from idle, a core reset in mid-traffic) with
-       ``test=apb``, ``test=core_reset`` and ``test=apb_reset`` at ``VARIANT=1g25m1``; sign-off of both levels
-       (run R1, FIGURE)
    * - K1
      - Written as ordinary RTL under new names, the core register and synchroniser would have left the
        resynthesized reference with idle spare flip-flops beside new registers, while the ECO netlist holds the
@@ -370,16 +370,16 @@ release 1.5 (``make signoff VARIANT=1g25m1``), not the run R1 of release 1.0.
        (``g_spare[20].u_spare.u_flop_0``, ``g_spare[15].u_spare.u_flop_0``, ``u_spare_apb.u_flop_0`` and
        ``u_flop_1``), which gain a data input and an output, so the reference carries the ECO's names.
      - sign-off's ``equiv`` and ``rtl`` checks of ``aerial_engine_1g25m1``, every register paired and no
-       ``[[retimed]]`` entry (run R1, FIGURE registers paired)
+       ``[[retimed]]`` entry (runs O2 and O3, 6 of 6 items each)
    * - K2
      - A gate pin on the port net ``m_axis_tready`` adds 2.5 to 4 fF to a net that in release 1.4 drives only its
        input buffer, from a ``BUFx4`` driving cell that slows about 2.1 ps for each femtofarad at SS. The flat
        worst path (+6.2 ps) starts on that net and would end near 0 to -3 ps.
      - medium
      - The NOR2 takes ``m_axis_tready`` after its input buffer (about 0.85 ps per fF), never on the port's own
-       net, and the flat slack is predicted from the net survey before any build.
+       net, and the net survey predicts the flat slack from the edits on placement estimates.
      - ``make VARIANT=1g25m1 net-survey`` and flat timing of release 1.5 (``make VARIANT=1g25m1 flat-timing``,
-       run R1, FIGURE ps of flat setup at SS)
+       run O2, +1.9 ps of flat setup at SS against the survey's +1.7 ps, run N1)
    * - K3
      - The crossing wire, about 600 um from the output FIFO group to the APB group, misses the 800 ps maximum
        delay from ``clk`` to ``pclk`` on low layers. In one stretch it took 722 to 772 ps at SS against 752 ps
@@ -390,7 +390,7 @@ release 1.5 (``make signoff VARIANT=1g25m1``), not the run R1 of release 1.0.
        state. The first stretch is a core path with 274 ps of
        slack, and the crossing from mid-spine takes 445 ps, 307 ps of slack at the ECO stage.
      - the crossing-slack target (``make VARIANT=1g25m1 targets``); sign-off's timing and crossings checks of
-       ``aerial_engine_1g25m1`` with the spine register as the crossing's source (run R1, FIGURE ps of crossing
+       ``aerial_engine_1g25m1`` with the spine register as the crossing's source (run O2, +306.5 ps of crossing
        slack at SS)
    * - K4
      - The draft had the core register read 0 from the second core cycle of a reset. ``m_axis_tvalid`` falls

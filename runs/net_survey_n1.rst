@@ -9,7 +9,9 @@ extracts its wires, lists the nets that the change reads and the free cells
 of every spare group, and then makes the edits of
 ``eco/output_held/metal_revision_1.tcl`` in memory, without routing, to time
 them on placement estimates with M4 and with M6 wires. Its report is
-``build/1g25m1/aerial_engine/reports/net_survey.rpt``.
+``build/1g25m1/aerial_engine/reports/net_survey.rpt``. It ran twice: at
+commit a7aded6 with the crossing in one stretch, and at commit eaeafa2 with
+the final edits.
 
 The nets were first found by reading the routed netlist by hand, before any
 edit was made. The survey script was written after the first ECO runs (run O1)

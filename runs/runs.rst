@@ -26,6 +26,10 @@ is commit 5cb3e4e, signed off by run H2 from a clean clone after run H1;
 runs R14 to R17 rebuilt the layouts of 1.0 to 1.3 in the same clone. Runs A3
 and A4 time 1.4's and 1.3's layouts with the flag's path as a class of its
 own, and run M1 is the metal-only trial at each level, not released.
+Release 1.5, metal revision 1 of release 1.4 (``make VARIANT=1g25m1``), is
+commit b0b7a4a, signed off by run O3 from a clean clone after run O2, after
+the net survey N1 and the edit trials O1; runs R18 to R22 rebuilt the
+layouts of 1.0 to 1.4 in the same clone.
 
 RTL freeze: the RTL is frozen at commit 5897797, after the changes that the
 runs called for: the magnitude unit's squares registered in two halves
@@ -696,3 +700,47 @@ a reason from a report, a review or a failing test.
      - \-
      - \-
      - ``release_h2.rst``
+   * - N1
+     - a7aded6, eaeafa2
+     - release 1.4's routed top
+     - ``make VARIANT=1g25m1 net-survey``: the nets and spares of metal revision 1, the edits timed on placement estimates
+     - -4.5 through the ready (M4 estimate)
+     - \-
+     - +7.0 into the sample flop (FF, estimate)
+     - \-
+     - \-
+     - \-
+     - ``net_survey_n1.rst``
+   * - O1
+     - d8abbed to eaeafa2
+     - top, six trials of the edits
+     - ``flow/metal_eco.tcl`` on 1.4's rebuilt top; the crossing in one stretch missed by 19.9 ps in trial 5, then a second core register
+     - +26.8 (crossing +307.0)
+     - 0
+     - +11.0 (FF)
+     - \-
+     - 0
+     - top 2286.6 without macros
+     - ``output_held_o1.rst``
+   * - O2
+     - ce429f0
+     - both levels, release 1.5
+     - ``make signoff VARIANT=1g25m1`` with ``--record``, the first full sign-off of 1.5
+     - +20.9 tile, +32.7 top
+     - 0
+     - +5.1 tile, +10.2 top (FF)
+     - 0
+     - 0
+     - tile 6027.9, top 2286.6 without macros
+     - ``release_o3.rst``
+   * - OF2
+     - ce429f0
+     - flat, release 1.5
+     - flat timing in O2
+     - +1.9
+     - 0
+     - +5.9 (FF)
+     - \-
+     - \-
+     - \-
+     - ``release_o3.rst``
