@@ -36,13 +36,13 @@ METAL_TARGETS = (status=0; python3 scripts/eco_targets.py $(ECO_TARGETS_INPUTS) 
 	$(PYTHON_EXE) scripts/mask_layers.py --base $(METAL_START_GDS) --changed $(METAL_TOP)/final.gds $(MASK_LAYERS_INPUTS) \
 	|| status=1; exit $$status)
 
-targets eco-targets: $(METAL_FROZEN) $(METAL_TOP)/final.gds
+targets eco-targets: $(METAL_FROZEN) $(METAL_TOP)/final.gds $(METAL_START_GDS)
 
 eco-targets:
 	$(METAL_TARGETS)
 
 # The change's targets on broken copies of their inputs, each of which must fail
-targets-broken-eco: $(METAL_FROZEN) $(METAL_TOP)/final.gds $(T)/lane_tile/final.def $(T)/lane_tile/lane_tile.lef
+targets-broken-eco: $(METAL_FROZEN) $(METAL_TOP)/final.gds $(METAL_START_GDS) $(T)/lane_tile/final.def $(T)/lane_tile/lane_tile.lef
 	$(PYTHON_EXE) tests/output_held/targets_broken.py $(ECO_TARGETS_INPUTS) --base-gds $(METAL_START_GDS) \
 		--gds $(METAL_TOP)/final.gds $(MASK_LAYERS_INPUTS) --tile-def $(T)/lane_tile/final.def \
 		--tile-lef $(T)/lane_tile/lane_tile.lef --revision $(METAL_REVISION) --work $(METAL_TARGETS_DIR)/broken
