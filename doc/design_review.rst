@@ -213,7 +213,7 @@ Change requests
      - ``test=output_held`` (idle, a held beat, an APB reset alone while it waits, its release timed to the
        sampled edge, ready patterns that a single read cannot tell from idle, a core reset in mid-traffic) with
        ``test=apb``, ``test=core_reset`` and ``test=apb_reset`` at ``VARIANT=1g25m1``; sign-off of both levels
-       (runs O2 and O3, SIGNOFF PASS at both levels)
+       (runs O2 and O4, SIGNOFF PASS at both levels)
 
 Speed-grade review
 ------------------
@@ -348,7 +348,7 @@ The plan for release 1.5, metal revision 1 of release 1.4 with STATUS ``[3]``
 OUTPUT_HELD, had one review, which gave four findings, K1 to K4. The review
 read the plan against a fresh build of release 1.4's routed top whose DEF
 equals the recorded digests. The request itself is C3 under Change
-requests. Runs O2 and O3 are release 1.5's full sign-off
+requests. Runs O2 and O4 are release 1.5's full sign-off
 (``make signoff VARIANT=1g25m1``) and its release run from a clean clone.
 
 .. list-table::
@@ -370,7 +370,7 @@ requests. Runs O2 and O3 are release 1.5's full sign-off
        (``g_spare[20].u_spare.u_flop_0``, ``g_spare[15].u_spare.u_flop_0``, ``u_spare_apb.u_flop_0`` and
        ``u_flop_1``), which gain a data input and an output, so the reference carries the ECO's names.
      - sign-off's ``equiv`` and ``rtl`` checks of ``aerial_engine_1g25m1``, every register paired and no
-       ``[[retimed]]`` entry (runs O2 and O3, 6 of 6 items each)
+       ``[[retimed]]`` entry (runs O2 and O4, 6 of 6 items each)
    * - K2
      - A gate pin on the port net ``m_axis_tready`` adds 2.5 to 4 fF to a net that in release 1.4 drives only its
        input buffer, from a ``BUFx4`` driving cell that slows about 2.1 ps for each femtofarad at SS. The flat

@@ -1262,7 +1262,7 @@ the packet formats, the budgets and the clocks, so everything under the
 section for 1.4 holds but for what follows. It is built by
 ``make VARIANT=1g25m1`` into ``build/1g25m1/``, starting from 1.4's routed
 top. The figures in this section are those of run O2
-(``make signoff VARIANT=1g25m1``), which the release run O3 repeats.
+(``make signoff VARIANT=1g25m1``), which the release run O4 repeats.
 
 STATUS [3] and REVISION for software
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -27,9 +27,10 @@ runs R14 to R17 rebuilt the layouts of 1.0 to 1.3 in the same clone. Runs A3
 and A4 time 1.4's and 1.3's layouts with the flag's path as a class of its
 own, and run M1 is the metal-only trial at each level, not released.
 Release 1.5, metal revision 1 of release 1.4 (``make VARIANT=1g25m1``), is
-commit b0b7a4a, signed off by run O3 from a clean clone after run O2, after
-the net survey N1 and the edit trials O1; runs R18 to R22 rebuilt the
-layouts of 1.0 to 1.4 in the same clone.
+commit adba62a, signed off by run O4 from a clean clone after run O2, after
+the net survey N1 and the edit trials O1; the first release run O3 failed on
+a missing prerequisite of the targets. Runs R18 to R22 rebuilt the layouts of
+1.0 to 1.4 in O4's clone.
 
 RTL freeze: the RTL is frozen at commit 5897797, after the changes that the
 runs called for: the magnitude unit's squares registered in two halves
@@ -732,7 +733,7 @@ a reason from a report, a review or a failing test.
      - 0
      - 0
      - tile 6027.9, top 2286.6 without macros
-     - ``release_o3.rst``
+     - ``release_o4.rst``
    * - OF2
      - ce429f0
      - flat, release 1.5
@@ -743,4 +744,48 @@ a reason from a report, a review or a failing test.
      - \-
      - \-
      - \-
-     - ``release_o3.rst``
+     - ``release_o4.rst``
+   * - O3
+     - b0b7a4a
+     - both levels, release 1.5
+     - ``make signoff VARIANT=1g25m1`` with the release bars from a clean clone; ``targets`` and ``targets-broken-eco`` failed, 1.4's top GDS not yet built; stopped in the tile's sign-off
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``release_o4.rst``
+   * - O4
+     - adba62a
+     - both levels, release 1.5
+     - ``make signoff VARIANT=1g25m1`` with the release bars from a clean clone, release 1.5
+     - +20.9 tile, +32.7 top
+     - 0
+     - +5.1 tile, +10.2 top (FF)
+     - 0
+     - 0
+     - tile 6027.9, top 2286.6 without macros
+     - ``release_o4.rst``
+   * - OF4
+     - adba62a
+     - flat, release 1.5
+     - flat timing in O4
+     - +1.9
+     - 0
+     - +5.9 (FF)
+     - \-
+     - \-
+     - \-
+     - ``release_o4.rst``
+   * - R18 to R22
+     - adba62a
+     - both levels of 1.0, 1.1, 1.2, 1.3 and 1.4
+     - ``make layouts-1.0`` to ``make layouts-1.4`` in O4's clone
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release_o4.rst``

@@ -225,7 +225,7 @@ def parse_targets(summary):
         if re.match(r"targets: (tile|top) from \S+$|targets: all met$|targets: \d+ used spare cells from \S+$", line):
             continue
         # Release 1.5's own targets print their tables and figures under these names
-        if re.match(r"(eco targets|mask layers): ", line):
+        if re.match(r"(eco targets|mask layers|gds): ", line):
             continue
         problems.append(f"unparsed line: '{line}'")
     text = f"{text}; {results['PASS']} met, {results['FAIL']} missed"

@@ -7,7 +7,7 @@ wide over a 128-bit AXI4-Stream input, and returns one row of 32-bit
 intensities for every 16 mask rows on a 128-bit AXI4-Stream output, with APB
 registers for control and status. It is built on ASAP7 at 1.125 GHz, and at
 1.25 GHz as a speed grade, as eight hardened lane tiles (`lane_tile`) under a
-top (`aerial_engine`) with its own logic and eight SRAMs. Five releases are
+top (`aerial_engine`) with its own logic and eight SRAMs. Six releases are
 built from the same RTL:
 
 - **Release 1.0, commit 4f503c3**: four lanes a tile (`LANES = 4`, the width
@@ -60,15 +60,27 @@ built from the same RTL:
   earlier releases' DEF and GDS equal to those that their commits build. A
   metal-only trial at each level (run M1), not released, showed the spares
   usable and passed sign-off in full on its own configuration.
+- **Release 1.5, commit adba62a**: metal revision 1 of release 1.4, which adds
+  STATUS `[3]` OUTPUT_HELD, so that software can tell whether the comparator
+  holds the output stream. It is made on 1.4's routed top in metal and via
+  layers alone from 17 of 1.4's spare cells: no cell added, removed, moved or
+  resized, 31 nets rerouted, 13 masks (M1 to M7, V1 to V6) changed. REVISION
+  reads `0x101`; the tile is 1.4's. `make signoff VARIANT=1g25m1
+  SIGNOFF_FLAGS=--release` on a fresh clone of that commit with an empty build
+  folder (run O4) ended in `SIGNOFF PASS` with the release bars for
+  `lane_tile_1g25sp` (28 checks passed) and `aerial_engine_1g25m1` (31
+  checks passed), and in the same clone `make layouts-1.0` to
+  `make layouts-1.4` (runs R18 to R22) found the five earlier releases' DEF and
+  GDS equal to those that their commits build.
 
 At every release the top's `levels` check read the tile's run, nothing is on a
 pending list, and every check of the project's own passed on the same layouts,
 where `make handoff` also wrote the hand-off views. Between the releases the
 make files, scripts and checks changed for the derivatives, and runs R5, R8,
 R9, R11 to R13 and R14 to R17 show that the earlier releases' layouts stay
-those of their commits. Commits after release 1.4 change only documents, run
-records and the number of jobs that CI gives the sign-off command's
-simulations (commit 72b5d00), which no layout reads. The integration notes are in [doc/integration.rst](doc/integration.rst), with a
+those of their commits. Release 1.5's layouts are made on release 1.4's,
+rebuilt from the committed files with their DEF and GDS equal to H2's
+digests. Commits after release 1.5 change only documents and run records. The integration notes are in [doc/integration.rst](doc/integration.rst), with a
 section for each later release.
 
 ![routed top level, release 1.0](runs/pictures/aerial_engine_routed.png)
@@ -96,7 +108,10 @@ changes, the spare groups, the tie pairs, ID's map version and REVISION, are
 a second pair of patches, `eco/revision/revision_rtl.patch` and
 `eco/revision/revision_tb.patch`, that make applies after 1.2's for
 `VARIANT=1g25sp`, so `rtl/` and 1.2's patches still build 1.0 to 1.3 as
-released.
+released. Release 1.5's changes, STATUS bit 3 through four spare flops and
+metal revision 1, are a third pair, `eco/output_held/output_held_rtl.patch`
+and `eco/output_held/output_held_tb.patch`, applied after 1.4's for
+`VARIANT=1g25m1`.
 
 ## Targets and results
 
@@ -306,6 +321,42 @@ The sign-off command's console output of both levels is in
 [runs/signoff_h2.rst](runs/signoff_h2.rst), and the pictures, the routed
 levels and the spare maps, are in `runs/pictures/1g25sp/`.
 
+### Release 1.5, metal revision 1: OUTPUT_HELD (LANES = 6, 800 ps)
+
+Every figure below comes from run O2 (commit ce429f0,
+`make signoff VARIANT=1g25m1` with `--record`), recorded in
+[runs/release_o4.rst](runs/release_o4.rst) with the release run O4 (commit
+adba62a), which repeats them with the release bars. The edits were settled in
+run O1 ([runs/output_held_o1.rst](runs/output_held_o1.rst)) after the net
+survey N1 ([runs/net_survey_n1.rst](runs/net_survey_n1.rst)). Release 1.4's
+figures (H1, H2) are in brackets. The tile is 1.4's, so its figures are 1.4's.
+
+| target | specification | measured |
+|---|---|---|
+| STATUS `[3]` | `m_axis_tvalid & ~m_axis_tready` sampled each core cycle, read within four `pclk` cycles; 0 from the fourth `clk` edge of a core reset; true value in the first access after an APB reset | the bench's `output_held` run on RTL and, in sign-off's `gatesim`, on the synthesized and routed netlists; 9 output-held mutants caught (`make output-held-mutants`) |
+| REVISION and ID | `0x101`, ID unchanged (map version 1) | read by the bench after each reset and in mid-traffic; 1.4's 12 revision mutants caught on 1.4's sources |
+| metal-only change | no cell added, removed, moved or resized | 0, 0, 0, 0 (sign-off's `frozen`, keep `base_layers`); 31 nets rerouted |
+| mask layers | metal and via layers only | M1 to M7 and V1 to V6 differ from 1.4's GDS, no base layer (`make targets`) |
+| spare cells | from 1.4's groups within reach | 17 used: 8 of group 20, one buffer each in groups 19, 17, 13, 4 and 11, flop 0 of group 15, the APB group's AO22 and both flops; 391 left |
+| crossing | 800 ps maximum delay from `clk` to `pclk` | +307.0 ps at the ECO stage (arrival 445.4 ps) from the second core register in spine group 15; in one stretch it took 722 to 772 ps against 752 ps (O1) |
+| equivalence | every register paired, no `[[retimed]]` | sign-off's `equiv` and `rtl` pass with the four spare flops under the ECO's names |
+| core clock, tile | 800 ps at every corner, both modes | setup +20.9 ps; hold +5.1 ps at FF (1.4's tile) |
+| core clock, top | 800 ps at every corner, both modes | setup +32.7 ps, `m_axis_tready` into the output FIFO's data, 3.9 ps slower than in 1.4 (+36.6) with the buffered ready's new load (1.4's worst: +35.6 on another path); hold +10.2 ps at FF (as 1.4) |
+| core clock, flat | the engine timed flat | setup +1.9 ps, `m_axis_tready` into the output FIFO's data (1.4: +6.2); hold +16.1 ps at SS, +5.9 ps at FF (as 1.4) |
+| accumulator loops | each of the 96 loops, no exception | worst setup +43.9 ps, hold +120.4 ps at SS and +51.7 ps at FF; all 96 listed (as 1.4) |
+| scan | every chain shifts in order, the used spare flops included | tile chains of 2,116 to 2,119 flops; top chains of 8,822 to 8,834 and 199 |
+| engine | the top and eight tiles | 324,749 cells routed (as 1.4) |
+| SLVT share | at most 32% | tile 9.6%, top 12.2%, engine 9.7% (as 1.4) |
+| static IR drop | 0.8% in the tile, 2.2% at the top | tile 0.37% (VDD), 0.29% (VSS); top 1.73% (VDD), 1.33% (VSS) (as 1.4) |
+| power | recorded, at TT on the workload | tile 11.47 mW, top 173.1 mW (leakage 1.06 mW), as 1.4 to 0.1 mW |
+| throughput | at most 256 cycles per source point | 256 |
+| sign-off | SIGNOFF PASS at both levels | `lane_tile_1g25sp` SIGNOFF PASS (28); `aerial_engine_1g25m1` SIGNOFF PASS (31), release bars and `record` against O2 (O4); O4's own summary failed to read two GDS-merge lines in the targets log, mended afterwards (runs/release_o4.rst) |
+
+The pictures of the routed top and of the change's wires over it are in
+`runs/pictures/1g25m1/`:
+
+![release 1.5's change: its wires, red on M5 to M7 and orange below, and the spare cells it used, green, over 1.4's cells and macros](runs/pictures/1g25m1/aerial_engine_metal.png)
+
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`), the interface
@@ -333,8 +384,16 @@ layout, the spare list in the hand-off, and the metal-only trial at each
 level signed off in full, with both levels in one
 `make signoff VARIANT=1g25sp` run with the release bars.
 
+For release 1.5 it holds for STATUS bit 3 made as metal revision 1: its
+specification, interface and review rows, the RTL and bench patches, the
+model's register values, the net survey, the scripted metal stage on 1.4's
+rebuilt top, equivalence with every register paired, the change's own
+targets with a test that each fails on a bad input, the output-held mutants,
+the updated spare list and views in the hand-off, and every check of 1.4's
+top, in one `make signoff VARIANT=1g25m1` run with the release bars.
+
 Open: nothing that a check fails, at any release. No pending list holds a
-row for releases 1.3 and 1.4 or the trials.
+row for releases 1.3 to 1.5 or the trials.
 
 Known weaknesses of release 1.0, none of them a failing check:
 
@@ -469,15 +528,49 @@ ID that could not tell the releases apart, which 1.4 closes:
   runs, not on a proof (runs/metal_trials_m1.rst).
 - The kit has no antenna rules, so the trials' antenna count of 0 shows
   nothing about mending an antenna fault by layer changes; none arose.
-- CI takes 42 minutes on this machine (runs/release_h2.rst), against about
-  30 for release 1.3's and an aim of 20: release 1.4 adds a bench step that
-  is slower than the 1.3 step it replaces, and its early checks. The steps
-  run one after another; running the releases' bench steps side by side was
-  not tried.
+- At release 1.4, CI took 42 minutes on this machine (runs/release_h2.rst),
+  against about 30 for release 1.3's and an aim of 20, with its steps one
+  after another. Release 1.5 runs them side by side (see Using it).
 - H2's layouts equal H1's in every sign-off figure but were not compared
   with H1's files byte for byte, which were lost with the machine that
   built them; `runs/release_1.4_layouts.txt` holds H2's digests for the
   next rebuild.
+
+Known weaknesses of release 1.5, none of them a failing check; those of 1.4
+hold for it too, but for the metal-only change that 1.4 could not yet show:
+
+- Flat timing's worst path fell from +6.2 to +1.9 ps, and the top's from
+  +36.6 to +32.7 ps on the same path, `m_axis_tready` into the output FIFO's
+  data: the sample's NOR2 loads the buffered ready about 12 um away, which the
+  net survey predicted (+1.7 ps flat from its estimate, run N1). The change
+  takes the ready after its input buffer as the plan asks; no other net
+  carries the ready alone.
+- The crossing to `pclk` could not be held to M6 and M7 by the metal stage:
+  with those layers given, the router's guides lay there but its wires still
+  ran on M4, and in one stretch the crossing missed its 800 ps bound. The
+  second core register in spine group 15 fixes that with 307 ps to spare, at
+  the cost of one more core cycle before the synchroniser, which the
+  specification states. The crossing runs mostly on M4 and M5.
+- The sample flop's hold at FF rests on six delay cells of group 20, which
+  leaves that group with nine of its 16 cells (no buffer or inverter) for a
+  later fix beside the output FIFO; groups 21 and 22 are 80 um north and
+  south of it.
+- The read select and the read value bit are named by their generated nets
+  (`_08551_`, `_08643_`) in the edits, which check each net's pins before
+  they move it; a first reading took REVISION's decode for STATUS's, and only
+  sign-off's equivalence caught it (run O1).
+- STATUS `[3]` has no reset: after power-up or a scan test it can read 1
+  until both clocks have run with the stream idle, and the bench's check of
+  a read that arrives too early rests on the exact core cycle that the
+  synchroniser samples, which one of its patterns hits nine times.
+- Four spare flops now carry function on the scan chains, so scan patterns
+  made for 1.4 expect the wrong values there and must be regenerated.
+- The release run O4 passed both sign-offs with the release bars and every
+  own step, but its summary script failed on two GDS-merge lines in the
+  targets log; the script was mended after the run (15 of 15 on O4's folder)
+  and the run was not repeated from scratch. The first release run O3 failed
+  the targets on a missing prerequisite, mended in adba62a.
+- CI was not timed on an otherwise idle machine at the final commit.
 
 ## Using it
 
@@ -509,13 +602,27 @@ runs the lock, design, bench, coverage and mutant checks on its patched RTL
 and bench at `+period_ns=0.800`, the revision mutants, and the early
 sign-off checks at both levels. Release 1.4's bench runs every case of
 1.3's on a superset of its RTL, so it takes the place of 1.3's bench step.
+For release 1.5 it runs the same checks on its patched RTL and bench (the
+tile's sources are 1.4's, which 1.4's step checks), the output-held mutants,
+and the top's early sign-off checks on its synthesized netlist.
 CI leaves every layout beyond global placement, the sign-off command's
 layout, timing and deck checks, flat timing, the targets, the metal-only
-trials and the other own checks to `make signoff`. Its sign-off
-simulations run 14 jobs at a time. On a fresh clone with an empty `HOME` it
-took 42 minutes on this machine's 15 cores (runs/release_h2.rst): more than
-the 20 minutes aimed at, since each release's bench step runs every case and
-50 mutants, and four such steps, about two thirds of the time, stand in CI.
+trials and changes and the other own checks to `make signoff`.
+
+The steps run in four lanes side by side, each a family of variants that
+share build folders, its steps one after another (`scripts/ci.sh`): release
+1.0 and 1.3 with 3 jobs, 1.1 and 1.2 with 4, 1.4 with 4 and 1.5 with 4, 15
+in all. The jobs go to the sign-off command's simulations and to synthesis,
+layout and equivalence threads. Each step's log is `build/ci/STEP.log`, and
+the run prints each step's verdict and time, the lanes' times and the count
+of passed and failed steps. On a fresh clone of commit ce429f0 with an empty
+`HOME` it took 1,930 s, 32 minutes, with every step passed, while the full
+sign-off O2 ran on the same 15 cores (load average about 19); the longest
+lane is release 1.5's, whose bench step alone took 1,681 s. Two earlier
+measured runs of the lanes under lighter load took 1,577 s and 1,808 s, and
+the same steps one after another took 2,512 s at release 1.4. The 30 minutes
+asked for was met only in the first of these runs, under load, and the 20
+aimed at was not: each release's bench step runs every case and 50 mutants.
 `.ci/run` installs what it needs and calls it.
 
 To rebuild both levels from the committed files and sign them off:
@@ -600,6 +707,25 @@ configuration:
 `make VARIANT=1g25sp handoff` also writes `spare_cells.txt`, every spare
 cell and revision tie with its place, for the next metal change.
 
+`VARIANT=1g25m1` selects release 1.5, metal revision 1 of release 1.4. It takes
+the tile and the change's start, 1.4's routed top, from `build/1g25sp/`
+through a make of `VARIANT=1g25sp`, builds copies of `rtl/` and `tb/` with
+1.4's patches and then those in `eco/output_held/`, reads the bench's
+expected registers in `tests/registers_1g25m1.hex` and the configurations
+`signoff/lane_tile_1g25sp.toml` and `signoff/aerial_engine_1g25m1.toml`, and
+builds the changed top into `build/1g25m1/` with the edits of
+`eco/output_held/metal_revision_1.tcl` (`flow/metal_eco.tcl`).
+`make VARIANT=1g25m1 net-survey` lists, on 1.4's routed top, the nets and
+spare cells that the change needs and times the edits on placement
+estimates. The release run is
+
+    make signoff VARIANT=1g25m1 SIGNOFF_FLAGS=--release
+
+and `make layouts-1.4` rebuilds 1.4's layouts and compares them with a fresh
+build of commit 5cb3e4e (`runs/release_1.4_layouts.txt`, from run H2).
+`make VARIANT=1g25m1 handoff` writes the top's views again and the spare list
+with a column that marks the spares in use.
+
 Other targets:
 
 | target | what it does |
@@ -611,7 +737,10 @@ Other targets:
 | `make route-lane_tile gds-lane_tile views-lane_tile route-aerial_engine gds-aerial_engine pictures PNR_THREADS=8` | both layouts, their GDS, the tile's views and the pictures, as `make signoff` builds them |
 | `make scan-check-lane_tile scan-check-aerial_engine` | simulates a shift through every scan chain of the finished netlists |
 | `make flat-timing` | flat timing of the engine with the loop report |
-| `make targets` | SLVT share, tile utilization and channels; for `VARIANT=1g25sp` also the spare groups, their reach and the revision ties |
+| `make targets` | SLVT share, tile utilization and channels; for `VARIANT=1g25sp` also the spare groups, their reach and the revision ties; for `VARIANT=1g25m1` also the change's cells, nets, spares used, crossing slack and mask layers |
+| `make targets-broken-eco VARIANT=1g25m1` | runs the change's targets on 13 broken inputs, each of which must fail |
+| `make output-held-mutants VARIANT=1g25m1` | runs the bench's output-held, APB and reset runs on the RTL, and sees them fail on nine faults of STATUS bit 3 and the metal revision |
+| `make net-survey VARIANT=1g25m1` | the nets and spares that release 1.5's change reads on 1.4's routed top, with the edits timed on placement estimates |
 | `make targets-broken VARIANT=1g25sp` | runs the spare and tie targets on ten broken copies of the layouts, each of which must fail |
 | `make revision-mutants VARIANT=1g25sp` | runs the bench on the RTL and on the metal trial's RTL, and sees it fail on twelve faults of ID and REVISION |
 | `make registers VARIANT=1g25sp` | writes the bench's expected ID and REVISION from the reference model |
@@ -620,7 +749,7 @@ Other targets:
 | `make window-survivor` | a probe: runs every bench run on the window's beat-4 survivor and reports how many catch it and the highest beat that reaches a tile |
 | `make placed-paths` | names the placed tile's tap path into the lanes' multipliers and every field-accumulator loop with its slack |
 | `make placed-pictures` | draws both placed levels into the variant's pictures |
-| `make layouts-1.0` to `make layouts-1.3` | rebuild a release's layouts and compare them with those of its commit |
+| `make layouts-1.0` to `make layouts-1.4` | rebuild a release's layouts and compare them with those of its commit |
 | `make eco VARIANT=l6eco` | the ECO stage on 1.1's routed top, with `gds-aerial_engine` its GDS |
 | `make eco-neutral` | applies the RTL patch with FULL_SCALE at 0 and checks that both earlier tops synthesize from it byte for byte |
 | `make full-scale-mutants VARIANT=l6eco` | runs the bench's full-scale run on the patched RTL and sees it fail on ten faults of the flag's logic |
@@ -638,9 +767,9 @@ rebuilt when the content of its inputs changes.
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file; `rtl/l6/` and `rtl/l6eco/` hold the derivatives' configuration packages |
-| `eco/` | release 1.2's patches to the RTL and the bench, and its ECO netlist with the script that writes it; in `eco/revision/` release 1.4's patches, the metal trial's RTL patch and the trials' edits |
+| `eco/` | release 1.2's patches to the RTL and the bench, and its ECO netlist with the script that writes it; in `eco/revision/` release 1.4's patches, the metal trial's RTL patch and the trials' edits; in `eco/output_held/` release 1.5's patches and its metal edits |
 | `designs/` | the design descriptions of the tile and of the derivatives' levels, beside `design.json` of the top |
-| `tb/`, `tests/` | the testbench, its SRAM and clock-gate models, the generated cases of each width and of release 1.2, the four-state test, the lane clock-gate test, the full-scale mutants and the window-survivor probe |
+| `tb/`, `tests/` | the testbench, its SRAM and clock-gate models, the generated cases of each width and of release 1.2, the four-state test, the lane clock-gate test, the full-scale, revision and output-held mutants, the broken-input tests of the targets and the window-survivor probe |
 | `model/` | the reference model and the case generator |
 | `constraints/` | SDC of each level by mode (`func`, `shift`), and the speed grades' at 800 ps in `constraints/1g25/` |
 | `flow/`, `scripts/` | the stage scripts and make rules, and the project's own checks |
