@@ -57,3 +57,6 @@ SIM_VERILATE = poppy verilate
 # Simulator options: a bench top with its time scale, and netlists without their cells' delays
 SIM_TOP = --top $(1) --timescale 1ns/1ps
 SIM_NETLIST = -nospecify
+
+# Sequential equivalence of RTL versions
+include tools/sequential_equivalence.mk
