@@ -92,7 +92,7 @@ include flow/stages.mk
 include flow/metal_trial.mk
 include flow/metal_targets.mk
 -include flow/scan.mk flow/checks.mk flow/handoff.mk flow/analysis.mk tests/lane_gates/lane_gates.mk tests/window_survivor/window_survivor.mk \
-	tests/full_scale/full_scale.mk tests/revision/revision.mk tests/output_held/output_held.mk
+	tests/full_scale/full_scale.mk tests/revision/revision.mk tests/output_held/output_held.mk tests/power/power.mk
 
 # Synthesis
 SYNTH_INPUTS = tools/synth.tcl tools/tools.mk
