@@ -133,6 +133,33 @@ if {$design eq "aerial_engine"} {
     detailed_placement
 }
 
+# Resize a clock's root buffer where a build must keep an earlier release's mean arrival
+if {[info exists env(CLOCK_ROOT_MASTERS)]} {
+    foreach {clock master} $env(CLOCK_ROOT_MASTERS) {
+        set loads [lmap iterm [[[$block findBTerm $clock] getNet] getITerms] {$iterm getInst}]
+        if {[llength $loads] != 1} {
+            error "clock: $clock drives [llength $loads] cells, not one root buffer"
+        }
+        set root [lindex $loads 0]
+        puts "clock: root [$root getName] of $clock from [[$root getMaster] getName] to $master"
+        [lindex $loads 0] swapMaster [[ord::get_db] findMaster $master]
+    }
+}
+
+# Add a level below a clock's root, a buffer at a distance from it, where a build must keep an earlier release's
+# mean arrival and its tree came out a level short
+if {[info exists env(CLOCK_ROOT_LEVELS)]} {
+    foreach {clock master dx dy} $env(CLOCK_ROOT_LEVELS) {
+        set root [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
+        lassign [$root getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        set location [list [expr {double($x) / $dbu + $dx}] [expr {double($y) / $dbu + $dy}]]
+        set level [insert_buffer -buffer_cell $master -net [get_name [get_nets -of_objects [get_pins [$root getName]/Y]]] \
+            -location $location -buffer_name ${clock}_level -net_name ${clock}_level]
+        puts "clock: [get_name $level] ($master) below [$root getName] at $location um"
+    }
+}
+
 # Time the built tree, the port budgets from the registers' mean arrival
 set ::clock_tree_built 1
 lappend findings {*}[lmap line [load_constraints $constraints/$design/func.sdc] {string cat "constraints: $line"}]

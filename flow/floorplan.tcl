@@ -57,6 +57,21 @@ if {$design eq "lane_tile"} {
     set core_height [snap [expr {$tile_aspect * $core_width}] [expr {2 * $row_height}]]
     set die_width [expr {$core_width + 2 * $margin}]
     set die_height [expr {$core_height + 2 * $margin}]
+
+    # Take an earlier tile's outline where a build must keep it
+    if {[info exists env(OUTLINE_DEF)]} {
+        set stream [open $env(OUTLINE_DEF)]
+        set text [read $stream]
+        close $stream
+        if {![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> old_width old_height]} {
+            error "floorplan: $env(OUTLINE_DEF) has no die area"
+        }
+        puts [format "tile: outline of %s in place of the sized core %.3f x %.3f um" $env(OUTLINE_DEF) $core_width $core_height]
+        set die_width [expr {double($old_width) / $dbu}]
+        set die_height [expr {double($old_height) / $dbu}]
+        set core_width [expr {$die_width - 2 * $margin}]
+        set core_height [expr {$die_height - 2 * $margin}]
+    }
     puts [format "tile: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
         $cell_area $core_width $core_height $die_width $die_height]
     initialize_floorplan -site [$site getName] \
@@ -220,6 +235,22 @@ if {$design eq "lane_tile"} {
             }
             place_pin -pin_name $name -layer $layer -location $location -pin_size $size
             incr held
+        }
+
+        # Put each pin back on its earlier box to the database unit where the die is the earlier one, since a
+        # centre and size round a box of odd length by one unit
+        if {[info exists env(PIN_EXACT)]} {
+            if {$shift != 0 || abs($die_width - $old_width) > 1e-6} {
+                error "pins: PIN_EXACT needs the earlier die, $old_width x $old_height um"
+            }
+            foreach pin $pins {
+                lassign $pin name layer x1 y1 x2 y2
+                set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+                foreach box [$bpin getBoxes] {
+                    odb::dbBox_destroy $box
+                }
+                odb::dbBox_create $bpin [[$db getTech] findLayer $layer] $x1 $y1 $x2 $y2
+            }
         }
         set pin_count [llength [get_ports *]]
         if {$held != $pin_count} {
