@@ -62,7 +62,8 @@ TARGETS_INPUTS = --tile-def $(call CHECK_DEF,lane_tile) --top-def $(call CHECK_D
 
 targets: $(call CHECK_DEF,lane_tile) $(call CHECK_DEF,aerial_engine) $(T)/lane_tile/lane_tile.lef
 	python3 scripts/targets.py $(TARGETS_INPUTS) $(if $(filter $(SPARE_VARIANTS),$(VARIANT)),--spares) $(SPARE_TARGETS_OPTIONS) \
-		$(if $(METAL_TARGETS),; status=$$?; $(METAL_TARGETS) || status=1; exit $$status)
+		$(if $(METAL_TARGETS),; status=$$?; $(METAL_TARGETS) || status=1; exit $$status) \
+		$(if $(DROP_IN_TARGETS),; status=$$?; $(DROP_IN_TARGETS) || status=1; exit $$status)
 
 # The spare and tie targets on broken copies of the layouts, each of which must fail
 targets-broken: $(call CHECK_DEF,lane_tile) $(call CHECK_DEF,aerial_engine) $(T)/lane_tile/lane_tile.lef
