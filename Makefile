@@ -22,8 +22,9 @@ SRAMS = fakeram_256x128 fakeram_256x64
 # built from release 1.2's sources into build/1g25/ with its own constraints (flow/speed_grade.mk). VARIANT=1g25sp is
 # release 1.4, the speed grade with spare cells and the revision register in its base layers (flow/spare_cells.mk).
 # VARIANT=1g25m1 is release 1.5, metal revision 1 of release 1.4 on its routed top (flow/metal_revision.mk).
+# VARIANT=l6lp is release 1.6, the low-power build of release 1.2, placed and routed afresh (flow/low_power.mk).
 VARIANT ?=
-VARIANTS = l6 l6eco 1g25 1g25sp 1g25m1
+VARIANTS = l6 l6eco 1g25 1g25sp 1g25m1 l6lp
 ifeq ($(VARIANT),)
 B = build
 SUFFIX =
@@ -38,8 +39,8 @@ endif
 SPEED_GRADE_VARIANTS = 1g25 1g25sp 1g25m1
 export CONSTRAINTS = constraints$(if $(filter $(SPEED_GRADE_VARIANTS),$(VARIANT)),/1g25)
 
-# The variant whose configuration package the build takes: the speed grade takes release 1.2's
-PACKAGE_VARIANT = $(if $(filter $(SPEED_GRADE_VARIANTS),$(VARIANT)),l6eco,$(VARIANT))
+# The variant whose configuration package the build takes: the speed grade and the low-power build take release 1.2's
+PACKAGE_VARIANT = $(if $(filter $(SPEED_GRADE_VARIANTS) l6lp,$(VARIANT)),l6eco,$(VARIANT))
 
 # Sign-off configurations, bench cases and pictures of the variant
 SIGNOFF_CONFIG = signoff/$(1)$(SUFFIX).toml
@@ -85,6 +86,7 @@ build/stamps/%.sha: FORCE
 
 include tools/tools.mk
 include flow/spare_cells.mk
+include flow/low_power.mk
 include flow/eco.mk
 include flow/speed_grade.mk
 include flow/metal_revision.mk
@@ -92,7 +94,8 @@ include flow/stages.mk
 include flow/metal_trial.mk
 include flow/metal_targets.mk
 -include flow/scan.mk flow/checks.mk flow/handoff.mk flow/analysis.mk tests/lane_gates/lane_gates.mk tests/window_survivor/window_survivor.mk \
-	tests/full_scale/full_scale.mk tests/revision/revision.mk tests/output_held/output_held.mk tests/power/power.mk
+	tests/full_scale/full_scale.mk tests/revision/revision.mk tests/output_held/output_held.mk tests/lockstep/lockstep.mk \
+	tests/power_gates/power_gates.mk tests/power/power.mk
 
 # Synthesis
 SYNTH_INPUTS = tools/synth.tcl tools/tools.mk
@@ -170,11 +173,19 @@ variant-names:
 	@echo $(call SIGNOFF_CONFIG,lane_tile) $(call SIGNOFF_CONFIG,aerial_engine) $(filter %/engine_config.sv,$(RTL_PACKAGES))
 
 # Sign-off of the sources and the bench, with mutants
+comma = ,
 SIGNOFF_JOBS ?= 8
 
-# Release 1.5's tile is release 1.4's, whose sources its own bench step checks
-bench: $(ECO_SOURCES)
-	$(if $(filter 1g25m1,$(VARIANT)),,signoff run $(call SIGNOFF_CONFIG,lane_tile) --only lock,design)
+# Release 1.5's tile is release 1.4's, whose sources its own bench step checks. Release 1.6's tile has new RTL under
+# its own bench, so its mutants are drawn there too.
+bench: bench-lane_tile bench-aerial_engine
+
+.PHONY: bench-lane_tile bench-aerial_engine
+bench-lane_tile: $(ECO_SOURCES)
+	$(if $(filter 1g25m1,$(VARIANT)),,signoff run $(call SIGNOFF_CONFIG,lane_tile) \
+		--only lock,design$(if $(filter l6lp,$(VARIANT)),$(comma)bench$(comma)coverage$(comma)mutants -j $(SIGNOFF_JOBS)))
+
+bench-aerial_engine: $(ECO_SOURCES)
 	signoff run $(call SIGNOFF_CONFIG,aerial_engine) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
 # Constraints and taps before routing, the tile placed and the top synthesized
@@ -187,35 +198,51 @@ early-aerial_engine: $(B)/aerial_engine/1_synth.v
 floorplan-lane_tile: $(TILE_PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
-# The derivatives' benches and clock-gate test, the speed grade's early sign-off checks, release 1.4's bench,
-# revision mutants and early sign-off checks, and release 1.5's bench, output-held mutants and the top's early sign-off
-# checks, beside release 1.0's steps in CI: STEP-VARIANT runs STEP for VARIANT.
-# Release 1.4's bench runs every case of release 1.3's bench on a superset of its RTL, so it stands in for that step.
-VARIANT_STEPS = bench-l6 lane-gates-l6 bench-l6eco full-scale-mutants-l6eco early-lane_tile-1g25 early-aerial_engine-1g25 \
-	bench-1g25sp revision-mutants-1g25sp early-lane_tile-1g25sp early-aerial_engine-1g25sp \
-	bench-1g25m1 output-held-mutants-1g25m1 early-aerial_engine-1g25m1
+# Release 1.6's steps in CI: STEP-VARIANT runs STEP for VARIANT
+VARIANT_STEPS = bench-lane_tile-l6lp bench-aerial_engine-l6lp power-gates-l6lp lockstep-l6lp synth-lane_tile-l6lp \
+	findings-lane_tile-l6lp equivalence-lane_tile-l6lp floorplan-lane_tile-l6lp synth-aerial_engine-l6lp \
+	early-lane_tile-l6lp early-aerial_engine-l6lp
 .PHONY: $(VARIANT_STEPS)
 $(VARIANT_STEPS):
 	$(MAKE) --no-print-directory VARIANT=$(lastword $(subst -, ,$@)) $(@:%-$(lastword $(subst -, ,$@))=%)
 
-# Continuous integration: lanes run side by side, and the steps of a lane one after another (scripts/ci.sh).
-# The steps of one variant share its build folder, so each variant stays in one lane. l6's and l6eco's benches both
-# sign off the tile with signoff/lane_tile_l6.toml into one folder, so they share a lane too. The speed grade's early
-# checks are short and take few cores, so they follow release 1.0's steps. A lane's jobs go to its sign-off
+# Continuous integration: lanes run side by side, and the steps of a lane one after another (scripts/ci.sh). Release
+# 1.6 is the design under work: the bench, coverage and mutants of each level take a lane of their own, and its flow to
+# global placement, equivalence and early checks, its clock-gate test and its lock-step comparison with release 1.2 a
+# third. The released designs' sources are frozen: CI holds them to their digests, and leaves their benches and mutants
+# to their own make signoff and their layouts to make layouts-1.0 to layouts-1.5. A lane's jobs go to its sign-off
 # simulations and to synthesis, layout and equivalence threads, and the lanes' jobs add up to the machine's 15 cores.
-CI_LANES = base l6 1g25sp 1g25m1
-CI_JOBS_base = 3
-CI_JOBS_l6 = 4
-CI_JOBS_1g25sp = 4
-CI_JOBS_1g25m1 = 4
-CI_STEPS_base = bench synth-lane_tile findings-lane_tile equivalence-lane_tile floorplan-lane_tile synth-aerial_engine \
-	early-lane_tile early-aerial_engine early-lane_tile-1g25 early-aerial_engine-1g25
-CI_STEPS_l6 = bench-l6 lane-gates-l6 bench-l6eco full-scale-mutants-l6eco
-CI_STEPS_1g25sp = bench-1g25sp revision-mutants-1g25sp early-lane_tile-1g25sp early-aerial_engine-1g25sp
-CI_STEPS_1g25m1 = bench-1g25m1 output-held-mutants-1g25m1 early-aerial_engine-1g25m1
+CI_LANES = tile top flow
+CI_JOBS_tile = 6
+CI_JOBS_top = 6
+CI_JOBS_flow = 3
+CI_STEPS_tile = bench-lane_tile-l6lp
+CI_STEPS_top = bench-aerial_engine-l6lp
+CI_STEPS_flow = source-digests synth-lane_tile-l6lp findings-lane_tile-l6lp equivalence-lane_tile-l6lp \
+	floorplan-lane_tile-l6lp early-lane_tile-l6lp synth-aerial_engine-l6lp early-aerial_engine-l6lp power-gates-l6lp \
+	lockstep-l6lp
 CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 
+# Released designs' sources, bench and cases against the digests recorded at release 1.6, each variant's patched copy
+# made first: their sources are frozen, and their mutants run in their own make signoff
+RELEASED_DESIGNS = design.json $(addprefix designs/,lane_tile.json lane_tile_l6.json aerial_engine_l6.json \
+	aerial_engine_l6eco.json lane_tile_1g25.json aerial_engine_1g25.json lane_tile_1g25sp.json aerial_engine_1g25sp.json \
+	aerial_engine_1g25m1.json)
+RELEASED_PATCHED = l6eco 1g25 1g25sp 1g25m1
+RELEASED_SOURCES = runs/release_sources.txt
+
+.PHONY: released-sources source-digests
+released-sources:
+	@for variant in $(RELEASED_PATCHED); do \
+		$(MAKE) --no-print-directory VARIANT=$$variant build/$$variant/src/patched.sha || exit 1; \
+	done
+
+source-digests: released-sources
+	python3 scripts/source_digest.py check $(RELEASED_SOURCES) $(RELEASED_DESIGNS)
+
+# The lanes share release 1.6's patched sources, so they are made before the lanes start
 ci:
+	@$(MAKE) --no-print-directory VARIANT=l6lp build/l6lp/src/patched.sha
 	@MAKE="$(MAKE)" bash scripts/ci.sh $(foreach lane,$(CI_LANES),"$(lane) $(CI_JOBS_$(lane)) $(CI_STEPS_$(lane))")
 
 # Full sign-off: both levels rebuilt to GDS at a pinned thread count, the sign-off command on each, the own checks
@@ -231,21 +258,23 @@ signoff:
 # GDS with the digests of a fresh build of its commit (a GDS without its header dates, which the writer stamps per
 # run). Release 1.0 is commit 4f503c3, built without VARIANT; release 1.1 is commit fa05856, built with VARIANT=l6;
 # release 1.2 is commit 5c55bf8, built with VARIANT=l6eco; release 1.3 is commit c2fbbf2, built with VARIANT=1g25;
-# release 1.4 is commit 5cb3e4e, built with VARIANT=1g25sp.
+# release 1.4 is commit 5cb3e4e, built with VARIANT=1g25sp; release 1.5 is commit adba62a, built with VARIANT=1g25m1.
 RELEASE_LAYOUTS_1.0 = runs/release_1.0_layouts.txt
 RELEASE_LAYOUTS_1.1 = runs/release_1.1_layouts.txt
 RELEASE_LAYOUTS_1.2 = runs/release_1.2_layouts.txt
 RELEASE_LAYOUTS_1.3 = runs/release_1.3_layouts.txt
 RELEASE_LAYOUTS_1.4 = runs/release_1.4_layouts.txt
+RELEASE_LAYOUTS_1.5 = runs/release_1.5_layouts.txt
 RELEASE_VARIANT_1.0 =
 RELEASE_VARIANT_1.1 = l6
 RELEASE_VARIANT_1.2 = l6eco
 RELEASE_VARIANT_1.3 = 1g25
 RELEASE_VARIANT_1.4 = 1g25sp
+RELEASE_VARIANT_1.5 = 1g25m1
 LAYOUT_FILES = $(foreach level,$(LAYOUT_DESIGNS),$(1)/$(level)/final.def $(1)/$(level)/final.gds)
 
-.PHONY: layouts-1.0 layouts-1.1 layouts-1.2 layouts-1.3 layouts-1.4
-layouts-1.0 layouts-1.1 layouts-1.2 layouts-1.3 layouts-1.4: layouts-%:
+.PHONY: layouts-1.0 layouts-1.1 layouts-1.2 layouts-1.3 layouts-1.4 layouts-1.5
+layouts-1.0 layouts-1.1 layouts-1.2 layouts-1.3 layouts-1.4 layouts-1.5: layouts-%:
 ifneq ($(VARIANT),)
 	$(error $@ builds its release's own variant: call it without VARIANT)
 endif

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 # Variant: none is release 1.0 in build/, l6 the six-lane derivative in build/l6/, l6eco its ECO in build/l6eco/,
 # 1g25 the ECO's speed grade in build/1g25/, 1g25sp the speed grade with spare cells in build/1g25sp/, 1g25m1 its
-# metal revision 1 in build/1g25m1/
+# metal revision 1 in build/1g25m1/, l6lp the low-power build of release 1.2 in build/l6lp/
 variant=${VARIANT:-}
 build=build${variant:+/$variant}
 run=$build/signoff_run
@@ -19,7 +19,7 @@ signoff_jobs=${SIGNOFF_JOBS:-8}
 signoff_flags=${SIGNOFF_FLAGS:-}
 own_steps="scan-lane_tile scan-aerial_engine four-state flat-timing targets lane-gates handoff"
 full_scale_steps=
-if [ "$variant" = l6eco ] || [ "$variant" = 1g25 ] || [ "$variant" = 1g25sp ] || [ "$variant" = 1g25m1 ]; then
+if [ "$variant" = l6eco ] || [ "$variant" = 1g25 ] || [ "$variant" = 1g25sp ] || [ "$variant" = 1g25m1 ] || [ "$variant" = l6lp ]; then
     full_scale_steps=full-scale
 fi
 spare_steps=
@@ -29,6 +29,10 @@ fi
 metal_steps=
 if [ "$variant" = 1g25m1 ]; then
     metal_steps="revision output-held targets-broken-eco"
+fi
+low_power_steps=
+if [ "$variant" = l6lp ]; then
+    low_power_steps="power-gates lockstep power-activity power-windows power-breakdown targets-broken-drop-in"
 fi
 
 # Start the run folder with the commit it builds
@@ -80,7 +84,9 @@ if step layout make --no-print-directory route-lane_tile gds-lane_tile views-lan
     step scan-aerial_engine make --no-print-directory scan-check-aerial_engine PNR_THREADS=4
     step four-state make --no-print-directory four-state
     step flat-timing make --no-print-directory flat-timing PNR_THREADS=4
-    step targets make --no-print-directory targets
+    if [ -z "$low_power_steps" ]; then
+        step targets make --no-print-directory targets
+    fi
     step lane-gates make --no-print-directory lane-gates
     step handoff make --no-print-directory handoff handoff-check PNR_THREADS=4
     if [ -n "$full_scale_steps" ]; then
@@ -98,12 +104,30 @@ if step layout make --no-print-directory route-lane_tile gds-lane_tile views-lan
         step output-held make --no-print-directory output-held-mutants
         step targets-broken-eco make --no-print-directory targets-broken-eco
     fi
+
+    # Release 1.6's clock-gate test, its lock-step comparison with release 1.2, and the gate-level runs of its power
+    # windows. The sequential proof against release 1.2 (make sequential-equivalence) does not decide, and is left out.
+    if [ -n "$low_power_steps" ]; then
+        step power-gates make --no-print-directory power-gates
+        step lockstep make --no-print-directory lockstep
+        step power-activity make --no-print-directory power-activity
+    fi
     wait $signoff_chain
+
+    # Time the power windows on sign-off's parasitics and split its power by class and unit, once both runs have
+    # ended, then judge the targets, which take the streaming window's power, and their broken inputs
+    if [ -n "$low_power_steps" ]; then
+        step power-windows make --no-print-directory power-windows
+        step power-breakdown make --no-print-directory power-breakdown
+        step targets make --no-print-directory targets
+        step targets-broken-drop-in make --no-print-directory targets-broken-drop-in
+    fi
 else
-    skip feed-points signoff-lane_tile signoff-aerial_engine $own_steps $full_scale_steps $spare_steps $metal_steps
+    skip feed-points signoff-lane_tile signoff-aerial_engine $own_steps $full_scale_steps $spare_steps $metal_steps \
+        $low_power_steps
 fi
 
 # Summarize every verdict
 python3 scripts/signoff_summary.py "$run" --build "$build" --package "$package" ${full_scale_steps:+--full-scale} \
-    ${spare_steps:+--spares} ${metal_steps:+--metal} \
+    ${spare_steps:+--spares} ${metal_steps:+--metal} ${low_power_steps:+--low-power} \
     --names "$(basename "$tile_config" .toml)" "$(basename "$top_config" .toml)"

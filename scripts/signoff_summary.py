@@ -227,6 +227,16 @@ def parse_targets(summary):
         # Release 1.5's own targets print their tables and figures under these names
         if re.match(r"(eco targets|mask layers|gds): ", line):
             continue
+        # Release 1.6's drop-in targets print one line a target
+        match = re.match(r"drop-in: .*: (met|MISSED): ", line)
+        if match:
+            results["PASS" if match.group(1) == "met" else "FAIL"] += 1
+            continue
+        if re.match(r"drop-in: (reading the layouts|all targets met|\d+ targets missed|\S+/clk through \d+ repeaters)", line):
+            continue
+        if line.startswith("python3 scripts/drop_in_targets.py"):
+            command = line.rstrip().endswith("\\")
+            continue
         problems.append(f"unparsed line: '{line}'")
     text = f"{text}; {results['PASS']} met, {results['FAIL']} missed"
     if problems:
@@ -244,6 +254,8 @@ def main():
     parser.add_argument("--full-scale", action="store_true", help="the variant has release 1.2's function, with the full-scale mutants' step")
     parser.add_argument("--spares", action="store_true", help="the variant has spare cells and the revision register, with their steps")
     parser.add_argument("--metal", action="store_true", help="the variant is a metal revision, with its mutants' and targets' steps")
+    parser.add_argument("--low-power", action="store_true", help="the variant is release 1.2's low-power build, with its gate "
+                        "test, comparisons with release 1.2, drop-in targets' broken inputs and power breakdown")
     args = parser.parse_args()
     summary = Summary(args.run, args.build, args.names, args.package)
 
@@ -274,6 +286,13 @@ def main():
         parse_plain(summary, "revision", r"^revision: all checks passed")
         parse_plain(summary, "output-held", r"^output-held: all checks passed")
         parse_plain(summary, "targets-broken-eco", r"^targets-broken-eco: (\d+) of \1 cases caught$")
+    if args.low_power:
+        parse_plain(summary, "power-gates", r"^power-gates: all checks passed")
+        parse_plain(summary, "lockstep", r"^lockstep: all checks passed")
+        parse_plain(summary, "power-activity")
+        parse_plain(summary, "power-windows", r"^power-windows: wrote")
+        parse_plain(summary, "power-breakdown", r"^power-breakdown: totals .* match$")
+        parse_plain(summary, "targets-broken-drop-in", r"^drop-in-broken: (\d+) of \1 cases caught$")
     if not commit.exists():
         summary.verdict("run", False, f"{commit} is missing")
 
