@@ -117,7 +117,8 @@ if step layout make --no-print-directory route-lane_tile gds-lane_tile views-lan
     # Time the power windows on sign-off's parasitics and split its power by class and unit, once both runs have
     # ended, then judge the targets, which take the streaming window's power, and their broken inputs
     if [ -n "$low_power_steps" ]; then
-        step power-windows make --no-print-directory power-windows
+        step power-windows bash -c "rm -f $build/power/windows.txt $build/power/*_{whole,streaming,impulse,saturation}.log && \
+            make --no-print-directory -j 4 power-windows"
         step power-breakdown make --no-print-directory power-breakdown
         step targets make --no-print-directory targets
         step targets-broken-drop-in make --no-print-directory targets-broken-drop-in
