@@ -122,7 +122,7 @@ def read_windows(path):
             continue
         if not table or line.startswith("#"):
             continue
-        if not words:
+        if not words or words[0] not in ("lane_tile", "aerial_engine"):
             break
         try:
             rows[(words[0], words[1])] = float(words[-1])

@@ -20,7 +20,7 @@ def grow_die(text):
 def move_pin(text):
     pins = text.index("\nPINS ")
     head, tail = text[:pins], text[pins:]
-    tail, count = re.subn(r"(- m_axis_tdata\[0\] .*?\+ PLACED \( )(-?\d+) (-?\d+)",
+    tail, count = re.subn(r"(- s_axis_tvalid .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)",
                           lambda match: f"{match.group(1)}{match.group(2)} {int(match.group(3)) + 192}", tail,
                           count=1, flags=re.S)
     return head + tail, count
@@ -29,7 +29,7 @@ def move_pin(text):
 def change_pin_layer(text):
     pins = text.index("\nPINS ")
     head, tail = text[:pins], text[pins:]
-    tail, count = re.subn(r"(- s_axis_tvalid .*?\+ LAYER )(M\d)",
+    tail, count = re.subn(r"(- m_axis_tvalid .*?\+ LAYER )(M\d)",
                           lambda match: f"{match.group(1)}{'M6' if match.group(2) == 'M4' else 'M4'}", tail,
                           count=1, flags=re.S)
     return head + tail, count
@@ -37,11 +37,9 @@ def change_pin_layer(text):
 
 def gate_sram_clock(text):
     # Give the cell that drives the first SRAM's clock pin a clock gate's master
-    nets = text.index("\nNETS ")
-    match = re.search(r"^    - (\S+) \(.*?\( (u_kernel_store\S*u_macro) clk \).*?;", text[nets:], re.M | re.S)
-    if not match:
-        return text, 0
-    driver = re.search(r"\( (\S+) Y \)", match.group(0))
+    nets = text[text.index("\nNETS "):]
+    entry = next((entry for entry in nets.split(";") if re.search(r"\( u_kernel_store\S*u_macro clk \)", entry)), None)
+    driver = re.search(r"\( (\S+) Y \)", entry) if entry else None
     if not driver:
         return text, 0
     return re.subn(rf"^(    - {re.escape(driver.group(1))} )(\S+)", r"\1ICGx1_ASAP7_75t_R", text, count=1, flags=re.M)
@@ -53,12 +51,12 @@ def shift_arrival(text, group, delta):
 
 
 def drop_streaming(text):
-    return re.subn(r"^lane_tile streaming .*\n", "", text, count=1, flags=re.M)
+    return re.subn(r"^lane_tile\s+streaming\s.*\n", "", text, count=1, flags=re.M)
 
 
 def raise_streaming(text):
-    return re.subn(r"^(aerial_engine streaming )([0-9.]+)",
-                   lambda match: f"{match.group(1)}{float(match.group(2)) * 1.2:.3f}", text, count=1, flags=re.M)
+    return re.subn(r"^(aerial_engine\s+streaming\s.*\s)([0-9.]+)$",
+                   lambda match: f"{match.group(1)}{float(match.group(2)) * 1.2:.4f}", text, count=1, flags=re.M)
 
 
 # Case: name, input to break, edit, target that must miss

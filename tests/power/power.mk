@@ -14,6 +14,9 @@ POWER_TILE = $(B)/lane_tile
 POWER_TOP = $(B)/aerial_engine
 endif
 POWER_LEVELS = lane_tile $(if $(POWER_TOP),aerial_engine)
+
+# The top's limits, which state the SRAMs' power beside their Liberty models
+POWER_LIMITS = $(patsubst %.toml,%.limits.toml,$(call SIGNOFF_CONFIG,aerial_engine))
 POWER_DIR = $(B)/power
 
 # Sign-off power runs of the two levels, each a folder with report.json and power/instances.tsv
@@ -33,13 +36,13 @@ POWER_BENCH_MODELS = tb/fakeram_256x128.sv tb/fakeram_256x64.sv tb/ICGx1_ASAP7_7
 POWER_NEED = @for file in $(1); do test -f $$file || { echo "power: no $$file"; exit 1; }; done
 
 # Layout netlists without taps and fill
-$(POWER_DIR)/lane_tile.v: $(call CONTENT,tools/netlist.tcl)
+$(POWER_DIR)/lane_tile.v: $(call CONTENT,tools/netlist.tcl $(POWER_TILE)/final.def)
 	@mkdir -p $(@D)
 	$(call POWER_NEED,$(POWER_TILE)/final.def)
 	$(call PNR_NETLIST,$(POWER_TILE)/final.def,$@)
 
 # The top's netlist takes the SRAMs and tile as macros, which the layout tool's netlist script does not read
-$(POWER_DIR)/aerial_engine.v: tests/power/layout_netlist.tcl
+$(POWER_DIR)/aerial_engine.v: tests/power/layout_netlist.tcl $(call CONTENT,$(POWER_TOP)/final.def)
 	@mkdir -p $(@D)
 	$(call POWER_NEED,$(POWER_TOP)/final.def $(POWER_TILE)/lane_tile.lef)
 	DEF=$(POWER_TOP)/final.def NETLIST=$@ MACRO_LEFS="$(SRAMS:%=$(PLATFORM)/lef/%.lef) $(POWER_TILE)/lane_tile.lef" \
@@ -59,6 +62,7 @@ $(POWER_DIR)/breakdown_lane_tile.txt: tests/power/power_breakdown.py FORCE
 $(POWER_DIR)/breakdown_aerial_engine.txt: tests/power/power_breakdown.py FORCE
 	$(call POWER_NEED,$(POWER_TOP)/final.def $(POWER_TILE)/lane_tile.lef)
 	$(POWER_BREAKDOWN) --level aerial_engine --signoff $(POWER_SIGNOFF_TOP) --tile-signoff $(POWER_SIGNOFF_TILE) \
+		--limits $(POWER_LIMITS) \
 		--def $(POWER_TOP)/final.def --output $@
 
 power-breakdown: $(POWER_LEVELS:%=$(POWER_DIR)/breakdown_%.txt)
@@ -163,6 +167,7 @@ $(foreach level,lane_tile aerial_engine,$(foreach window,$(POWER_WINDOWS),$(eval
 
 $(POWER_DIR)/windows.txt: $(foreach level,$(POWER_LEVELS),$(POWER_WINDOWS:%=$(POWER_DIR)/$(level)_%.log)) tests/power/power_windows.py
 	python3 tests/power/power_windows.py --folder $(POWER_DIR) --levels $(POWER_LEVELS) --tile-signoff $(POWER_SIGNOFF_TILE) \
+		$(if $(POWER_TOP),--limits $(POWER_LIMITS)) \
 		$(if $(POWER_TOP),--top-signoff $(POWER_SIGNOFF_TOP)) --output $@
 
 power-windows: $(POWER_DIR)/windows.txt
