@@ -104,6 +104,21 @@ aerial_engine_l6_eco,setup_slack_ns,0.048238
 aerial_engine_l6_eco,synth_cells,10598
 aerial_engine_l6_eco,timed_endpoints,15828
 aerial_engine_l6_eco,wire_length_um,192165
+aerial_engine_l6lp,bench_cycles_per_source_point,256
+aerial_engine_l6lp,bench_pixels_per_pass,48
+aerial_engine_l6lp,cell_area_um2,2216.29
+aerial_engine_l6lp,core_area_um2,142033
+aerial_engine_l6lp,die_area_um2,143766
+aerial_engine_l6lp,excepted_endpoints,344
+aerial_engine_l6lp,exceptions,18
+aerial_engine_l6lp,hold_slack_ns,0.003948
+aerial_engine_l6lp,max_delays_ns,0.8888
+aerial_engine_l6lp,period_ns,0.8888
+aerial_engine_l6lp,power_mw,133.391
+aerial_engine_l6lp,setup_slack_ns,0.055533
+aerial_engine_l6lp,synth_cells,10598
+aerial_engine_l6lp,timed_endpoints,15828
+aerial_engine_l6lp,wire_length_um,193253
 lane_tile,bench_cycles_per_source_point,256
 lane_tile,bench_pixels_per_pass,32
 lane_tile,cell_area_um2,5053.52
@@ -174,3 +189,17 @@ lane_tile_l6,setup_slack_ns,0.026587
 lane_tile_l6,synth_cells,33840
 lane_tile_l6,timed_endpoints,33728
 lane_tile_l6,wire_length_um,158775
+lane_tile_l6lp,bench_cycles_per_source_point,256
+lane_tile_l6lp,bench_pixels_per_pass,48
+lane_tile_l6lp,cell_area_um2,5876.6
+lane_tile_l6lp,core_area_um2,10366.6
+lane_tile_l6lp,die_area_um2,10820.3
+lane_tile_l6lp,excepted_endpoints,0
+lane_tile_l6lp,exceptions,2
+lane_tile_l6lp,hold_slack_ns,0.005312
+lane_tile_l6lp,period_ns,0.8888
+lane_tile_l6lp,power_mw,7.59722
+lane_tile_l6lp,setup_slack_ns,0.021215
+lane_tile_l6lp,synth_cells,33212
+lane_tile_l6lp,timed_endpoints,33766
+lane_tile_l6lp,wire_length_um,159699
