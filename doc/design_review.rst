@@ -406,3 +406,70 @@ requests. Runs O2 and O4 are release 1.5's full sign-off
        output-held-mutants`` (the RTL passes, and each of nine mutants fails the bench: bit 3 from valid or
        not-ready alone, inverted, on bit 4, stuck at 0 or 1, with one synchroniser stage or none, and metal
        revision 0)
+
+Release 1.6 review
+------------------
+
+The plan for release 1.6, the low-power build of release 1.2, had one review,
+which gave five findings, L1 to L5. Run B1 is the breakdown of release 1.2's
+power before any change, run L1 the tile's clock gates, runs K1 to K5 the
+top's clock arrivals, and run W1 release 1.6's full sign-off
+(``make signoff VARIANT=l6lp``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Both SRAM models charge 1.345 pJ on every edge of ``clk`` whatever the enable, about 3 mW a macro. A gate on
+       the SRAM clocks would remove some 22 mW in the model, three times the engine goal's saving, with no tile
+       changed, a saving that only a real memory's model could confirm.
+     - high
+     - The SRAMs stay on the free-running clock, as in 1.2, and the specification says why.
+     - the ``SRAM clocks free-running`` target, which traces each of the eight SRAM clock pins back to the ``clk``
+       port through repeaters alone and fails on anything else (``make VARIANT=l6lp targets`` and
+       ``targets-broken-drop-in``, run W1)
+   * - L2
+     - About 16% of the workload run is reset, loading and draining, in which the magnitude unit, shifter, result
+       registers and clock tree still run, so a gate acting only outside passes could claim much of the tile's
+       saving with no change while the engine streams; the tile's 10.24 mW also came from the tile's own bench.
+     - medium
+     - The locked figure stands, each level also reports its power over the streaming part alone for 1.2 and 1.6,
+       and the tile runs 1.2's tile bench.
+     - ``make VARIANT=l6lp power-windows`` (whole run, streaming part, impulse and saturation runs) and the
+       streaming-power targets against release 1.2's windows (``runs/power_windows_1.2.txt``, run B1); the tile's
+       sign-off configuration takes 1.2's tile bench (run W1)
+   * - L3
+     - In 1.2 the magnitude stages load zeros in every idle cycle; a register-for-register proof rejects a design
+       that holds them, and the locked bench checks output words and cadence, not every port in every cycle.
+     - medium
+     - The engine is compared with 1.2 at its ports: by the equivalence checker's sequential mode from reset, and
+       where that does not decide, by 1.2's and 1.6's RTL in lock-step on all twelve runs with every output port
+       compared in every cycle. The gates were written so that every register holds 1.2's value in every cycle.
+     - ``make VARIANT=l6lp lockstep`` (0 mismatches on all twelve runs; a tile whose results leave one cycle late
+       gives 9,859 mismatches while the bench passes). ``make VARIANT=l6lp sequential-equivalence`` does not
+       decide (exit 2 after its budget), so the lock-step run stands in.
+   * - L4
+     - An accumulator enable of "first tap or non-zero product" is low four cycles after the last tap of a pass that
+       nothing follows at once, where lane 5's sample is a shifted-in zero, so ``snapshot_load`` is lost and pixel 5
+       of the job's last row takes point 14's field.
+     - medium
+     - A gate closes only where every register behind it would load the value it holds. The snapshots keep their own
+       enable on a clock of their own, and no enable comes from a loop's own sum: the 96 fields stay ungated
+       beyond 1.2's lane gates.
+     - the bench's twelve runs and the lock-step comparison (run W1); ``make VARIANT=l6lp power-gates``, which fails
+       when a snapshot gate also opens with the lane's busy enable (mutant ``snapshot_busy``); flat timing lists
+       all 96 loops as single adds (run W1)
+   * - L5
+     - The integration notes give the chip ``clk`` insertion delays of 354 ps at SS and 237 ps at FF, counted from
+       the engine's mean register arrival. A tree 30 ps shorter, with the chip keeping 1.2's balance, lets
+       rasterizer data reach ``s_axis_*`` 430 ps after the engine's edge against the 400 ps it was closed to,
+       while sign-off, timing against the new mean, still passes.
+     - medium
+     - The top's mean ``clk`` and ``pclk`` arrivals at SS and FF are own targets, within 5 ps of 1.2's.
+     - the four arrival targets of ``make VARIANT=l6lp targets`` and their broken inputs (runs K1 to K5, W1)

@@ -1354,3 +1354,113 @@ flip-flops on them now carry function. In 1.4 they captured 0 from their
 group's tie, and in 1.5 they capture the output-held sample and its copies, so
 patterns made for 1.4 expect the wrong values there. Regenerate your scan
 patterns from 1.5's netlist.
+
+The low-power build, release 1.6
+--------------------------------
+
+Release 1.6 is release 1.2's function with less power, placed and routed
+afresh, and a drop-in for release 1.2: you replace 1.2's views with 1.6's
+and change nothing else. The registers, ID and REVISION are 1.2's, so
+software sees release 1.2 and needs no change. Every figure here comes from
+run W1 (``make signoff VARIANT=l6lp``) unless another run is named.
+
+Outline, pins and clock arrivals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's die is 1.2's, 536.22 x 268.11 um, and every one of its 366 signal
+pins has 1.2's layer, box and place (sign-off's ``frozen`` check and the
+drop-in targets). The tile's die is 1.2's, 85.266 x 126.900 um, with its 126
+pins in 1.2's places, so the tiles, SRAMs and spine sit where they did. The
+top's supply straps and their feed points are 1.2's.
+
+The port budgets count from the mean arrival at the top's own registers, and
+1.6 holds those means within 5 ps of 1.2's, so you keep 1.2's insertion
+delays in clock tree synthesis: 354 ps at SS and 237 ps at FF for ``clk``,
+88 ps and 56 ps for ``pclk``. Arrivals on the extracted layout, in ps:
+
+========================  =======  =======  =======  =======
+sinks                     SS 1.2   SS 1.6   FF 1.2   FF 1.6
+========================  =======  =======  =======  =======
+top registers on ``clk``  354.5    355.8    237.5    238.8
+tile registers            363.2    368.9    242.0    243.3
+SRAM clock pins           365.7    368.9    243.0    249.0
+registers on ``pclk``     88.1     85.1     56.4     54.4
+========================  =======  =======  =======  =======
+
+The tile's own insertion delay is 194.8 ps at SS and 122.6 ps at FF (1.2:
+183.0 and 116.3), since its gated registers now sit behind a clock gate. The
+SRAMs stay on the free-running clock.
+
+Timing views
+~~~~~~~~~~~~
+
+The Liberty views at SS, TT and FF are written at 888.8 ps as for 1.2, each
+in a session of its own, from ``make VARIANT=l6lp handoff``, and the hand-off
+check times a path into and out of the engine through them (setup +505.4 ps
+and +669.6 ps, hold +250.7 ps and +195.0 ps). W1's sign-off gives these worst
+slacks in mode ``func``, in ps:
+
+======  =======  ============================================  =====  ======================================
+corner  setup    worst setup path                              hold   worst hold path
+======  =======  ============================================  =====  ======================================
+SS      +55.5    ``rst_n`` into the core reset synchroniser    +37.2  the job queue's count
+TT      +175.6   the same                                      +18.7  ``s_axis_tdata[117]`` into the input
+                                                                      skid register
+FF      +222.5   the same                                      +3.9   the same
+======  =======  ============================================  =====  ======================================
+
+The hold margin at FF is 3.9 ps where 1.2 had 11.3 ps, on a stream input
+into its skid register. If your rasterizer's data can change less than 4 ps
+after the engine's clock edge at the fast corner, this path fails first. The
+tile's own sign-off gives +21.2 ps of setup at SS, in the magnitude unit, and
++5.3 ps of hold at FF, into a window row.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Power at TT on the testbench's workload at 888.8 ps, each level measured as
+in 1.2 (the tile on 1.2's tile bench, the top on 1.2's full-scale bench):
+
+=============================  ===========  ===========
+part                           1.2 (mW)     1.6 (mW)
+=============================  ===========  ===========
+eight tiles                    81.95        60.78
+eight SRAMs                    64.54        64.53
+the top's own cells            7.95         8.08
+engine                         154.44       133.39
+=============================  ===========  ===========
+
+A tile draws 7.60 mW where 1.2's drew 10.24 mW. Its clock tree falls from
+1.98 to 1.26 mW and its registers' internal power from 4.63 to 2.72 mW, most
+of it in the magnitude unit, whose 790 registers now take a clock edge in
+2.6% of cycles. The top's own cells leak 1.05 mW and a tile 0.058 mW.
+
+Over the streaming part of the workload alone, from the first tap to the
+last row's TLAST, a tile draws 8.58 mW (1.2: 11.35 mW) and the engine
+140.92 mW (162.97 mW); on the impulse run 2.72 mW and 93.14 mW, on the
+saturation run 4.19 mW and 105.17 mW. The SRAMs' figure is the models'
+charge on every clock edge and the limits' stated 40 mW, an estimate that
+does not follow their accesses.
+
+=====  ========  ===============  ================  ==================================
+level  net       drop             budget            worst place
+=====  ========  ===============  ================  ==================================
+top    VDD       14.5 mV, 2.07%   2.2% (15.4 mV)    a ``clk`` tree buffer at (49.4, 148.8) um
+top    VSS       13.5 mV, 1.93%   2.2% (15.4 mV)    the same buffer at (49.4, 148.5) um
+tile   VDD       2.0 mV, 0.28%    0.8% (5.6 mV)     a clock gate's tree buffer at (26.4, 30.5) um
+tile   VSS       2.2 mV, 0.32%    0.8% (5.6 mV)     the same buffer at (26.4, 30.8) um
+=====  ========  ===============  ================  ==================================
+
+The top's drop rose from 1.48% to 2.07% on VDD although its power fell: the
+worst place is a ``clk`` tree buffer beside the kernel SRAMs, where 1.6's
+tree, built afresh, puts more current than 1.2's did. The drops reached leave
+3.0% - 0.28% - 2.07% = 0.65% on VDD and 3.0% - 0.32% - 1.93% = 0.75% on VSS
+for the chip's grid, where 1.2 left 1.25% and 1.37%.
+
+Scan
+~~~~
+
+The tile's 19 new clock gates take ``scan_en`` as their test enable, so every
+register behind them shifts. The tile's chains hold 2,113, 2,113, 2,113 and
+2,110 flops, and the top's 8,792 to 8,805 and 197 as in 1.2. Both levels'
+netlists and chains are new, so scan patterns must be made again for 1.6.

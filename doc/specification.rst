@@ -895,3 +895,73 @@ bench catches a wrong STATUS ``[3]`` or metal revision. On release 1.4's
 routed top, before the change is made, ``make VARIANT=1g25m1 net-survey``
 reports the nets and spares that the change needs, with the edits' timing on
 placement estimates.
+
+Low-power build
+---------------
+
+Release 1.6 is release 1.2's function at the same clock, cycle for cycle at
+every port of the engine, placed and routed afresh with less power. It is a
+drop-in for release 1.2: the top's outline, its pins' layers, boxes and
+places, and its mean ``clk`` and ``pclk`` arrivals are 1.2's, and so is the
+tile's outline, so the top's floorplan stays 1.2's. The registers, ID and
+REVISION are 1.2's, so software sees release 1.2. You build it with
+``make VARIANT=l6lp``, which writes into ``build/l6lp/``, with release 1.2's
+constraints (888.8 ps) and limits that add two goals: the tile at most
+9.2 mW and the engine at most 147.0 mW at TT on the workload.
+
+Power is measured as for 1.2. The tile runs 1.2's tile bench (the bench
+without the full-scale patch, its cases and the top's units from ``rtl/``),
+with only the tile's own RTL new, and the top runs 1.2's full-scale bench.
+Each figure is the power of the whole workload run. Each level also reports
+its power over the streaming part alone, from the first tap to the last
+row's TLAST, and on the impulse (sparse) and saturation (dense) runs.
+
+Clock gates
+~~~~~~~~~~~
+
+Each tile has 19 new clock gates beside its lane and row gates, each an
+``ICGx1`` with its test enable on ``scan_en``:
+
+==========================  =====================================  ==========
+registers                   gate open in a cycle of                registers
+==========================  =====================================  ==========
+magnitude stage 1 to 6      reset, or a lane step that feeds the   56 to 280
+(one gate a stage)          stage, or the step after the last
+intensity, each lane        ``accumulate`` of that lane            32
+result buffer, byte out     a copy, a send start or a next byte    200
+snapshots, each lane        ``snapshot_load``                      56
+==========================  =====================================  ==========
+
+A gate closes only in a cycle in which every register behind it would load
+the value it already holds, so every register holds release 1.2's value in
+every cycle. A magnitude stage takes the cycle after its last lane to load
+the zeros that follow, and its gate stays open in reset, which clears the
+stages as the free clock did. The snapshots share a clock with nothing: their
+load at the end of a source point never depends on the lane's next term, and
+no enable is derived from an accumulator's sum. Each of the 96 field
+accumulators stays one saturating carry-propagate add per cycle with its
+clear, and the tap's latency is unchanged.
+
+The SRAMs stay on the free-running clock. Their models charge every clock
+edge whatever the enable, so a gate on their clocks would move the figure by
+some 22 mW that a real memory's model could not confirm.
+
+RTL
+~~~
+
+The change is a patch, ``eco/low_power/low_power_rtl.patch``, that make
+applies after release 1.2's full-scale patch on the copy of the sources, so
+``rtl/`` and 1.2's patch still build releases 1.0 to 1.2 as released. It
+changes only the tile's files.
+
+Sign-off
+~~~~~~~~
+
+Both levels are signed off on their own configurations,
+``lane_tile_l6lp`` and ``aerial_engine_l6lp``, with a ``[frozen]`` table that
+holds the outline, pins and pin order against release 1.2's routed level.
+Among the project's own checks, the targets hold the drop-in (outlines, pins,
+mean arrivals within 5 ps, the SRAM clocks) and give the streaming power
+beside 1.2's, the clock-gate test fails when a new gate opens outside the
+cycles its registers load, and a lock-step run of 1.2's and 1.6's RTL on all
+twelve bench runs compares every output port in every cycle.

@@ -13,7 +13,9 @@ behind clock gates.
 
 Each run is ``make VARIANT=l6lp route-aerial_engine`` at 8 threads, read
 with the clock report of the routed top (``scripts/clock_report.tcl``,
-extracted wires). Offsets in ps against release 1.2:
+extracted wires). K5's settings are those of commit 42d95ec, and W1 rebuilt
+its top from that commit with the same arrivals; K1 to K4 ran on earlier,
+uncommitted states of the same files. Offsets in ps against release 1.2:
 
 =====  ==============================================  ==========  ==========  ==========  ==========
 run    top's tree                                      clk SS      clk FF      pclk SS     pclk FF

@@ -2,7 +2,9 @@ Run L1: the tile's clock gates
 ==============================
 
 The change is ``eco/low_power/low_power_rtl.patch``, applied after the
-full-scale patch on the copy of the sources (``make VARIANT=l6lp``). Each
+full-scale patch on the copy of the sources (``make VARIANT=l6lp``). L1 ran
+on the working tree that commit 42d95ec holds, before the top's clock
+settings of K5, which do not touch the tile. Each
 gate is an ``ICGx1`` through ``clock_gate`` with its test enable on
 ``scan_en``, and each names a line of run B1:
 

@@ -9,8 +9,8 @@ tile with ``signoff/lane_tile_l6.toml`` and the top with
 ``signoff/aerial_engine_l6_eco.toml``, which give the activity of the
 workload run on the final netlists. ``make VARIANT=l6eco power-breakdown
 power-loads power-windows`` splits that power and measures the windows
-(``tests/power/``). Nothing of release 1.6 existed when these figures were
-taken.
+(``tests/power/``, as commit d57e108 holds them). No change of release 1.6
+had been made to these levels; the figures are release 1.2's.
 
 The tile's figure, 10.244 mW, equals E4's. The top's check read a tile run of
 the power check alone, so it counted the tiles as nothing (72.488 mW); a full

@@ -31,6 +31,12 @@ commit adba62a, signed off by run O4 from a clean clone after run O2, after
 the net survey N1 and the edit trials O1; the first release run O3 failed on
 a missing prerequisite of the targets. Runs R18 to R22 rebuilt the layouts of
 1.0 to 1.4 in O4's clone.
+Release 1.6, the low-power build of release 1.2 (``make VARIANT=l6lp``),
+starts from run B1, the breakdown of release 1.2's power on its levels
+rebuilt by run R23; run L1 is the tile's clock gates, runs K1 to K5 the top's
+clock arrivals, and run W1 its full sign-off with ``--record`` at commit
+a46e896. Release 1.6 is commit f7e8362, signed off by run W2 from a clean
+clone; runs R24 to R29 rebuilt the layouts of 1.0 to 1.5 in the same clone.
 
 RTL freeze: the RTL is frozen at commit 5897797, after the changes that the
 runs called for: the magnitude unit's squares registered in two halves
@@ -789,3 +795,80 @@ a reason from a report, a review or a failing test.
      - \-
      - \-
      - ``release_o4.rst``
+   * - R23
+     - d57e108
+     - both levels of 1.2
+     - ``make layouts-1.2``, DEF and GDS 4 of 4 equal
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``power_breakdown_b1.rst``
+   * - B1
+     - d57e108
+     - 1.2's ``lane_tile_l6`` and ``aerial_engine_l6_eco``
+     - sign-off's power check alone, breakdown and windows
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``power_breakdown_b1.rst``
+   * - L1
+     - 42d95ec
+     - ``lane_tile_l6lp``
+     - routed, sign-off's power check and a first sign-off
+     - +21.2
+     - 0.0
+     - +5.3
+     - 0
+     - 0
+     - 5876.6
+     - ``low_power_l1.rst``
+   * - K1 to K5
+     - 42d95ec
+     - ``aerial_engine_l6lp``
+     - routed, clock reports
+     - +65.8 to +36.3 (flow)
+     - 0.0
+     - \-
+     - 0
+     - 0
+     - \-
+     - ``clock_arrivals_k1.rst``
+   * - W1
+     - a46e896
+     - ``lane_tile_l6lp``, ``aerial_engine_l6lp``
+     - full sign-off with ``--record``; power windows, targets and their broken inputs run again after 7f55d9d
+     - +21.2 tile, +55.5 top
+     - 0.0
+     - +5.3 tile, +3.9 top
+     - 0
+     - 0
+     - 5876.6 tile, 2216.3 top
+     - ``release_w1.rst``
+   * - W2
+     - f7e8362
+     - ``lane_tile_l6lp``, ``aerial_engine_l6lp``
+     - release run on a clean clone, ``--release``
+     - +21.2 tile, +55.5 top
+     - 0.0
+     - +5.3 tile, +3.9 top
+     - 0
+     - 0
+     - 5876.6 tile, 2216.3 top
+     - ``release_w1.rst``
+   * - R24 to R29
+     - f7e8362
+     - both levels of 1.0 to 1.5
+     - ``make layouts-1.0`` to ``make layouts-1.5`` in W2's clone, each 4 of 4 equal
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release_w1.rst``

@@ -7,7 +7,7 @@ wide over a 128-bit AXI4-Stream input, and returns one row of 32-bit
 intensities for every 16 mask rows on a 128-bit AXI4-Stream output, with APB
 registers for control and status. It is built on ASAP7 at 1.125 GHz, and at
 1.25 GHz as a speed grade, as eight hardened lane tiles (`lane_tile`) under a
-top (`aerial_engine`) with its own logic and eight SRAMs. Six releases are
+top (`aerial_engine`) with its own logic and eight SRAMs. Seven releases are
 built from the same RTL:
 
 - **Release 1.0, commit 4f503c3**: four lanes a tile (`LANES = 4`, the width
@@ -71,17 +71,38 @@ built from the same RTL:
   `lane_tile_1g25sp` (28 checks passed) and `aerial_engine_1g25m1` (31
   checks passed), and in the same clone `make layouts-1.0` to
   `make layouts-1.4` (runs R18 to R22) found the five earlier releases' DEF and
-  GDS equal to those that their commits build.
+  GDS equal to those that their commits build. A later run of the same
+  command on a fresh clone of ac71e42, on another machine with an empty build
+  folder and `HOME`, took 53 minutes on 15 cores and ended in the same two
+  verdicts (28 and 31 checks passed), its summary 15 passed and 0 failed,
+  every figure equal to those below, and both levels' DEF and GDS equal to
+  `runs/release_1.5_layouts.txt` (4 of 4).
+- **Release 1.6, commit f7e8362**: the low-power build of release 1.2,
+  its function at 1.125 GHz cycle for cycle at every port, placed and routed
+  afresh with clock gates on the tile's magnitude stages, intensity
+  registers, result buffer and snapshots. It is a drop-in for 1.2: the top's
+  outline and pins, its mean clock arrivals within 3 ps, and the tile's
+  outline are 1.2's, and software sees release 1.2. A tile draws 7.60 mW
+  against 10.24 mW and the engine 133.4 mW against 154.4 mW.
+  `make signoff VARIANT=l6lp SIGNOFF_FLAGS=--release` on a fresh clone of
+  that commit with an empty build folder and `HOME` (run W2) ended in
+  `SIGNOFF PASS` with the release bars for `lane_tile_l6lp` (29 checks
+  passed) and `aerial_engine_l6lp` (31 checks passed), the power goals met,
+  and its summary 18 passed, 0 failed. In the same clone `make layouts-1.0`
+  to `make layouts-1.5` (runs R24 to R29) found the six earlier releases' DEF
+  and GDS equal to those that their commits build.
 
 At every release the top's `levels` check read the tile's run, nothing is on a
 pending list, and every check of the project's own passed on the same layouts,
 where `make handoff` also wrote the hand-off views. Between the releases the
 make files, scripts and checks changed for the derivatives, and runs R5, R8,
-R9, R11 to R13 and R14 to R17 show that the earlier releases' layouts stay
-those of their commits. Release 1.5's layouts are made on release 1.4's,
-rebuilt from the committed files with their DEF and GDS equal to H2's
-digests. Commits after release 1.5 change only documents and run records. The integration notes are in [doc/integration.rst](doc/integration.rst), with a
-section for each later release.
+R9, R11 to R13, R14 to R17, R18 to R22 and R24 to R29 show that the earlier
+releases' layouts stay those of their commits. Release 1.5's layouts are made
+on release 1.4's, rebuilt from the committed files with their DEF and GDS
+equal to H2's digests. Commits after release 1.6 change only documents and
+run records. The integration notes are in
+[doc/integration.rst](doc/integration.rst), with a section for each later
+release.
 
 ![routed top level, release 1.0](runs/pictures/aerial_engine_routed.png)
 
@@ -111,7 +132,10 @@ a second pair of patches, `eco/revision/revision_rtl.patch` and
 released. Release 1.5's changes, STATUS bit 3 through four spare flops and
 metal revision 1, are a third pair, `eco/output_held/output_held_rtl.patch`
 and `eco/output_held/output_held_tb.patch`, applied after 1.4's for
-`VARIANT=1g25m1`.
+`VARIANT=1g25m1`. Release 1.6's change, the tile's clock gates, is a fourth
+patch, `eco/low_power/low_power_rtl.patch`, applied after 1.2's full-scale
+patch for `VARIANT=l6lp`; its reason is the breakdown of release 1.2's power
+(run B1).
 
 ## Targets and results
 
@@ -357,6 +381,50 @@ The pictures of the routed top and of the change's wires over it are in
 
 ![release 1.5's change: its wires, red on M5 to M7 and orange below, and the spare cells it used, green, over 1.4's cells and macros](runs/pictures/1g25m1/aerial_engine_metal.png)
 
+### Release 1.6, the low-power build of release 1.2 (LANES = 6, 888.8 ps)
+
+Every figure below comes from run W1 (commit a46e896, `make signoff
+VARIANT=l6lp` with `--record`), recorded in
+[runs/release_w1.rst](runs/release_w1.rst) with the release run W2 (commit
+f7e8362), which repeats them with the release bars on the same layouts, byte
+for byte. The reasons and trials come before it: release 1.2's breakdown B1
+([runs/power_breakdown_b1.rst](runs/power_breakdown_b1.rst)), the tile's
+clock gates L1 ([runs/low_power_l1.rst](runs/low_power_l1.rst)) and the
+top's clock trials K1 to K5
+([runs/clock_arrivals_k1.rst](runs/clock_arrivals_k1.rst)). Release 1.2's
+figures (E4, B1) are in brackets.
+
+| target | specification | measured |
+|---|---|---|
+| function | release 1.2's, cycle for cycle at every port | `make lockstep`: 1.2's and 1.6's RTL side by side on all twelve bench runs, every output port compared at every clock edge, 0 mismatches; a tile whose results leave one cycle late gives 9,859 while the bench passes. The sequential proof from reset does not decide (exit 2) |
+| power, tile | at most 9.2 mW at TT on the workload | 7.60 mW (10.24), goal met |
+| power, engine | at most 147.0 mW | 133.4 mW (154.4), goal met: eight tiles 60.78 mW, SRAMs 64.53 mW, the top's own cells 8.08 mW |
+| power, streaming part | reported beside the whole run | tile 8.58 mW (11.35), engine 140.92 mW (162.97) |
+| power, impulse and saturation runs | reported | tile 2.72 and 4.19 mW (5.18, 6.66); engine 93.14 and 105.17 mW (112.75, 124.84) |
+| clock gates | ICGx1, test enable on `scan_en`, closed only where every register behind would hold its value | 19 a tile: six magnitude stages, six intensity registers, the result buffer with the byte out, six snapshot pairs; `make power-gates` passes on the RTL and catches 11 mutants, each with the bench passing |
+| SRAM clocks | on the free-running clock | 8 of 8 SRAM clock pins reach the `clk` port through repeaters alone (targets) |
+| outline and pins | the top's outline and every pin's layer, box and place 1.2's; the tile's outline 1.2's | equal: 366 top pins on M4 to M7, 126 tile pins on M5 (targets, and sign-off's `frozen`) |
+| insertion delay | the top's mean `clk` and `pclk` arrivals at SS and FF within 5 ps of 1.2's | `clk` 355.8 / 238.8 ps (354.5 / 237.5), `pclk` 85.1 / 54.4 ps (88.1 / 56.4): +1.3, +1.3, -3.0 and -2.0 ps |
+| core clock, tile | 888.8 ps at every corner, both modes | setup +21.2 ps, in the magnitude unit; hold +5.3 ps at FF (+26.6, +7.2) |
+| core clock, top | 888.8 ps at every corner, both modes | setup +55.5 ps, hold +3.9 ps at FF (+48.2, +11.3) |
+| core clock, flat | the engine timed flat | setup +14.2 ps, inside a tile; hold +22.2 ps at SS, +4.1 ps at FF on `s_axis_tdata[117]` into the input skid register (+15.3, +20.0, +7.5) |
+| accumulator loops | each of the 96 loops one add, no exception | worst setup +62.9 ps, hold +121.0 ps at SS and +52.3 ps at FF; all 96 listed |
+| tap latency | at most six cycles | unchanged: the patch touches no register on the tap's path |
+| scan | every chain shifts, through every new gate | tile chains of 2,110 to 2,113 flops; top chains of 8,792 to 8,805 and 197 |
+| utilization | 58% ± 2 points in 1.2's outline | 57.1% |
+| SLVT share | at most 32% | tile 6.4%, top 8.4%, engine 6.5% |
+| channels | at most 12 um | 8.0 um between columns, 12.0 um spine |
+| static IR drop | 0.8% in the tile, 2.2% at the top | tile 0.28% (VDD), 0.32% (VSS); top 2.07% (VDD), 1.93% (VSS) (1.48%, 1.35%) |
+| cells | ceilings 48,000 a tile, 24,000 top | tile 36,861 routed (37,399), top 15,690 (15,658), engine 310,578 |
+| throughput | at most 256 cycles per source point | 256 |
+| sign-off | SIGNOFF PASS at both levels with the power goals | `lane_tile_l6lp` SIGNOFF PASS (28 in W1, 29 with the release bars in W2); `aerial_engine_l6lp` SIGNOFF PASS (30 in W1, 31 in W2), the power goals met |
+
+The pictures of both routed levels are in `runs/pictures/l6lp/`:
+
+![routed top level, release 1.6](runs/pictures/l6lp/aerial_engine_routed.png)
+
+![routed tile, release 1.6](runs/pictures/l6lp/lane_tile_routed.png)
+
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`), the interface
@@ -392,8 +460,19 @@ targets with a test that each fails on a bad input, the output-held mutants,
 the updated spare list and views in the hand-off, and every check of 1.4's
 top, in one `make signoff VARIANT=1g25m1` run with the release bars.
 
+For release 1.6 it holds for the low-power build of release 1.2: the
+breakdown of 1.2's power before any change, the RTL patch with 19 clock gates
+a tile, its specification and review rows, the lock-step comparison with 1.2
+on all twelve bench runs, the clock-gate test with its mutants, both levels
+placed and routed afresh in 1.2's outlines with 1.2's pins and clock
+arrivals, the power windows, and the drop-in targets with a test that each
+fails on a bad input, in one `make signoff VARIANT=l6lp` run with the
+release bars (W2). The equivalence checker's sequential proof of the tile
+against 1.2's does not decide; the lock-step comparison stands in for it, as
+the specification allows.
+
 Open: nothing that a check fails, at any release. No pending list holds a
-row for releases 1.3 to 1.5 or the trials.
+row for releases 1.3 to 1.6 or the trials.
 
 Known weaknesses of release 1.0, none of them a failing check:
 
@@ -572,6 +651,52 @@ hold for it too, but for the metal-only change that 1.4 could not yet show:
   the targets on a missing prerequisite, mended in adba62a.
 - CI was not timed on an otherwise idle machine at the final commit.
 
+Known weaknesses of release 1.6, none of them a failing check:
+
+- The equivalence checker's sequential mode does not decide release 1.6's
+  tile against 1.2's from reset (exit 2 after its 600 to 900 s budget, with
+  clock gates read as cells or as enables), so "cycle for cycle" rests on the
+  lock-step comparison, as the specification allows. That comparison samples
+  the ports 1 ps after each clock edge, so a glitch between edges would pass,
+  and both engines' SRAM models idle alike.
+- The clock-gate test cannot see a register moved from its gated clock to the
+  free one, which leaves every enable as it is. A mutant that opens the shift
+  gate on `res_request` is equivalent under this bench, because the top only
+  requests while the tile waits.
+- Sign-off's mutant draw of the tile left three survivors. Two are
+  power-only and are 1.2's lane gates: lane 5's enable held at 1 and the
+  magnitude unit's `pending` held at 1; `make lane-gates` catches both
+  (mutants `last_enable_held` and `pending_held`). The third holds bit 1 of a
+  window row's write-beat compare at 0 for a position of beat 5, which then
+  also takes beat 7, which the feeder never sends; the window-survivor probe
+  was not run on it.
+- The tile's insertion delay grew from 183.0 to 194.8 ps at SS, its gated
+  registers now behind a gate, so its registers arrive 13.1 ps after the
+  top's mean where 1.2's arrived 8.7 ps after. Flat timing covers the paths
+  between them (+14.2 ps).
+- The top's hold margin at FF is +3.9 ps (1.2: +11.3 ps), on an input port
+  into the stream input's skid register, and flat timing's is +4.1 ps there.
+- The top's static drop rose from 1.48% to 2.07% on VDD, against a budget
+  of 2.2%, although its power fell: the worst place is a `clk` tree buffer
+  beside the kernel SRAMs in the tree built afresh. It leaves the chip's grid
+  0.65% where 1.2 left 1.25%.
+- The tile's branch coverage misses one branch: under its gate the snapshot
+  is clocked only when it loads, so its hold branch is never taken (98.0%).
+- The top's mean arrivals rest on the root sizes and a hand-placed `pclk`
+  level chosen from tables of stage estimates (runs K1 to K5); routed figures
+  differed from the estimates by up to 3.6 ps, so any change of the top's
+  netlist or floorplan must be measured again.
+- The change was judged on the routed tile, since the flow reaches routing in
+  80 s here, not at placement and clock tree as the plan asks.
+- The engine's power windows add eight times the tile bench's figure for the
+  same window to the top's own cells and the SRAMs, and the two benches
+  differ; for the saturation run the tile bench runs one case and the top's
+  three. Cells that no register owns are shared among units in proportion in
+  the breakdown.
+- The SRAMs' 65.6 mW is 40 mW stated in the limits and 24.5 mW of Liberty
+  power charged on every clock edge; neither follows accesses, so the engine's
+  figure overstates what a real memory would draw.
+
 ## Using it
 
 You need the installed tools of this machine: the ASAP7 platform of
@@ -585,44 +710,31 @@ The test command is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks,
-synthesizes the tile, takes it through global placement with a check of every
-stage's findings (unconstrained endpoints, constraints that match nothing,
-illegal macros, unconnected supplies), proves the placed netlist equal to the
-RTL, holds the placed tile to the floorplan and scan targets, synthesizes the
-top, and runs the early sign-off checks at both levels, all for release 1.0.
-For the six-lane derivative it runs the lock, design, bench, coverage and
-mutant checks on its cases and the lane clock-gate test, and for release 1.2
-the same sign-off checks on its patched RTL and bench and the full-scale
-mutant test. For release 1.3 it runs the lock, design, bench, coverage and
-mutant checks on 1.2's patched RTL and bench at `+period_ns=0.800`, and the
-early sign-off checks at both levels at 800 ps (the tile synthesized and
-placed through global placement, the top synthesized). For release 1.4 it
-runs the lock, design, bench, coverage and mutant checks on its patched RTL
-and bench at `+period_ns=0.800`, the revision mutants, and the early
-sign-off checks at both levels. Release 1.4's bench runs every case of
-1.3's on a superset of its RTL, so it takes the place of 1.3's bench step.
-For release 1.5 it runs the same checks on its patched RTL and bench (the
-tile's sources are 1.4's, which 1.4's step checks), the output-held mutants,
-and the top's early sign-off checks on its synthesized netlist.
-CI leaves every layout beyond global placement, the sign-off command's
-layout, timing and deck checks, flat timing, the targets, the metal-only
-trials and changes and the other own checks to `make signoff`.
+It runs, for release 1.6, the design under work, the sign-off command's lock,
+design, bench, coverage and mutant checks at both levels: the tile on release
+1.2's tile bench with its own draw of mutants, the top on 1.2's full-scale
+bench. It synthesizes 1.6's tile, takes it through global placement with a
+check of every stage's findings (unconstrained endpoints, constraints that
+match nothing, illegal macros, unconnected supplies), proves the placed
+netlist equal to the RTL, holds the placed tile to the floorplan and scan
+targets, synthesizes the top, runs the early sign-off checks at both levels,
+the clock-gate test and the lock-step comparison with release 1.2. Releases
+1.0 to 1.5 are frozen: CI holds each one's expanded RTL, bench, cases and
+plusargs to the digests in `runs/release_sources.txt` (`make
+source-digests`), recorded at release 1.6 from trees that rebuild their
+layouts as released, and leaves their benches, mutants and early checks to
+their own `make signoff` and their layouts to `make layouts-1.0` to
+`make layouts-1.5`, which each release run repeats. CI also leaves every
+layout beyond global placement, the sign-off command's layout, timing and
+deck checks, flat timing, the targets, the power measurement, the sequential
+proof and the other own checks to `make signoff`.
 
-The steps run in four lanes side by side, each a family of variants that
-share build folders, its steps one after another (`scripts/ci.sh`): release
-1.0 and 1.3 with 3 jobs, 1.1 and 1.2 with 4, 1.4 with 4 and 1.5 with 4, 15
-in all. The jobs go to the sign-off command's simulations and to synthesis,
-layout and equivalence threads. Each step's log is `build/ci/STEP.log`, and
-the run prints each step's verdict and time, the lanes' times and the count
-of passed and failed steps. On a fresh clone of commit ce429f0 with an empty
-`HOME` it took 1,930 s, 32 minutes, with every step passed, while the full
-sign-off O2 ran on the same 15 cores (load average about 19); the longest
-lane is release 1.5's, whose bench step alone took 1,681 s. Two earlier
-measured runs of the lanes under lighter load took 1,577 s and 1,808 s, and
-the same steps one after another took 2,512 s at release 1.4. The 30 minutes
-asked for was met only in the first of these runs, under load, and the 20
-aimed at was not: each release's bench step runs every case and 50 mutants.
+The steps run in three lanes side by side (`scripts/ci.sh`): the tile's
+sign-off checks with 6 jobs, the top's with 6, and the flow, digest, gate and
+lock-step steps with 3, 15 in all. The jobs go to the sign-off command's
+simulations and to synthesis, layout and equivalence threads. Each step's
+log is `build/ci/STEP.log`, and the run prints each step's verdict and time,
+the lanes' times and the count of passed and failed steps. CITIME
 `.ci/run` installs what it needs and calls it.
 
 To rebuild both levels from the committed files and sign them off:
@@ -726,6 +838,25 @@ build of commit 5cb3e4e (`runs/release_1.4_layouts.txt`, from run H2).
 `make VARIANT=1g25m1 handoff` writes the top's views again and the spare list
 with a column that marks the spares in use.
 
+`VARIANT=l6lp` selects release 1.6, the low-power build of release 1.2. It
+builds copies of `rtl/` and `tb/` with 1.2's patches and then
+`eco/low_power/low_power_rtl.patch`, reads the configurations
+`signoff/lane_tile_l6lp.toml` (the tile on 1.2's tile bench, with
+`tests/cases_l6`) and `signoff/aerial_engine_l6lp.toml` (the top on 1.2's
+full-scale bench, with `tests/cases_l6eco`), and places and routes both
+levels afresh into `build/l6lp/` at 888.8 ps. The tile takes 1.2's outline
+from 1.2's routed tile and the top 1.2's pins from 1.2's routed top, both
+rebuilt through makes of `VARIANT=l6` and `VARIANT=l6eco`; the top's clock
+roots and the `pclk` tree's middle level are set in `flow/low_power.mk`. The
+power windows time the sign-off runs' own parasitics, so `make power-windows`
+and the drop-in targets follow a sign-off run of each level. The release run
+is
+
+    make signoff VARIANT=l6lp SIGNOFF_FLAGS=--release
+
+and `make layouts-1.5` rebuilds 1.5's layouts and compares them with a fresh
+build of commit adba62a (`runs/release_1.5_layouts.txt`, from run O4).
+
 Other targets:
 
 | target | what it does |
@@ -737,7 +868,7 @@ Other targets:
 | `make route-lane_tile gds-lane_tile views-lane_tile route-aerial_engine gds-aerial_engine pictures PNR_THREADS=8` | both layouts, their GDS, the tile's views and the pictures, as `make signoff` builds them |
 | `make scan-check-lane_tile scan-check-aerial_engine` | simulates a shift through every scan chain of the finished netlists |
 | `make flat-timing` | flat timing of the engine with the loop report |
-| `make targets` | SLVT share, tile utilization and channels; for `VARIANT=1g25sp` also the spare groups, their reach and the revision ties; for `VARIANT=1g25m1` also the change's cells, nets, spares used, crossing slack and mask layers |
+| `make targets` | SLVT share, tile utilization and channels; for `VARIANT=1g25sp` also the spare groups, their reach and the revision ties; for `VARIANT=1g25m1` also the change's cells, nets, spares used, crossing slack and mask layers; for `VARIANT=l6lp` also the drop-in targets against release 1.2 |
 | `make targets-broken-eco VARIANT=1g25m1` | runs the change's targets on 13 broken inputs, each of which must fail |
 | `make output-held-mutants VARIANT=1g25m1` | runs the bench's output-held, APB and reset runs on the RTL, and sees them fail on nine faults of STATUS bit 3 and the metal revision |
 | `make net-survey VARIANT=1g25m1` | the nets and spares that release 1.5's change reads on 1.4's routed top, with the edits timed on placement estimates |
@@ -749,7 +880,13 @@ Other targets:
 | `make window-survivor` | a probe: runs every bench run on the window's beat-4 survivor and reports how many catch it and the highest beat that reaches a tile |
 | `make placed-paths` | names the placed tile's tap path into the lanes' multipliers and every field-accumulator loop with its slack |
 | `make placed-pictures` | draws both placed levels into the variant's pictures |
-| `make layouts-1.0` to `make layouts-1.4` | rebuild a release's layouts and compare them with those of its commit |
+| `make layouts-1.0` to `make layouts-1.5` | rebuild a release's layouts and compare them with those of its commit |
+| `make power-gates VARIANT=l6lp` | runs the bench's workload and core-reset runs with a checker that each of release 1.6's 19 new clock gates a tile opens only in the cycles its registers load, and sees it fail on 11 mutants |
+| `make lockstep VARIANT=l6lp` | runs all twelve bench runs with release 1.2's renamed engine beside release 1.6's, every output port compared at every clock edge, then on a tile whose results leave one cycle late, which must mismatch |
+| `make sequential-equivalence VARIANT=l6lp` | release 1.6's tile against release 1.2's at its ports from reset, registers unpaired; it does not decide (exit 2) |
+| `make power-breakdown power-loads power-windows VARIANT=l6lp` | the power of sign-off's runs by class and unit, each register group's share of loading cycles, and the power of the whole workload run, its streaming part and the impulse and saturation runs; `VARIANT=l6eco` measures release 1.2 (run B1) |
+| `make targets-broken-drop-in VARIANT=l6lp` | runs release 1.6's drop-in targets on nine broken inputs, each of which must fail |
+| `make source-digests` | holds the released designs' expanded sources, benches and cases to `runs/release_sources.txt` |
 | `make eco VARIANT=l6eco` | the ECO stage on 1.1's routed top, with `gds-aerial_engine` its GDS |
 | `make eco-neutral` | applies the RTL patch with FULL_SCALE at 0 and checks that both earlier tops synthesize from it byte for byte |
 | `make full-scale-mutants VARIANT=l6eco` | runs the bench's full-scale run on the patched RTL and sees it fail on ten faults of the flag's logic |
@@ -767,9 +904,9 @@ rebuilt when the content of its inputs changes.
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file; `rtl/l6/` and `rtl/l6eco/` hold the derivatives' configuration packages |
-| `eco/` | release 1.2's patches to the RTL and the bench, and its ECO netlist with the script that writes it; in `eco/revision/` release 1.4's patches, the metal trial's RTL patch and the trials' edits; in `eco/output_held/` release 1.5's patches and its metal edits |
+| `eco/` | release 1.2's patches to the RTL and the bench, and its ECO netlist with the script that writes it; in `eco/revision/` release 1.4's patches, the metal trial's RTL patch and the trials' edits; in `eco/output_held/` release 1.5's patches and its metal edits; in `eco/low_power/` release 1.6's RTL patch |
 | `designs/` | the design descriptions of the tile and of the derivatives' levels, beside `design.json` of the top |
-| `tb/`, `tests/` | the testbench, its SRAM and clock-gate models, the generated cases of each width and of release 1.2, the four-state test, the lane clock-gate test, the full-scale, revision and output-held mutants, the broken-input tests of the targets and the window-survivor probe |
+| `tb/`, `tests/` | the testbench, its SRAM and clock-gate models, the generated cases of each width and of release 1.2, the four-state test, the lane clock-gate test, the full-scale, revision and output-held mutants, the broken-input tests of the targets and the window-survivor probe; release 1.6's clock-gate test, lock-step comparison and power measurement |
 | `model/` | the reference model and the case generator |
 | `constraints/` | SDC of each level by mode (`func`, `shift`), and the speed grades' at 800 ps in `constraints/1g25/` |
 | `flow/`, `scripts/` | the stage scripts and make rules, and the project's own checks |
