@@ -734,7 +734,12 @@ sign-off checks with 6 jobs, the top's with 6, and the flow, digest, gate and
 lock-step steps with 3, 15 in all. The jobs go to the sign-off command's
 simulations and to synthesis, layout and equivalence threads. Each step's
 log is `build/ci/STEP.log`, and the run prints each step's verdict and time,
-the lanes' times and the count of passed and failed steps. CITIME
+the lanes' times and the count of passed and failed steps. On a fresh clone
+of commit f7e8362 with an empty `HOME` and build folder, and no other run of
+the project on the 15-core machine, `.ci/run` took 472 s, 7.9 minutes, with
+12 of 12 steps passed: the top's lane 467 s (its mutants most of it), the
+flow's 322 s and the tile's 135 s. The 30 minutes asked for and the 20
+aimed at are both met.
 `.ci/run` installs what it needs and calls it.
 
 To rebuild both levels from the committed files and sign them off:
