@@ -23,8 +23,9 @@ SRAMS = fakeram_256x128 fakeram_256x64
 # release 1.4, the speed grade with spare cells and the revision register in its base layers (flow/spare_cells.mk).
 # VARIANT=1g25m1 is release 1.5, metal revision 1 of release 1.4 on its routed top (flow/metal_revision.mk).
 # VARIANT=l6lp is release 1.6, the low-power build of release 1.2, placed and routed afresh (flow/low_power.mk).
+# VARIANT=l6wm is release 1.7, release 1.6 with three 256x256 SRAMs, its top placed and routed afresh (flow/wide_memory.mk).
 VARIANT ?=
-VARIANTS = l6 l6eco 1g25 1g25sp 1g25m1 l6lp
+VARIANTS = l6 l6eco 1g25 1g25sp 1g25m1 l6lp l6wm
 ifeq ($(VARIANT),)
 B = build
 SUFFIX =
@@ -40,7 +41,7 @@ SPEED_GRADE_VARIANTS = 1g25 1g25sp 1g25m1
 export CONSTRAINTS = constraints$(if $(filter $(SPEED_GRADE_VARIANTS),$(VARIANT)),/1g25)
 
 # The variant whose configuration package the build takes: the speed grade and the low-power build take release 1.2's
-PACKAGE_VARIANT = $(if $(filter $(SPEED_GRADE_VARIANTS) l6lp,$(VARIANT)),l6eco,$(VARIANT))
+PACKAGE_VARIANT = $(if $(filter $(SPEED_GRADE_VARIANTS) l6lp l6wm,$(VARIANT)),l6eco,$(VARIANT))
 
 # Sign-off configurations, bench cases and pictures of the variant
 SIGNOFF_CONFIG = signoff/$(1)$(SUFFIX).toml
@@ -87,6 +88,7 @@ build/stamps/%.sha: FORCE
 include tools/tools.mk
 include flow/spare_cells.mk
 include flow/low_power.mk
+include flow/wide_memory.mk
 include flow/eco.mk
 include flow/speed_grade.mk
 include flow/metal_revision.mk
@@ -95,7 +97,8 @@ include flow/metal_trial.mk
 include flow/metal_targets.mk
 -include flow/scan.mk flow/checks.mk flow/handoff.mk flow/analysis.mk tests/lane_gates/lane_gates.mk tests/window_survivor/window_survivor.mk \
 	tests/full_scale/full_scale.mk tests/revision/revision.mk tests/output_held/output_held.mk tests/lockstep/lockstep.mk \
-	tests/power_gates/power_gates.mk tests/power/power.mk
+	tests/power_gates/power_gates.mk tests/power/power.mk tests/transactions/transactions.mk tests/address_map/address_map.mk \
+	tests/memory_schedule/memory_schedule.mk
 
 # Synthesis
 SYNTH_INPUTS = tools/synth.tcl tools/tools.mk
@@ -253,6 +256,12 @@ SIGNOFF_FLAGS ?= --record
 .PHONY: signoff
 signoff:
 	VARIANT=$(VARIANT) PNR_THREADS=$(SIGNOFF_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_run.sh
+
+# Make the other releases' files that the full run reads: sign-off's frozen starts, release 1.2's files for release
+# 1.6's drop-in targets and release 1.4's top for release 1.5's targets. The list is read here, after every include,
+# because release 1.5 sets its frozen starts after the frozen-starts rule has been read.
+.PHONY: references
+references: $(FROZEN_STARTS) $(DROP_IN_REFERENCES) $(METAL_START_GDS)
 
 # Released layouts: build both levels of a release to GDS at the pinned thread count, and compare their DEF and
 # GDS with the digests of a fresh build of its commit (a GDS without its header dates, which the writer stamps per

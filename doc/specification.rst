@@ -965,3 +965,90 @@ mean arrivals within 5 ps, the SRAM clocks) and give the streaming power
 beside 1.2's, the clock-gate test fails when a new gate opens outside the
 cycles its registers load, and a lock-step run of 1.2's and 1.6's RTL on all
 twelve bench runs compares every output port in every cycle.
+
+Derivative with 256x256 memories
+--------------------------------
+
+Release 1.7 is release 1.6 for a chip whose memory set offers this depth only
+as 256x256 single-port instances. The engine's eight SRAMs become three
+``fakeram7_256x256``: two for the kernel store and one for the mask ring. The
+bits are the same (131,072 and 65,536). The tile, the registers, ID and
+REVISION are release 1.6's, and so 1.2's, and the top keeps release 1.2's
+outline, pins and mean clock arrivals, so the engine keeps its place in the
+chip. You build it with ``make VARIANT=l6wm``, which writes the top into
+``build/l6wm/`` over release 1.6's tile from ``make VARIANT=l6lp``, with
+release 1.2's constraints (888.8 ps). The change is a patch,
+``eco/wide_memory/wide_memory_rtl.patch``, applied after the full-scale and
+low-power patches.
+
+Memory maps
+~~~~~~~~~~~
+
+==============  ========  ===================================  ================================
+memory          macros    address                              word
+==============  ========  ===================================  ================================
+kernel store    2         tap n of point s in macro s/8, at    eight taps, tap n in 32-bit
+                          address 32 (s mod 8) + n/8           field n mod 8, real part low
+mask ring       1         row slot r at address 2r             samples 0 to 31, sample i in
+                          (samples 0 to 31) and 2r + 1         byte i mod 32
+                          (samples 32 to 63)
+==============  ========  ===================================  ================================
+
+The tap feeder reads one kernel word every eighth tap, and each macro
+registers its read data beside its pins, as in release 1.6.
+
+Writes
+~~~~~~
+
+The macro has no write mask, so a 128-bit beat cannot be written alone. The
+stream input holds the first beat of each pair and writes the 256-bit word,
+held beat in the low half, with the second: one write for every two beats.
+The pairs are tap beats 0 and 1, 2 and 3 and so on of a kernel packet (512
+writes for its 1,024 tap beats, the two weight beats going to registers) and
+beats 0 and 1, 2 and 3 of each job row (two writes a row). A packet that ends
+after the first beat of a pair leaves that word unwritten. Nothing reads it:
+a kernel packet of the wrong length leaves the kernel set invalid, so no job
+starts on it, and a job row that never completed is never counted as written,
+so no window holds it. Stream writes go first at the mask ring's port, which
+is then free at least every other cycle while a job streams in.
+
+Window loads
+~~~~~~~~~~~~
+
+A window load sends 16 rows of 8 tiles of 6 beats (768 beats). Each beat
+takes one read, of the word that holds its first sample. A beat whose samples
+straddle samples 31 and 32 needs both words of the row: its first read takes
+the low word, whose top three bytes the feeder keeps, and its second read the
+high word, with which the beat is sent. At six lanes that is tile 3's beat 3
+and tile 5's beat 0 in each row, so a load makes exactly 800 reads. Tile 7's
+beat 5 reaches past sample 63, and its samples beyond are never used by a
+lane.
+
+Timing of a job
+~~~~~~~~~~~~~~~
+
+Results equal release 1.6's on every transaction: every output beat's data
+and TLAST, and every APB read taken while the engine is quiet. They do not
+come in the same cycles. With the engine free when a job's 16th row is
+written, its first pass starts exactly 808 cycles later with the stream idle
+(800 reads, one cycle to start the load and seven to the first tap), and
+808 + W cycles later when the stream writes W words during the load, so at
+most 1,608 cycles at the full stream rate. Release 1.6 loads the same window
+in 768 cycles with the stream idle. With the output never held and the job's
+last row written before its first pass, its last output row (TLAST) comes
+exactly 808 + W + 4,096 (R - 16) + 4,352 cycles after its 16th row is
+written, for a job of R rows, and so at most that long after its last row
+(5,160 cycles for 16 rows with the stream idle). A job that
+waits behind another starts when that job's passes leave the window free.
+
+Power
+~~~~~
+
+The limits state 12 mW for each ``fakeram7_256x256`` for the drop analysis,
+twice the 256x128's 6 mW for twice the columns at the same depth. That is an
+estimate between a straight-line fit on word width (10 mW) and the 256x64's
+rate per bit (16 mW), so the chip's grid should treat it as an assumption.
+The kit's Liberty charges each macro the same energy on every clock edge
+whatever its size, so three macros in place of eight lower the engine's
+figure by about 19 mW (15 mW of Liberty charge and 4 mW of stated power)
+that says nothing of a real memory. The engine's goal stays at most 147.0 mW.

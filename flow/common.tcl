@@ -36,6 +36,9 @@ source $platform/setRC.tcl
 
 # Read the SRAMs, which have a typical view only
 set srams {fakeram_256x128 fakeram_256x64}
+if {[info exists env(SRAMS)]} {
+    set srams $env(SRAMS)
+}
 if {$design eq "aerial_engine"} {
     foreach sram $srams {
         read_lef $platform/lef/$sram.lef

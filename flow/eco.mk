@@ -5,10 +5,10 @@ ECO_PICTURE =
 
 # Release 1.2's sources, for the ECO and for its speed grade: copies of rtl/ and tb/ with the ECO's patches, and
 # the ECO's bench cases
-ifneq ($(filter $(VARIANT),l6eco 1g25 1g25sp 1g25m1 l6lp),)
+ifneq ($(filter $(VARIANT),l6eco 1g25 1g25sp 1g25m1 l6lp l6wm),)
 CASES = tests/cases_l6eco
 CASES_OPTIONS = --full-scale
-ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(REVISION_PATCHES) $(LOW_POWER_PATCHES)
+ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(REVISION_PATCHES) $(LOW_POWER_PATCHES) $(WIDE_MEMORY_PATCHES)
 ECO_SOURCES = $(B)/src/patched.sha
 RTL_DIR = $(B)/src/rtl
 TB_DIR = $(B)/src/tb
@@ -23,6 +23,7 @@ $(ECO_SOURCES): $(call CONTENT,$(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv)) $
 	done
 	$(if $(filter l6eco,$(VARIANT)),@ln -sfn ../l6/lane_tile $(B)/lane_tile)
 	$(if $(filter 1g25m1,$(VARIANT)),@ln -sfn ../1g25sp/lane_tile $(B)/lane_tile)
+	$(if $(filter l6wm,$(VARIANT)),@ln -sfn ../l6lp/lane_tile $(B)/lane_tile)
 	@sha256sum $(ECO_PATCHES) > $@
 endif
 

@@ -132,22 +132,39 @@ if {$design eq "lane_tile"} {
     set spine_bottom [expr {$margin + $tile_height}]
     set spine_top [expr {$spine_bottom + $spine}]
 
-    # Find the SRAMs and their sizes
-    set sram_channel 12.0
-    set kernel_srams [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fakeram_256x128" *] {get_name $cell}]]
-    set ring_srams [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fakeram_256x64" *] {get_name $cell}]]
-    set sram_width [expr {double([[$db findMaster fakeram_256x128] getWidth]) / $dbu}]
-    set ring_height [expr {double([[$db findMaster fakeram_256x64] getHeight]) / $dbu}]
-
     # Keep the SRAMs one M4 track off the spine, since place_macro moves their pins onto the tracks
     set track [expr {double([[[$db getTech] findLayer M4] getPitch]) / $dbu}]
-    set x $margin
-    foreach kernel $kernel_srams ring $ring_srams {
-        place_macro -macro_name $kernel -location [list $x [expr {$spine_top + $track}]] -orientation MY
-        place_macro -macro_name $ring -location [list $x [expr {$spine_bottom - $ring_height - $track}]] -orientation MY
-        set x [expr {$x + $sram_width + $sram_channel}]
+    set sram_channel 12.0
+    set wide_srams [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fakeram7_256x256" *] {get_name $cell}]]
+    if {[llength $wide_srams] == 3} {
+        # Place the two kernel SRAMs north of the spine and the mask SRAM south of it under the second, pins east.
+        # The SRAM end keeps the width of four 256x128 columns with their 12 um channels, so the tiles keep their
+        # places, and the width left goes to the two pin-side channels.
+        set sram_end [expr {4 * (16.72 + $sram_channel)}]
+        set wide_width [expr {double([[$db findMaster fakeram7_256x256] getWidth]) / $dbu}]
+        set wide_height [expr {double([[$db findMaster fakeram7_256x256] getHeight]) / $dbu}]
+        set sram_channel [expr {($sram_end - 2 * $wide_width) / 2}]
+        lassign $wide_srams kernel_west kernel_east mask
+        set east_x [expr {$margin + $wide_width + $sram_channel}]
+        place_macro -macro_name $kernel_west -location [list $margin [expr {$spine_top + $track}]] -orientation MY
+        place_macro -macro_name $kernel_east -location [list $east_x [expr {$spine_top + $track}]] -orientation MY
+        place_macro -macro_name $mask -location [list $east_x [expr {$spine_bottom - $wide_height - $track}]] -orientation MY
+        set sram_east [expr {$margin + $sram_end}]
+        puts [format "srams: %s and %s north, %s south, channels %.3f um" $kernel_west $kernel_east $mask $sram_channel]
+    } else {
+        # Place the kernel and ring SRAMs in columns, kernel north of the spine and ring south of it
+        set kernel_srams [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fakeram_256x128" *] {get_name $cell}]]
+        set ring_srams [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fakeram_256x64" *] {get_name $cell}]]
+        set sram_width [expr {double([[$db findMaster fakeram_256x128] getWidth]) / $dbu}]
+        set ring_height [expr {double([[$db findMaster fakeram_256x64] getHeight]) / $dbu}]
+        set x $margin
+        foreach kernel $kernel_srams ring $ring_srams {
+            place_macro -macro_name $kernel -location [list $x [expr {$spine_top + $track}]] -orientation MY
+            place_macro -macro_name $ring -location [list $x [expr {$spine_bottom - $ring_height - $track}]] -orientation MY
+            set x [expr {$x + $sram_width + $sram_channel}]
+        }
+        set sram_east $x
     }
-    set sram_east $x
 
     # Measure the width left beside the tile rows, 8 um apart
     set tile_channel 8.0

@@ -55,6 +55,10 @@ endif
 # the streaming part's power, beside release 1.2's figures
 ifeq ($(VARIANT),l6lp)
 DROP_IN_REFERENCE_POWER = runs/power_windows_1.2.txt
+
+# Release 1.2's tile and its top's clock reports are made in the layout step (make references), because the first
+# make to build them prints their layout stages into its own log
+DROP_IN_REFERENCES = $(LOW_POWER_TILE)/final.def $(LOW_POWER_TOP)/reports/clock_ss.rpt $(LOW_POWER_TOP)/reports/clock_ff.rpt
 DROP_IN_INPUTS = --tile-def $(call CHECK_DEF,lane_tile) --tile-reference $(LOW_POWER_TILE)/final.def \
 	--top-def $(call CHECK_DEF,aerial_engine) --top-reference $(LOW_POWER_TOP)/final.def \
 	--clock-reports $(B)/aerial_engine/reports/clock_ss.rpt $(B)/aerial_engine/reports/clock_ff.rpt \
@@ -62,14 +66,12 @@ DROP_IN_INPUTS = --tile-def $(call CHECK_DEF,lane_tile) --tile-reference $(LOW_P
 	--windows $(B)/power/windows.txt --windows-reference $(DROP_IN_REFERENCE_POWER)
 DROP_IN_TARGETS = python3 scripts/drop_in_targets.py $(DROP_IN_INPUTS)
 
-targets: $(B)/aerial_engine/reports/clock_ss.rpt $(B)/aerial_engine/reports/clock_ff.rpt \
-	$(LOW_POWER_TOP)/reports/clock_ss.rpt $(LOW_POWER_TOP)/reports/clock_ff.rpt $(LOW_POWER_TILE)/final.def \
+targets: $(B)/aerial_engine/reports/clock_ss.rpt $(B)/aerial_engine/reports/clock_ff.rpt $(DROP_IN_REFERENCES) \
 	$(B)/power/windows.txt $(DROP_IN_REFERENCE_POWER)
 
 # The drop-in targets on broken copies of the inputs, each of which must fail
 .PHONY: targets-broken-drop-in
 targets-broken-drop-in: $(B)/aerial_engine/reports/clock_ss.rpt $(B)/aerial_engine/reports/clock_ff.rpt \
-		$(LOW_POWER_TOP)/reports/clock_ss.rpt $(LOW_POWER_TOP)/reports/clock_ff.rpt $(LOW_POWER_TILE)/final.def \
-		$(B)/power/windows.txt $(DROP_IN_REFERENCE_POWER)
+		$(DROP_IN_REFERENCES) $(B)/power/windows.txt $(DROP_IN_REFERENCE_POWER)
 	python3 tests/low_power/drop_in_broken.py $(DROP_IN_INPUTS) --work $(B)/drop_in_broken
 endif

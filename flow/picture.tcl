@@ -10,7 +10,7 @@ foreach flavour {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 if {$design eq "aerial_engine"} {
-    foreach sram {fakeram_256x128 fakeram_256x64} {
+    foreach sram [expr {[info exists ::env(SRAMS)] ? $::env(SRAMS) : {fakeram_256x128 fakeram_256x64}}] {
         read_lef $platform/lef/$sram.lef
     }
     read_lef [file join [file dirname $build] lane_tile lane_tile.lef]

@@ -108,7 +108,7 @@ GDS_BLOCKS_aerial_engine = $(T)/lane_tile/final.gds
 $(LAYOUT_DESIGNS:%=$(B)/%/final.gds): $(B)/%/final.gds: $(B)/%/final.def $(call CONTENT,flow/gds.py)
 	@echo "gds: $*"
 	@python3 flow/gds.py --def $< --top $* --tech $(PLATFORM)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS_$*)) \
-		$(addprefix --gds ,$(GDS_BLOCKS_$*) $(CELL_GDS)) --black-box 'fakeram_*' --out $@ \
+		$(addprefix --gds ,$(GDS_BLOCKS_$*) $(CELL_GDS)) --black-box 'fakeram*' --out $@ \
 		> $(B)/$*/logs/gds.log 2>&1 || { tail -20 $(B)/$*/logs/gds.log; exit 1; }
 	@grep -h '^gds: wrote' $(B)/$*/logs/gds.log
 $(B)/aerial_engine/final.gds: $(GDS_BLOCKS_aerial_engine)

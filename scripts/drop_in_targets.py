@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 from check_floorplan import read_def
+from layout_digest import file_digest, name_of
 
 ARRIVAL_TOLERANCE_PS = 5.0
 ARRIVAL_GROUPS = ("clk registers", "pclk registers")
@@ -95,8 +96,32 @@ def trace_clock(layout, instance, pin):
     return path, "no port within 64 stages"
 
 
-def check_sram_clocks(layout, port):
-    srams = sorted(name for name, (master, _) in layout["components"].items() if master in SRAM_MASTERS)
+def check_memories(layout, wanted):
+    found = {}
+    for master, _ in layout["components"].values():
+        if master.startswith("fakeram"):
+            found[master] = found.get(master, 0) + 1
+    text = ", ".join(f"{count} {master}" for master, count in sorted(found.items())) or "none"
+    check("memories", found == wanted, f"{text} in the top, {', '.join(f'{c} {m}' for m, c in wanted.items())} wanted")
+
+
+def check_layouts(reference, files):
+    wanted = {}
+    for line in Path(reference).read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            name, digest = line.split()
+            wanted[name] = digest
+    differ = []
+    for path in files:
+        name = name_of(Path(path))
+        if wanted.get(name) != file_digest(Path(path)):
+            differ.append(name)
+    check("tile layout", not differ and len(files) == 2,
+          f"{len(files) - len(differ)} of {len(files)} files equal {reference}" + (f", {', '.join(differ)} differ" if differ else ""))
+
+
+def check_sram_clocks(layout, port, masters, count):
+    srams = sorted(name for name, (master, _) in layout["components"].items() if master in masters)
     gated = []
     for sram in srams:
         path, source = trace_clock(layout, sram, "clk")
@@ -106,9 +131,9 @@ def check_sram_clocks(layout, port):
             print(f"drop-in: {sram}/clk through {len(path)} repeaters to port {port}")
     for line in gated:
         print(f"drop-in: {line}")
-    check("SRAM clocks free-running", len(srams) == SRAM_COUNT and not gated,
+    check("SRAM clocks free-running", len(srams) == count and not gated,
           f"{len(srams) - len(gated)} of {len(srams)} SRAM clock pins reach port {port} through repeaters alone "
-          f"({SRAM_COUNT} expected)")
+          f"({count} expected)")
 
 
 def read_windows(path):
@@ -158,6 +183,10 @@ def main():
     parser.add_argument("--windows")
     parser.add_argument("--windows-reference")
     parser.add_argument("--clock-port", default="clk")
+    parser.add_argument("--memories", metavar="MASTER=COUNT", nargs="+",
+                        help="the only memories the top may hold; then the power windows are no target")
+    parser.add_argument("--tile-layouts", nargs=3, metavar=("REFERENCE", "DEF", "GDS"),
+                        help="digests that the tile's DEF and GDS must equal")
     arguments = parser.parse_args()
 
     print("drop-in: reading the layouts")
@@ -169,10 +198,17 @@ def main():
     compare_outline("top", top, top_reference)
     compare_pins("top", top, top_reference)
     compare_arrivals(arguments.clock_reports, arguments.clock_references)
-    check_sram_clocks(top, arguments.clock_port)
+    if arguments.memories:
+        wanted = {item.split("=")[0]: int(item.split("=")[1]) for item in arguments.memories}
+        check_memories(top, wanted)
+        check_sram_clocks(top, arguments.clock_port, tuple(wanted), sum(wanted.values()))
+    else:
+        check_sram_clocks(top, arguments.clock_port, SRAM_MASTERS, SRAM_COUNT)
+    if arguments.tile_layouts:
+        check_layouts(arguments.tile_layouts[0], arguments.tile_layouts[1:])
     if arguments.windows or arguments.windows_reference:
         compare_windows(arguments.windows, arguments.windows_reference)
-    else:
+    elif not arguments.memories:
         check("streaming power", False, "no power windows given")
 
     print(f"drop-in: {len(failures)} targets missed" if failures else "drop-in: all targets met")

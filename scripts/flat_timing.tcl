@@ -44,7 +44,7 @@ foreach flavour {RVT LVT SLVT} {
         read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_$release.lib*]
     }
 }
-foreach sram {fakeram_256x128 fakeram_256x64} {
+foreach sram [expr {[info exists ::env(SRAMS)] ? $::env(SRAMS) : {fakeram_256x128 fakeram_256x64}}] {
     read_lef $platform/lef/$sram.lef
     read_liberty $platform/lib/NLDM/$sram.lib
 }

@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 
 # Variant: none is release 1.0 in build/, l6 the six-lane derivative in build/l6/, l6eco its ECO in build/l6eco/,
 # 1g25 the ECO's speed grade in build/1g25/, 1g25sp the speed grade with spare cells in build/1g25sp/, 1g25m1 its
-# metal revision 1 in build/1g25m1/, l6lp the low-power build of release 1.2 in build/l6lp/
+# metal revision 1 in build/1g25m1/, l6lp the low-power build of release 1.2 in build/l6lp/, l6wm release 1.6 with
+# three 256x256 SRAMs in build/l6wm/
 variant=${VARIANT:-}
 build=build${variant:+/$variant}
 run=$build/signoff_run
@@ -19,7 +20,8 @@ signoff_jobs=${SIGNOFF_JOBS:-8}
 signoff_flags=${SIGNOFF_FLAGS:-}
 own_steps="scan-lane_tile scan-aerial_engine four-state flat-timing targets lane-gates handoff"
 full_scale_steps=
-if [ "$variant" = l6eco ] || [ "$variant" = 1g25 ] || [ "$variant" = 1g25sp ] || [ "$variant" = 1g25m1 ] || [ "$variant" = l6lp ]; then
+if [ "$variant" = l6eco ] || [ "$variant" = 1g25 ] || [ "$variant" = 1g25sp ] || [ "$variant" = 1g25m1 ] || [ "$variant" = l6lp ] || \
+        [ "$variant" = l6wm ]; then
     full_scale_steps=full-scale
 fi
 spare_steps=
@@ -33,6 +35,10 @@ fi
 low_power_steps=
 if [ "$variant" = l6lp ]; then
     low_power_steps="power-gates lockstep power-activity power-windows power-breakdown targets-broken-drop-in"
+fi
+wide_memory_steps=
+if [ "$variant" = l6wm ]; then
+    wide_memory_steps="power-gates transactions memory-schedule address-map-mutants power-breakdown targets-broken-drop-in"
 fi
 
 # Start the run folder with the commit it builds
@@ -64,10 +70,11 @@ skip() {
     done
 }
 
-# Build both levels to GDS at a pinned thread count, the tile's views between them, and the layouts that sign-off's
-# frozen check starts from
+# Build both levels to GDS at a pinned thread count, the tile's views between them, and the other releases' files
+# that sign-off and the own checks read. These are made here, ahead of every check, so that no check's log holds
+# their build and the summary does not depend on which check came to them first.
 if step layout make --no-print-directory route-lane_tile gds-lane_tile views-lane_tile route-aerial_engine \
-        gds-aerial_engine pictures frozen-starts PNR_THREADS="$threads"; then
+        gds-aerial_engine pictures references PNR_THREADS="$threads"; then
 
     # Check that the committed feed points are those of this layout
     step feed-points make --no-print-directory feed-points-check
@@ -112,7 +119,21 @@ if step layout make --no-print-directory route-lane_tile gds-lane_tile views-lan
         step lockstep make --no-print-directory lockstep
         step power-activity make --no-print-directory power-activity
     fi
+    # Release 1.7's clock-gate test, its transaction comparison with release 1.6, its memory schedule and its
+    # address-map mutants
+    if [ -n "$wide_memory_steps" ]; then
+        step power-gates make --no-print-directory power-gates
+        step transactions make --no-print-directory transactions
+        step memory-schedule make --no-print-directory memory-schedule
+        step address-map-mutants make --no-print-directory address-map-mutants
+        step targets-broken-drop-in make --no-print-directory targets-broken-drop-in
+    fi
     wait $signoff_chain
+
+    # Split release 1.7's sign-off power by unit, once both runs have ended
+    if [ -n "$wide_memory_steps" ]; then
+        step power-breakdown make --no-print-directory power-breakdown
+    fi
 
     # Time the power windows on sign-off's parasitics and split its power by class and unit, once both runs have
     # ended, then judge the targets, which take the streaming window's power, and their broken inputs
@@ -125,10 +146,10 @@ if step layout make --no-print-directory route-lane_tile gds-lane_tile views-lan
     fi
 else
     skip feed-points signoff-lane_tile signoff-aerial_engine $own_steps $full_scale_steps $spare_steps $metal_steps \
-        $low_power_steps
+        $low_power_steps $wide_memory_steps
 fi
 
 # Summarize every verdict
 python3 scripts/signoff_summary.py "$run" --build "$build" --package "$package" ${full_scale_steps:+--full-scale} \
-    ${spare_steps:+--spares} ${metal_steps:+--metal} ${low_power_steps:+--low-power} \
+    ${spare_steps:+--spares} ${metal_steps:+--metal} ${low_power_steps:+--low-power} ${wide_memory_steps:+--wide-memory} \
     --names "$(basename "$tile_config" .toml)" "$(basename "$top_config" .toml)"

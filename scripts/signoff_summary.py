@@ -256,6 +256,9 @@ def main():
     parser.add_argument("--metal", action="store_true", help="the variant is a metal revision, with its mutants' and targets' steps")
     parser.add_argument("--low-power", action="store_true", help="the variant is release 1.2's low-power build, with its gate "
                         "test, comparisons with release 1.2, drop-in targets' broken inputs and power breakdown")
+    parser.add_argument("--wide-memory", action="store_true", help="the variant is release 1.6 with 256x256 SRAMs, with its "
+                        "gate test, comparison with release 1.6, memory schedule, address-map mutants, broken drop-in "
+                        "inputs and power breakdown")
     args = parser.parse_args()
     summary = Summary(args.run, args.build, args.names, args.package)
 
@@ -293,6 +296,13 @@ def main():
         parse_plain(summary, "power-windows", r"^power-windows: wrote")
         parse_plain(summary, "power-breakdown", r"^power-breakdown: totals .* match$")
         parse_plain(summary, "targets-broken-drop-in", r"^drop-in-broken: (\d+) of \1 cases caught$")
+    if args.wide_memory:
+        parse_plain(summary, "power-gates", r"^power-gates: all checks passed")
+        parse_plain(summary, "transactions", r"^transactions: passed, 1\.7 equal to 1\.6")
+        parse_plain(summary, "memory-schedule", r"^memory-schedule: all checks passed")
+        parse_plain(summary, "address-map-mutants", r"^address-map: (\d+) of \1 mutants caught")
+        parse_plain(summary, "targets-broken-drop-in", r"^drop-in-broken: (\d+) of \1 cases caught$")
+        parse_plain(summary, "power-breakdown", r"^power-breakdown: totals .* match$")
     if not commit.exists():
         summary.verdict("run", False, f"{commit} is missing")
 

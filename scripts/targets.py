@@ -16,7 +16,7 @@ TILE_UTILIZATION_TOLERANCE = 0.02
 CHANNEL_MAX = 12.0
 TILES = 8
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
-MACROS = ("lane_tile", "fakeram_256x128", "fakeram_256x64")
+MACROS = ("lane_tile", "fakeram_256x128", "fakeram_256x64", "fakeram7_256x256")
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
 # Spare groups of each level and the reach of their cells

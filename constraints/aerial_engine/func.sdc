@@ -17,7 +17,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # SRAMs have a typical view only, so they take twice the cell derate
-set srams [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set srams [get_lib_cells {*/fakeram*}]
 set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late -cell_delay 1.10 $srams
 

@@ -59,6 +59,24 @@ def raise_streaming(text):
                    lambda match: f"{match.group(1)}{float(match.group(2)) * 1.2:.4f}", text, count=1, flags=re.M)
 
 
+def add_memory(text):
+    # Give the top a ninth SRAM component beside the first one
+    match = re.search(r"^    - (\S*u_macro) (fakeram\S*) (.*)$", text, re.M)
+    if not match:
+        return text, 0
+    extra = f"    - extra_memory {match.group(2)} {match.group(3)}"
+    text = text[:match.end()] + "\n" + extra + text[match.end():]
+    return re.subn(r"^COMPONENTS (\d+) ;", lambda m: f"COMPONENTS {int(m.group(1)) + 1} ;", text, count=1, flags=re.M)
+
+
+def swap_memory(text):
+    return re.subn(r"^(    - \S*u_macro )fakeram7_256x256 ", r"\1fakeram_256x128 ", text, count=1, flags=re.M)
+
+
+def touch_tile(text):
+    return re.subn(r"^(DESIGN lane_tile ;)$", r"\1\n# edited", text, count=1, flags=re.M)
+
+
 # Case: name, input to break, edit, target that must miss
 CASES = [
     ("tile die wider", "tile_def", grow_die, "tile outline"),
@@ -71,7 +89,11 @@ CASES = [
      "mean pclk arrival at FF"),
     ("no streaming row", "windows", drop_streaming, "lane_tile streaming power"),
     ("streaming power above release 1.2's", "windows", raise_streaming, "aerial_engine streaming power"),
+    ("a fourth memory", "top_def", add_memory, "memories"),
+    ("a memory of another size", "top_def", swap_memory, "memories"),
+    ("tile DEF edited", "tile_def", touch_tile, "tile layout"),
 ]
+MEMORY_CASES = ("memories", "tile layout")
 
 
 def main():
@@ -82,8 +104,10 @@ def main():
     parser.add_argument("--top-reference", required=True)
     parser.add_argument("--clock-reports", nargs=2, required=True)
     parser.add_argument("--clock-references", nargs=2, required=True)
-    parser.add_argument("--windows", required=True)
-    parser.add_argument("--windows-reference", required=True)
+    parser.add_argument("--windows")
+    parser.add_argument("--windows-reference")
+    parser.add_argument("--memories", nargs="+")
+    parser.add_argument("--tile-layouts", nargs=3)
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
     work = Path(arguments.work)
@@ -94,16 +118,23 @@ def main():
         "top_def": arguments.top_def,
         "clock_ss": arguments.clock_reports[0],
         "clock_ff": arguments.clock_reports[1],
-        "windows": arguments.windows,
     }
+    if arguments.windows:
+        inputs["windows"] = arguments.windows
+    cases = [case for case in CASES
+             if (case[1] != "windows" or arguments.windows) and (case[3] not in MEMORY_CASES or arguments.memories)]
 
     def command(paths):
         return [sys.executable, str(TARGETS),
                 "--tile-def", paths["tile_def"], "--tile-reference", arguments.tile_reference,
                 "--top-def", paths["top_def"], "--top-reference", arguments.top_reference,
                 "--clock-reports", paths["clock_ss"], paths["clock_ff"],
-                "--clock-references", *arguments.clock_references,
-                "--windows", paths["windows"], "--windows-reference", arguments.windows_reference]
+                "--clock-references", *arguments.clock_references] + \
+            (["--windows", paths["windows"], "--windows-reference", arguments.windows_reference]
+             if arguments.windows else []) + \
+            (["--memories", *arguments.memories] if arguments.memories else []) + \
+            (["--tile-layouts", arguments.tile_layouts[0], paths["tile_def"], arguments.tile_layouts[2]]
+             if arguments.tile_layouts else [])
 
     # The unbroken inputs must pass first
     print("drop-in-broken: the inputs as built", flush=True)
@@ -114,7 +145,7 @@ def main():
         return 1
 
     caught = 0
-    for index, (name, key, edit, target) in enumerate(CASES):
+    for index, (name, key, edit, target) in enumerate(cases):
         text, count = edit(Path(inputs[key]).read_text())
         if count == 0:
             print(f"drop-in-broken: {name}: the edit found nothing to change, NOT caught")
@@ -128,8 +159,8 @@ def main():
             print(f"drop-in-broken: {name}: caught by '{target}'")
         else:
             print(f"drop-in-broken: {name}: NOT caught (exit {result.returncode})")
-    print(f"drop-in-broken: {caught} of {len(CASES)} cases caught")
-    return 0 if caught == len(CASES) else 1
+    print(f"drop-in-broken: {caught} of {len(cases)} cases caught")
+    return 0 if caught == len(cases) else 1
 
 
 if __name__ == "__main__":

@@ -1,0 +1,98 @@
+# Engine top, release 1.7: release 1.6 with three 256x256 SRAMs, built by make VARIANT=l6wm into build/l6wm over release 1.6's tile
+
+include = ["signoff/aerial_engine_l6wm.limits.toml", "signoff/aerial_engine_l6.sources.toml"]
+design = "designs/aerial_engine_l6wm.json"
+patience = 4
+
+[files]
+synth = "build/l6wm/aerial_engine/1_synth.v"
+def = "build/l6wm/aerial_engine/final.def"
+gds = "build/l6wm/aerial_engine/final.gds"
+
+# Release 1.2's routed top, as make VARIANT=l6eco builds it
+[frozen]
+start = "build/l6eco/aerial_engine/final.def"
+keep = ["outline", "pins", "pin_order"]
+reason = "the engine with 256x256 SRAMs is a drop-in for release 1.2: the chip keeps its outline, pins and routing to them"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aerial_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aerial_engine/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "lane_tile"
+lef = "build/l6lp/lane_tile/lane_tile.lef"
+gds = "build/l6lp/lane_tile/final.gds"
+report = "build/signoff/lane_tile_l6lp/report.json"
+lib = { slow = "build/l6lp/lane_tile/lane_tile_ss.lib", typical = "build/l6lp/lane_tile/lane_tile_tt.lib", fast = "build/l6lp/lane_tile/lane_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after synthesis"
+
+# Stream handshakes against the neighbours' own budgets
+[[timing.port]]
+name = "m_axis_tready"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "s_axis_tready"
+modes = ["func"]
+output_ns = [0.0, 0.445]
+
+# Scan pins in mission mode, held like the streams
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.445]
+optional = true
+
+# Scan shift budgets, half the shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Levels that cross between clk and pclk, each through a two-stage synchroniser
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers.clear_request", "u_apb_registers.enable", "u_error_flags.clear_ack", "u_error_flags.flags", "u_jobs_done.gray", "u_rows_done.gray", "u_stream_input.job_active", "u_stream_input.kernel_valid", "core_reset_n"]
+reason = "ENABLE, the status and flag levels, the clear toggle and its acknowledge, Gray-coded counts and the core-ready status, as the specification's crossing table gives them"
+
+# Reset pins into their synchronisers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage"]
+reason = "asynchronous core reset pin, synchronised before it acts"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage"]
+reason = "asynchronous APB reset pin, synchronised before it acts"
+
+# Clear mask held while its request crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers.clear_mask"]
+to = ["u_error_flags.flags"]
+reason = "the mask is held from the write until the acknowledge returns, and the core applies it only on the synchronised clear toggle"
+
+# APB inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pwdata[*]"]
+reason = "the registers decide the access in its setup phase, so PENABLE is not needed, and no register has write bits above bit 6"
