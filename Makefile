@@ -89,6 +89,7 @@ include tools/tools.mk
 include flow/spare_cells.mk
 include flow/low_power.mk
 include flow/wide_memory.mk
+include flow/pictures_wide_memory.mk
 include flow/eco.mk
 include flow/speed_grade.mk
 include flow/metal_revision.mk
@@ -201,37 +202,38 @@ early-aerial_engine: $(B)/aerial_engine/1_synth.v
 floorplan-lane_tile: $(TILE_PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
-# Release 1.6's steps in CI: STEP-VARIANT runs STEP for VARIANT
-VARIANT_STEPS = bench-lane_tile-l6lp bench-aerial_engine-l6lp power-gates-l6lp lockstep-l6lp synth-lane_tile-l6lp \
-	findings-lane_tile-l6lp equivalence-lane_tile-l6lp floorplan-lane_tile-l6lp synth-aerial_engine-l6lp \
-	early-lane_tile-l6lp early-aerial_engine-l6lp
+# Release 1.7's steps in CI: STEP-VARIANT runs STEP for VARIANT. Release 1.7's tile is release 1.6's.
+VARIANT_STEPS = bench-lane_tile-l6lp synth-lane_tile-l6lp findings-lane_tile-l6lp equivalence-lane_tile-l6lp \
+	floorplan-lane_tile-l6lp early-lane_tile-l6lp bench-aerial_engine-l6wm synth-aerial_engine-l6wm \
+	early-aerial_engine-l6wm power-gates-l6wm transactions-l6wm memory-schedule-l6wm address-map-mutants-l6wm
 .PHONY: $(VARIANT_STEPS)
 $(VARIANT_STEPS):
 	$(MAKE) --no-print-directory VARIANT=$(lastword $(subst -, ,$@)) $(@:%-$(lastword $(subst -, ,$@))=%)
 
 # Continuous integration: lanes run side by side, and the steps of a lane one after another (scripts/ci.sh). Release
-# 1.6 is the design under work: the bench, coverage and mutants of each level take a lane of their own, and its flow to
-# global placement, equivalence and early checks, its clock-gate test and its lock-step comparison with release 1.2 a
-# third. The released designs' sources are frozen: CI holds them to their digests, and leaves their benches and mutants
-# to their own make signoff and their layouts to make layouts-1.0 to layouts-1.5. A lane's jobs go to its sign-off
+# 1.7 is the design under work, over release 1.6's tile: the bench, coverage and mutants of the tile and of 1.7's top
+# take a lane each, and the tile's flow to global placement, equivalence and early checks, the top's synthesis and
+# early checks, the clock-gate test, the transaction comparison with release 1.6, the memory schedule test and the
+# address-map mutants a third. The released designs' sources are frozen: CI holds them to their digests, and leaves
+# their benches and mutants to their own make signoff and their layouts to make layouts-1.0 to layouts-1.6. A lane's jobs go to its sign-off
 # simulations and to synthesis, layout and equivalence threads, and the lanes' jobs add up to the machine's 15 cores.
 CI_LANES = tile top flow
 CI_JOBS_tile = 6
 CI_JOBS_top = 6
 CI_JOBS_flow = 3
 CI_STEPS_tile = bench-lane_tile-l6lp
-CI_STEPS_top = bench-aerial_engine-l6lp
+CI_STEPS_top = bench-aerial_engine-l6wm
 CI_STEPS_flow = source-digests synth-lane_tile-l6lp findings-lane_tile-l6lp equivalence-lane_tile-l6lp \
-	floorplan-lane_tile-l6lp early-lane_tile-l6lp synth-aerial_engine-l6lp early-aerial_engine-l6lp power-gates-l6lp \
-	lockstep-l6lp
+	floorplan-lane_tile-l6lp early-lane_tile-l6lp synth-aerial_engine-l6wm early-aerial_engine-l6wm power-gates-l6wm \
+	transactions-l6wm memory-schedule-l6wm address-map-mutants-l6wm
 CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 
-# Released designs' sources, bench and cases against the digests recorded at release 1.6, each variant's patched copy
+# Released designs' sources, bench and cases against the digests recorded at release 1.7, each variant's patched copy
 # made first: their sources are frozen, and their mutants run in their own make signoff
 RELEASED_DESIGNS = design.json $(addprefix designs/,lane_tile.json lane_tile_l6.json aerial_engine_l6.json \
 	aerial_engine_l6eco.json lane_tile_1g25.json aerial_engine_1g25.json lane_tile_1g25sp.json aerial_engine_1g25sp.json \
-	aerial_engine_1g25m1.json)
-RELEASED_PATCHED = l6eco 1g25 1g25sp 1g25m1
+	aerial_engine_1g25m1.json aerial_engine_l6lp.json)
+RELEASED_PATCHED = l6eco 1g25 1g25sp 1g25m1 l6lp
 RELEASED_SOURCES = runs/release_sources.txt
 
 .PHONY: released-sources source-digests
@@ -243,9 +245,10 @@ released-sources:
 source-digests: released-sources
 	python3 scripts/source_digest.py check $(RELEASED_SOURCES) $(RELEASED_DESIGNS)
 
-# The lanes share release 1.6's patched sources, so they are made before the lanes start
+# The lanes share releases 1.6's and 1.7's patched sources, so they are made before the lanes start
 ci:
 	@$(MAKE) --no-print-directory VARIANT=l6lp build/l6lp/src/patched.sha
+	@$(MAKE) --no-print-directory VARIANT=l6wm build/l6wm/src/patched.sha
 	@MAKE="$(MAKE)" bash scripts/ci.sh $(foreach lane,$(CI_LANES),"$(lane) $(CI_JOBS_$(lane)) $(CI_STEPS_$(lane))")
 
 # Full sign-off: both levels rebuilt to GDS at a pinned thread count, the sign-off command on each, the own checks
@@ -267,23 +270,26 @@ references: $(FROZEN_STARTS) $(DROP_IN_REFERENCES) $(METAL_START_GDS)
 # GDS with the digests of a fresh build of its commit (a GDS without its header dates, which the writer stamps per
 # run). Release 1.0 is commit 4f503c3, built without VARIANT; release 1.1 is commit fa05856, built with VARIANT=l6;
 # release 1.2 is commit 5c55bf8, built with VARIANT=l6eco; release 1.3 is commit c2fbbf2, built with VARIANT=1g25;
-# release 1.4 is commit 5cb3e4e, built with VARIANT=1g25sp; release 1.5 is commit adba62a, built with VARIANT=1g25m1.
+# release 1.4 is commit 5cb3e4e, built with VARIANT=1g25sp; release 1.5 is commit adba62a, built with VARIANT=1g25m1;
+# release 1.6 is commit f7e8362, built with VARIANT=l6lp.
 RELEASE_LAYOUTS_1.0 = runs/release_1.0_layouts.txt
 RELEASE_LAYOUTS_1.1 = runs/release_1.1_layouts.txt
 RELEASE_LAYOUTS_1.2 = runs/release_1.2_layouts.txt
 RELEASE_LAYOUTS_1.3 = runs/release_1.3_layouts.txt
 RELEASE_LAYOUTS_1.4 = runs/release_1.4_layouts.txt
 RELEASE_LAYOUTS_1.5 = runs/release_1.5_layouts.txt
+RELEASE_LAYOUTS_1.6 = runs/release_1.6_layouts.txt
 RELEASE_VARIANT_1.0 =
 RELEASE_VARIANT_1.1 = l6
 RELEASE_VARIANT_1.2 = l6eco
 RELEASE_VARIANT_1.3 = 1g25
 RELEASE_VARIANT_1.4 = 1g25sp
 RELEASE_VARIANT_1.5 = 1g25m1
+RELEASE_VARIANT_1.6 = l6lp
 LAYOUT_FILES = $(foreach level,$(LAYOUT_DESIGNS),$(1)/$(level)/final.def $(1)/$(level)/final.gds)
 
-.PHONY: layouts-1.0 layouts-1.1 layouts-1.2 layouts-1.3 layouts-1.4 layouts-1.5
-layouts-1.0 layouts-1.1 layouts-1.2 layouts-1.3 layouts-1.4 layouts-1.5: layouts-%:
+.PHONY: layouts-1.0 layouts-1.1 layouts-1.2 layouts-1.3 layouts-1.4 layouts-1.5 layouts-1.6
+layouts-1.0 layouts-1.1 layouts-1.2 layouts-1.3 layouts-1.4 layouts-1.5 layouts-1.6: layouts-%:
 ifneq ($(VARIANT),)
 	$(error $@ builds its release's own variant: call it without VARIANT)
 endif

@@ -85,11 +85,12 @@ $(B)/four_state/cells.v: tests/four_state/cell_models.py
 # Control outputs known after reset, in the top's RTL and in the synthesized netlists
 # An ECO variant simulates its finished top, the only netlist that holds the ECO
 FOUR_STATE_TOP ?= $(B)/aerial_engine/1_synth.v
+FOUR_STATE_MODELS ?= -f tests/four_state/sim.f
 
 four-state: $(B)/four_state/cells.v $(T)/lane_tile/1_synth.v $(FOUR_STATE_TOP) $(ECO_SOURCES)
-	$(call FOUR_STATE,rtl,$(call SIM_TOP,four_state_tb) $(RTL_aerial_engine) -f tests/four_state/sim.f)
+	$(call FOUR_STATE,rtl,$(call SIM_TOP,four_state_tb) $(RTL_aerial_engine) $(FOUR_STATE_MODELS))
 	$(call FOUR_STATE,netlist,$(call SIM_TOP,four_state_tb) $(SIM_NETLIST) $(B)/four_state/cells.v $(T)/lane_tile/1_synth.v \
-		$(FOUR_STATE_TOP) -f tests/four_state/sim.f)
+		$(FOUR_STATE_TOP) $(FOUR_STATE_MODELS))
 
 # Time tile paths alone, on the tile's view at the top, and in the flat engine, to compare the three:
 # $(call CONTEXT_RUN,NAME,CONTEXT,CORNER,PARASITICS[,SETTINGS])

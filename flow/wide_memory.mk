@@ -12,6 +12,7 @@ RTL_aerial_engine = $(RTL_PACKAGES) $(addprefix $(RTL_DIR)/,sram_256x256.sv $(fi
 	$(notdir $(filter-out $(RTL_PACKAGE_FILES),$(sort $(wildcard rtl/*.sv))))))
 RTL_lane_tile = rtl/l6/engine_config.sv $(addprefix $(RTL_DIR)/,lane_tile.sv $(notdir $(sort $(wildcard rtl/tile_*.sv))) clock_gate.sv)
 BENCH_FILES = $(addprefix $(TB_DIR)/,fakeram7_256x256.sv ICGx1_ASAP7_75t_R.sv aerial_engine_tb.sv)
+FOUR_STATE_MODELS = tb/fakeram7_256x256.sv tb/ICGx1_ASAP7_75t_R.sv tests/four_state/four_state_tb.sv
 
 # The tile is release 1.6's, built by make VARIANT=l6lp; the top is signed off over its sign-off run
 WIDE_MEMORY_TILE = build/l6lp

@@ -14,8 +14,8 @@ FULL_SCALE_SIM = $(SIM) $(call SIM_TOP,aerial_engine_tb) $(1) $(BENCH_FILES) +te
 # A mutant counts as caught only where the bench itself reports a failure, so
 # that a mutant which does not build cannot pass for a caught one.
 full-scale-mutants: $(ECO_SOURCES) $(FULL_SCALE_MUTANTS:%=tests/full_scale/mutant_%.patch)
-ifeq ($(filter $(VARIANT),l6eco 1g25 1g25sp 1g25m1 l6lp),)
-	$(error full-scale-mutants tests release 1.2's function: call it with VARIANT=l6eco, 1g25, 1g25sp, 1g25m1 or l6lp)
+ifeq ($(filter $(VARIANT),l6eco 1g25 1g25sp 1g25m1 l6lp l6wm),)
+	$(error full-scale-mutants tests release 1.2's function: call it with VARIANT=l6eco, 1g25, 1g25sp, 1g25m1, l6lp or l6wm)
 endif
 	@mkdir -p $(FULL_SCALE_FOLDER)
 	@echo "full-scale: run $(FULL_SCALE_RUN) on the RTL"

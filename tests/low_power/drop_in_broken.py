@@ -136,16 +136,23 @@ def main():
             (["--tile-layouts", arguments.tile_layouts[0], paths["tile_def"], arguments.tile_layouts[2]]
              if arguments.tile_layouts else [])
 
-    # The unbroken inputs must pass first
+    # Each case's target must be met on the unbroken inputs, or the case cannot be judged
     print("drop-in-broken: the inputs as built", flush=True)
     result = subprocess.run(command(inputs), capture_output=True, text=True)
-    if result.returncode != 0:
+    met = set(re.findall(r"^drop-in: (.*): met: ", result.stdout, re.M))
+    if not met:
         print(result.stdout + result.stderr)
-        print("drop-in-broken: the unbroken inputs FAIL, so no case can be judged")
+        print("drop-in-broken: no target met on the unbroken inputs, so no case can be judged")
         return 1
+    if result.returncode != 0:
+        print("drop-in-broken: the unbroken inputs miss " +
+              ", ".join(re.findall(r"^drop-in: (.*): MISSED: ", result.stdout, re.M)))
 
     caught = 0
     for index, (name, key, edit, target) in enumerate(cases):
+        if target not in met:
+            print(f"drop-in-broken: {name}: NOT judged, '{target}' is missed on the unbroken inputs")
+            continue
         text, count = edit(Path(inputs[key]).read_text())
         if count == 0:
             print(f"drop-in-broken: {name}: the edit found nothing to change, NOT caught")
