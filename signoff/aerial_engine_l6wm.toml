@@ -26,6 +26,13 @@ sdc = ["constraints/aerial_engine/shift.sdc"]
 [[macro]]
 name = "fakeram7_256x256"
 
+# Release 1.2's SRAMs, which the frozen start holds and this top does not
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
 [[macro]]
 name = "lane_tile"
 lef = "build/l6lp/lane_tile/lane_tile.lef"
