@@ -473,3 +473,60 @@ top's clock arrivals, and run W1 release 1.6's full sign-off
      - medium
      - The top's mean ``clk`` and ``pclk`` arrivals at SS and FF are own targets, within 5 ps of 1.2's.
      - the four arrival targets of ``make VARIANT=l6lp targets`` and their broken inputs (runs K1 to K5, W1)
+
+Derivative with 256x256 memories (release 1.7)
+----------------------------------------------
+
+The plan for release 1.7, release 1.6 with its eight SRAMs as three
+``fakeram7_256x256``, was reviewed before the patch was written, which gave
+five findings, Q1 to Q5. Runs F1 and C0 to C5 are the top's floorplan and
+clock trials, and run V1 its full sign-off (``make signoff VARIANT=l6wm``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The ports cannot match release 1.6 cycle for cycle: a window load takes 800 reads where 1.6 takes 768 with
+       the stream idle, and with the stream writing 1.6's bank conflicts and 1.7's single port move the first pass
+       by data-dependent amounts, so ``s_axis_tready`` and mid-run status move with it.
+     - high
+     - 1.7 is equal to 1.6 on transactions (output beats' data and TLAST, APB reads at quiet points, in order),
+       each engine running the locked bench on its own, and the specification bounds the first pass after the
+       16th row (808 cycles idle, 808 + W writing) and the last row's latency.
+     - ``make VARIANT=l6wm transactions`` (all twelve runs equal, each job's first-pass and last-row cycles beside
+       1.6's) and ``transactions-broken`` (a byte-swap mutant and an edited log caught); the bounds in
+       ``make VARIANT=l6wm memory-schedule`` (run V1)
+   * - Q2
+     - Release 1.6's worst drop lies beside a kernel SRAM's read registers, and each 256x256 has twice or four
+       times the read registers beside its pins.
+     - high
+     - The SRAM end keeps 1.6's width, with 24.19 um pin-side channels, so the read registers keep their density
+       and the tiles their places.
+     - the floorplan (run F1) and sign-off's ``ir`` check on the routed top (run V1). The drop was not read on the
+       clock-tree database before routing, since the project has no drop analysis of its own there; open, in the
+       README.
+   * - Q3
+     - A write that also fires on the first beat of a pair, or a feeder that reads both words for every beat
+       (1,536 reads), only costs cycles, so the locked bench and a transaction comparison cannot see it.
+     - medium
+     - An own test counts the macro writes, the reads of each window load and the first-pass bound.
+     - ``make VARIANT=l6wm memory-schedule``: one write for every two beats, 800 reads a load, the bound; six
+       mutants caught with the bench passing, among them both named here (run V1)
+   * - Q4
+     - The stated 12 mW for each 256x256 was called cautious, but the 256x64's rate per bit gives 16 mW.
+     - medium
+     - The specification calls 12 mW an estimate between a straight-line fit on word width (10 mW) and the 256x64's
+       rate per bit, and the integration notes state it as an assumption for the chip's grid.
+     - the specification's section "Derivative with 256x256 memories" and the integration notes' 1.7 section
+   * - Q5
+     - Holding the arrivals to 1.6's figures would let them drift 6.3 ps from release 1.2's, which the chip keeps.
+     - low
+     - The top's mean ``clk`` and ``pclk`` arrivals at SS and FF are targets against release 1.2's figures.
+     - the four arrival targets of ``make VARIANT=l6wm targets`` (runs C0 to C5, V1). ``pclk`` meets them; ``clk``
+       misses by 2.8 ps (SS) and 1.5 ps (FF) beyond the 5 ps and stays open.
