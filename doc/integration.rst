@@ -1464,3 +1464,74 @@ The tile's 19 new clock gates take ``scan_en`` as their test enable, so every
 register behind them shifts. The tile's chains hold 2,113, 2,113, 2,113 and
 2,110 flops, and the top's 8,792 to 8,805 and 197 as in 1.2. Both levels'
 netlists and chains are new, so scan patterns must be made again for 1.6.
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 for a chip whose memory set offers this depth only
+as 256x256 single-port macros: the engine holds three ``fakeram7_256x256``
+(two for the kernel store, one for the mask ring) in place of release 1.6's
+eight SRAMs. It is not released: its mean ``clk`` arrival misses the drop-in
+target (below). The registers, ID and REVISION are release 1.2's, so software
+sees release 1.2. Figures come from runs V1 and V2
+(``make signoff VARIANT=l6wm`` at commit 634f900, and the top's sign-off
+again at commit 986bb8c on the same layout).
+
+Memories
+~~~~~~~~
+
+The three macros sit at the west end, the two kernel macros north of the
+spine and the mask macro south of it, each with its pins facing east into a
+24.19 um channel, and the tiles, spine and ports keep release 1.6's places.
+The limits state 12 mW for each macro for the drop analysis, 36 mW in all
+where 1.6's eight stated 40 mW. That figure is an estimate (twice the
+256x128's 6 mW), between a straight-line fit on word width (10 mW) and the
+256x64's rate per bit (16 mW), so treat it as an assumption when you size
+the chip's grid over the engine's west end, and check it against the memory
+set's own figure. With it the top's static drop is 1.11% (7.7 mV, run V2)
+against 2.07% for release 1.6, and the engine draws 114.0 mW at TT on the
+workload against 133.4 mW, 19.2 mW of the fall coming from the macro count
+alone, since the kit's Liberty charges each macro the same energy on every
+clock edge whatever its size.
+
+Outline, pins and clock arrivals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's die is release 1.2's, 536.22 x 268.11 um, and every one of its 366
+signal pins has 1.2's layer, box and place. Arrivals on the extracted layout,
+in ps:
+
+========================  =======  =======  =======  =======
+sinks                     SS 1.2   SS 1.7   FF 1.2   FF 1.7
+========================  =======  =======  =======  =======
+top registers on ``clk``  354.5    362.3    237.5    244.0
+registers on ``pclk``     88.1     91.4     56.4     56.9
+========================  =======  =======  =======  =======
+
+The ``clk`` mean is 7.8 ps (SS) and 6.5 ps (FF) later than 1.2's, beyond the
+5 ps that the chip's balance allows. With 1.2's insertion delays in your
+clock tree, the engine's input ports see their data that much earlier
+against the engine's registers, and its outputs leave that much later, which
+the project did not time against the chip's budgets. Take 362 ps and 244 ps
+as the engine's ``clk`` insertion delay if you balance to the engine alone.
+
+Port timing
+~~~~~~~~~~~
+
+The ports are release 1.2's and their budgets unchanged. What differs from
+release 1.6 is when things happen, not what: a job's first pass starts
+exactly 808 cycles after its 16th row is written with the stream idle (1.6:
+768), and 808 + W cycles with W stream words written during the window load,
+at most 1,608 at the full stream rate. ``s_axis_tready`` (while the ring is
+full or a kernel header waits) and status read in mid-run move with it. Every
+output beat's data and TLAST, and every register read while the engine is
+quiet, equal release 1.6's.
+
+Timing views
+~~~~~~~~~~~~
+
+The Liberty views at SS, TT and FF are written at 888.8 ps, each in a
+session of its own, by ``make VARIANT=l6wm handoff`` (run V1), and the
+hand-off check times a path into and out of the engine through them (setup
++507.5 ps and +650.3 ps, hold +261.2 ps and +206.9 ps). The tile's views are
+release 1.6's.

@@ -37,6 +37,12 @@ rebuilt by run R23; run L1 is the tile's clock gates, runs K1 to K5 the top's
 clock arrivals, and run W1 its full sign-off with ``--record`` at commit
 a46e896. Release 1.6 is commit f7e8362, signed off by run W2 from a clean
 clone; runs R24 to R29 rebuilt the layouts of 1.0 to 1.5 in the same clone.
+Release 1.7, three 256x256 SRAMs (``make VARIANT=l6wm``), is not released:
+run F1 is its floorplan and runs C0 to C5 the top's clock trials, run V1 its
+full sign-off with ``--record`` at commit 634f900, and run V2 the top's
+sign-off again at commit 986bb8c after V1's ``frozen`` check could not read
+its start. Runs R30 to R36 rebuilt the layouts of 1.0 to 1.6 from the layout
+files of commit 634f900 in a checkout with an empty build folder.
 
 RTL freeze: the RTL is frozen at commit 5897797, after the changes that the
 runs called for: the magnitude unit's squares registered in two halves
@@ -872,3 +878,47 @@ a reason from a report, a review or a failing test.
      - \-
      - \-
      - ``release_w1.rst``
+   * - F1, C0 to C5
+     - 634f900
+     - ``aerial_engine_l6wm``
+     - floorplan at placement, clock tree and global route; routed, clock reports
+     - +90.7 to +55.8 (flow)
+     - 0.0
+     - +7.9 to +6.5 (flow, FF)
+     - 0
+     - 0
+     - \-
+     - ``wide_memory_f1.rst``
+   * - V1
+     - 634f900
+     - ``lane_tile_l6lp``, ``aerial_engine_l6wm``
+     - full sign-off with ``--record``; the top failed ``frozen``, and four own steps were mended in 3b9eb3a
+     - +21.2 tile, +100.1 top
+     - 0.0
+     - +5.3 tile, +7.8 top
+     - 0
+     - 0
+     - \-
+     - ``wide_memory_v1.rst``
+   * - V2
+     - 986bb8c
+     - ``aerial_engine_l6wm``
+     - the top's sign-off alone with ``--record``, own steps again
+     - +100.1 top
+     - 0.0
+     - +7.8 top
+     - 0
+     - 0
+     - \-
+     - ``wide_memory_v1.rst``
+   * - R30 to R36
+     - 634f900
+     - both levels of 1.0 to 1.6
+     - ``make layouts-1.0`` to ``make layouts-1.6``, each 4 of 4 equal
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``wide_memory_v1.rst``

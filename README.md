@@ -7,8 +7,9 @@ wide over a 128-bit AXI4-Stream input, and returns one row of 32-bit
 intensities for every 16 mask rows on a 128-bit AXI4-Stream output, with APB
 registers for control and status. It is built on ASAP7 at 1.125 GHz, and at
 1.25 GHz as a speed grade, as eight hardened lane tiles (`lane_tile`) under a
-top (`aerial_engine`) with its own logic and eight SRAMs. Seven releases are
-built from the same RTL:
+top (`aerial_engine`) with its own logic and eight SRAMs, or three wider ones
+in release 1.7. Seven releases and a derivative in work are built from the
+same RTL:
 
 - **Release 1.0, commit 4f503c3**: four lanes a tile (`LANES = 4`, the width
   that the sizing rule chose in run T1), 32 pixels a pass, 272,783 cells
@@ -90,7 +91,28 @@ built from the same RTL:
   passed) and `aerial_engine_l6lp` (31 checks passed), the power goals met,
   and its summary 18 passed, 0 failed. In the same clone `make layouts-1.0`
   to `make layouts-1.5` (runs R24 to R29) found the six earlier releases' DEF
-  and GDS equal to those that their commits build.
+  and GDS equal to those that their commits build. A later run of the same
+  command on a fresh clone of 7fb2c73 (documents after f7e8362), on another
+  machine with an empty build folder and `HOME`, took 79 minutes and ended in
+  W2's two verdicts and figures, both levels' DEF and GDS equal to
+  `runs/release_1.6_layouts.txt`, but its summary read 17 passed, 1 failed:
+  the targets step met every target, yet in that clone it was the first step
+  to build release 1.2's clock reports, and their four layout lines in its
+  log were rejected as unparsed. Since commit 634f900 the layout step of
+  `make signoff` builds every file of another release that a later step
+  reads (`make references`), so a step's log holds only its own output. The
+  fix was shown on this machine's build, with those reports deleted and made
+  again (the targets log then held only its own lines, and the summary of
+  that run's folder gave 18 passed, 0 failed); it was not shown on a fresh
+  clone, whose whole run takes over an hour.
+- **Release 1.7, not released**: release 1.6 with its eight SRAMs as three
+  `fakeram7_256x256`, for a chip whose memory set offers this depth only as
+  256x256 single-port macros (`make VARIANT=l6wm`). The tile is 1.6's, the
+  top keeps 1.2's outline and pins, and the results equal 1.6's on every
+  transaction. Both levels pass the sign-off command (the top in run V2), but
+  the top's mean `clk` arrival is 7.8 ps (SS) and 6.5 ps (FF) later than
+  1.2's where the target allows 5 ps, after six clock trials, so the release
+  is held; see its section below.
 
 At every release the top's `levels` check read the tile's run, nothing is on a
 pending list, and every check of the project's own passed on the same layouts,
@@ -99,8 +121,11 @@ make files, scripts and checks changed for the derivatives, and runs R5, R8,
 R9, R11 to R13, R14 to R17, R18 to R22 and R24 to R29 show that the earlier
 releases' layouts stay those of their commits. Release 1.5's layouts are made
 on release 1.4's, rebuilt from the committed files with their DEF and GDS
-equal to H2's digests. Commits after release 1.6 change only documents and
-run records. The integration notes are in
+equal to H2's digests. Commits after release 1.6 are release 1.7's work;
+the layouts of releases 1.0 to 1.6 built from the layout files of commit
+634f900 (runs R30 to R36, `make layouts-1.0` to `make layouts-1.6`, the last
+target as committed in 3b9eb3a, in a checkout with an empty build folder)
+equal those that their commits build, 4 of 4 files each. The integration notes are in
 [doc/integration.rst](doc/integration.rst), with a section for each later
 release.
 
@@ -425,6 +450,70 @@ The pictures of both routed levels are in `runs/pictures/l6lp/`:
 
 ![routed tile, release 1.6](runs/pictures/l6lp/lane_tile_routed.png)
 
+### Release 1.7, 256x256 memories (LANES = 6, 888.8 ps, not released)
+
+Release 1.7 is release 1.6 with its eight SRAMs as three `fakeram7_256x256`,
+two for the kernel store and one for the mask ring, over release 1.6's tile
+in release 1.2's top outline (`make VARIANT=l6wm`). Run V1 is
+`make signoff VARIANT=l6wm` with `--record` at commit 634f900. Its top
+sign-off failed one check, `frozen`, which could not read release 1.2's
+routed top without the views of 1.2's SRAMs; commit 259a929 lists them, and
+run V2 is the top's sign-off alone with `--record` on the same layout at
+commit 986bb8c, whose own steps were run again then (`build/l6wm/own_v2`).
+The floorplan and clock trials F1 and C0 to C5 are in
+[runs/wide_memory_f1.rst](runs/wide_memory_f1.rst). Release 1.6's figures
+(W1) are in brackets.
+
+| target | specification | measured |
+|---|---|---|
+| function | release 1.6's on every transaction, each engine on its own bench | `make VARIANT=l6wm transactions`: every output beat's data and TLAST and every quiet APB read equal on all twelve runs; a byte-swap mutant and an edited log caught (`transactions-broken`). Workload: first passes 1 cycle earlier than 1.6's; elsewhere up to 225 cycles later |
+| memory schedule | one write for two beats, 800 reads a window load, first pass within 808 cycles of the 16th row (808 + W with W stream writes) | `make VARIANT=l6wm memory-schedule` on five runs: met, worst 844 cycles with 36 writes; six mutants caught with the bench passing, among them a write on the first beat of a pair and a feeder reading both words (1,536 reads) |
+| address maps | mutants caught by the locked bench | `make VARIANT=l6wm address-map-mutants`: 11 of 11 caught |
+| sign-off | SIGNOFF PASS at both levels | `lane_tile_l6lp` SIGNOFF PASS, 28 passed (V1); `aerial_engine_l6wm` SIGNOFF PASS, 30 passed (V2) |
+| outline and pins | the top's outline and every pin's layer, box and place 1.2's | equal: 366 pins on M4 to M7 (targets, and sign-off's `frozen` in V2) |
+| insertion delay | the top's mean `clk` and `pclk` arrivals at SS and FF within 5 ps of 1.2's | `clk` 362.3 / 244.0 ps (354.5 / 237.5), +7.8 and +6.5 ps: **missed**; `pclk` 91.4 / 56.9 ps (88.1 / 56.4), +3.3 and +0.5 ps |
+| memories | exactly three `fakeram7_256x256`, their clocks free-running | 3 of 3, each reaching `clk` through repeaters alone |
+| tile | release 1.6's DEF and GDS | equal to `runs/release_1.6_layouts.txt` |
+| core clock, tile | 888.8 ps at every corner, both modes | setup +21.2 ps, hold +5.3 ps (V1, 1.6's tile) |
+| core clock, top | 888.8 ps at every corner, both modes | setup +100.1 ps, hold +7.8 ps at FF (V2) (+55.5, +3.9) |
+| core clock, flat | the engine timed flat | setup +14.2 ps, hold +22.2 ps at SS and +6.1 ps at FF, inside a tile (+14.2, +22.2, +4.1) |
+| accumulator loops | each of the 96 loops one add | setup +62.9 ps, hold +121.0 ps at SS and +52.3 ps at FF |
+| scan | every chain shifts | top chains of up to 8,810 flops and 197, tile chains as 1.6's |
+| utilization, SLVT | tile 58% ± 2 points, SLVT at most 32% | tile 57.1%; SLVT tile 6.4%, top 10.1%, engine 6.6% |
+| channels | at most 12 um between tiles | 8.0 um between columns, 12.0 um spine; SRAM pin-side channels 24.19 um |
+| cells | ceiling 24,000 at the top | top 16,569 routed (15,690), engine 311,457 |
+| static IR drop | 2.2% at the top | 1.11% (7.7 mV), worst of VDD and VSS (V2) (2.07%) |
+| power, engine | at most 147.0 mW | 114.0 mW (133.4), goal met (V2) |
+| throughput | at most 256 cycles per source point | 256 |
+
+The engine's power split by part, at TT on the workload (mW):
+
+| part | 1.6 (W1) | 1.7 (V1) |
+|---|---|---|
+| eight tiles, at their own run's figure | 60.78 | 60.78 |
+| SRAMs, the limits' stated power | 40.00 | 36.00 |
+| SRAMs, Liberty (charge on every clock edge) | 24.53 | 9.29 |
+| the top's own cells (clock tree 2.47, registers 4.01, logic and buffers 1.03, leakage 0.42) | 8.08 | 7.93 |
+| engine | 133.39 | 114.00 |
+
+The fall of 19.4 mW is 19.2 mW from the macro count alone: the kit's Liberty
+charges each macro 1.345 pJ on every clock edge whatever its size, and the
+limits state 12 mW for each of three macros where 1.6's stated 40 mW for
+eight. Neither says anything of a real memory, and none of it is a saving of
+the design; the top's own cells changed by 0.15 mW. By unit, the stream
+input's held beat and the window feeder's kept bytes add 0.28 and 0.10 mW.
+The breakdown script counts the mask SRAM's Liberty power under "mask_ring
+wrappers", since its unit rules name 1.6's instances.
+
+The pictures are in `runs/pictures/l6wm/`: the routed top, its SRAM end and
+the global router's congestion on the clock-tree database.
+
+![routed top level, release 1.7](runs/pictures/l6wm/aerial_engine_routed.png)
+
+![congestion of the global route, release 1.7](runs/pictures/l6wm/aerial_engine_congestion.png)
+
+![the routed SRAM end, release 1.7](runs/pictures/l6wm/aerial_engine_sram_end.png)
+
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`), the interface
@@ -471,8 +560,31 @@ release bars (W2). The equivalence checker's sequential proof of the tile
 against 1.2's does not decide; the lock-step comparison stands in for it, as
 the specification allows.
 
-Open: nothing that a check fails, at any release. No pending list holds a
-row for releases 1.3 to 1.6 or the trials.
+For release 1.7 it holds for the memory set: the specification's section
+with both memory maps, the write pairing, the reads of a window load and the
+bounds of a job's timing, the RTL patch and the project's own model of the
+macro, the review rows Q1 to Q5, the transaction comparison with release
+1.6, the memory schedule test and the address-map mutants, the floorplan
+judged at placement, clock tree and global route with its congestion map,
+and both levels' sign-off (the top's in run V2).
+
+Open: nothing that a check fails at releases 1.0 to 1.6, and no pending list
+holds a row for them or the trials. Release 1.7 is not released:
+
+- The top's mean `clk` arrival misses its target: 7.8 ps (SS) and 6.5 ps (FF)
+  later than release 1.2's, against 5 ps, after six trials of roots, levels
+  and trunk buffers (runs C0 to C5), and the targets step and the arrival
+  case of its broken inputs fail on it. What limits it is the tree that the
+  builder makes for this placement, some 13 ps slower than 1.6's at the same
+  root; building `clk`'s upper levels by hand was not tried.
+- The drop was not read on the clock-tree database before routing, as the
+  plan asks: the project has no drop analysis of its own there, and the
+  sign-off command's `ir` check reads the routed top only. The routed top's
+  drop is in the table.
+- There is no single clean `make signoff VARIANT=l6wm` run: V1 failed the
+  top's `frozen` check (mended in 259a929) and four own steps, which were
+  mended in 3b9eb3a and run again on the same layouts; V2 is the top's
+  sign-off alone. The release run on a fresh clone was not done.
 
 Known weaknesses of release 1.0, none of them a failing check:
 
@@ -697,6 +809,24 @@ Known weaknesses of release 1.6, none of them a failing check:
   power charged on every clock edge; neither follows accesses, so the engine's
   figure overstates what a real memory would draw.
 
+Known weaknesses of release 1.7 beside its open items:
+
+- The transaction comparison pairs quiet APB reads by address in bench order,
+  because the bench polls STATUS from two threads and the number of reads
+  differs between the engines; most quiet reads come at the end of a run.
+- At six lanes only column 30 straddles, so the straddle test's threshold can
+  move from 28 to 29 unseen by the bench; the memory schedule test's read
+  count would see a straddle taken away but was not run on that mutant.
+- The memory schedule test bounds the first pass with the stream writing at
+  808 + W cycles, but no run writes at full rate through a whole load (the
+  most was 36 writes), so the 1,608-cycle figure is derived, not measured.
+  Jobs that wait behind another are not bounded.
+- Tile 7's beat 5 now takes samples 32 and 33 where 1.6 took samples 0 and 1
+  for the positions past sample 63, which no lane uses; the comparison shows
+  the results unchanged.
+- The SRAMs' stated 12 mW each is an estimate (Q4), and their Liberty power
+  does not follow accesses.
+
 ## Using it
 
 You need the installed tools of this machine: the ASAP7 platform of
@@ -710,36 +840,38 @@ The test command is:
 
     make ci
 
-It runs, for release 1.6, the design under work, the sign-off command's lock,
-design, bench, coverage and mutant checks at both levels: the tile on release
-1.2's tile bench with its own draw of mutants, the top on 1.2's full-scale
-bench. It synthesizes 1.6's tile, takes it through global placement with a
-check of every stage's findings (unconstrained endpoints, constraints that
-match nothing, illegal macros, unconnected supplies), proves the placed
-netlist equal to the RTL, holds the placed tile to the floorplan and scan
-targets, synthesizes the top, runs the early sign-off checks at both levels,
-the clock-gate test and the lock-step comparison with release 1.2. Releases
-1.0 to 1.5 are frozen: CI holds each one's expanded RTL, bench, cases and
-plusargs to the digests in `runs/release_sources.txt` (`make
-source-digests`), recorded at release 1.6 from trees that rebuild their
-layouts as released, and leaves their benches, mutants and early checks to
-their own `make signoff` and their layouts to `make layouts-1.0` to
-`make layouts-1.5`, which each release run repeats. CI also leaves every
+It runs, for release 1.7, the design under work, the sign-off command's lock,
+design, bench, coverage and mutant checks at both levels: the tile, which is
+release 1.6's, on release 1.2's tile bench with its own draw of mutants, and
+1.7's top on 1.2's full-scale bench. It synthesizes the tile, takes it
+through global placement with a check of every stage's findings
+(unconstrained endpoints, constraints that match nothing, illegal macros,
+unconnected supplies), proves the placed netlist equal to the RTL, holds the
+placed tile to the floorplan and scan targets, synthesizes 1.7's top, runs
+the early sign-off checks at both levels, the clock-gate test, the
+transaction comparison with release 1.6, the memory schedule test and the
+address-map mutants. Releases 1.0 to 1.6 are frozen: CI holds each one's
+expanded RTL, bench, cases and plusargs to the digests in
+`runs/release_sources.txt` (`make source-digests`), release 1.6's top added
+at 1.7, and leaves their benches, mutants and early checks to their own
+`make signoff` and their layouts to `make layouts-1.0` to `make layouts-1.6`. CI also leaves every
 layout beyond global placement, the sign-off command's layout, timing and
 deck checks, flat timing, the targets, the power measurement, the sequential
 proof and the other own checks to `make signoff`.
 
 The steps run in three lanes side by side (`scripts/ci.sh`): the tile's
-sign-off checks with 6 jobs, the top's with 6, and the flow, digest, gate and
-lock-step steps with 3, 15 in all. The jobs go to the sign-off command's
+sign-off checks with 6 jobs, the top's with 6, and the flow, digest, gate,
+comparison, schedule and address-map steps with 3, 15 in all. The jobs go to the sign-off command's
 simulations and to synthesis, layout and equivalence threads. Each step's
 log is `build/ci/STEP.log`, and the run prints each step's verdict and time,
 the lanes' times and the count of passed and failed steps. On a fresh clone
-of commit f7e8362 with an empty `HOME` and build folder, and no other run of
-the project on the 15-core machine, `.ci/run` took 472 s, 7.9 minutes, with
-12 of 12 steps passed: the top's lane 467 s (its mutants most of it), the
-flow's 322 s and the tile's 135 s. The 30 minutes asked for and the 20
-aimed at are both met.
+of commit 3b9eb3a with an empty `HOME` and build folder, `make ci` took
+527 s, 8.8 minutes, with 14 of 14 steps passed: the top's lane 526 s, the
+flow's 428 s and the tile's 176 s. That run was not on a quiet machine: run
+V1's top sign-off ran beside it, so the figure is an upper bound of a sort
+that the 30-minute limit allows, not the quiet-machine measurement asked
+for, which was not made at release 1.7. At release 1.6, on a quiet machine,
+`.ci/run` took 472 s.
 `.ci/run` installs what it needs and calls it.
 
 To rebuild both levels from the committed files and sign them off:
@@ -862,6 +994,16 @@ is
 and `make layouts-1.5` rebuilds 1.5's layouts and compares them with a fresh
 build of commit adba62a (`runs/release_1.5_layouts.txt`, from run O4).
 
+`VARIANT=l6wm` selects release 1.7, release 1.6 with three 256x256 SRAMs. It
+builds copies of `rtl/` and `tb/` with 1.2's and 1.6's patches and then
+`eco/wide_memory/wide_memory_rtl.patch`, simulates the macro with
+`tb/fakeram7_256x256.sv`, and places and routes the top afresh into
+`build/l6wm/` over release 1.6's tile, which a make of `VARIANT=l6lp` builds
+(`flow/wide_memory.mk`). The top is signed off on
+`signoff/aerial_engine_l6wm.toml` and the tile on
+`signoff/lane_tile_l6lp.toml`, and `make layouts-1.6` rebuilds release 1.6's
+layouts and compares them with `runs/release_1.6_layouts.txt`.
+
 Other targets:
 
 | target | what it does |
@@ -885,7 +1027,11 @@ Other targets:
 | `make window-survivor` | a probe: runs every bench run on the window's beat-4 survivor and reports how many catch it and the highest beat that reaches a tile |
 | `make placed-paths` | names the placed tile's tap path into the lanes' multipliers and every field-accumulator loop with its slack |
 | `make placed-pictures` | draws both placed levels into the variant's pictures |
-| `make layouts-1.0` to `make layouts-1.5` | rebuild a release's layouts and compare them with those of its commit |
+| `make layouts-1.0` to `make layouts-1.6` | rebuild a release's layouts and compare them with those of its commit |
+| `make transactions VARIANT=l6wm` | runs all twelve bench runs on release 1.6's and 1.7's engines, each on its own, and compares every output beat and quiet APB read, with each job's first-pass and last-row cycles side by side; `transactions-broken` sees it fail on a mutant and an edited log |
+| `make memory-schedule VARIANT=l6wm` | counts the macro writes and the reads of each window load and checks the first-pass bound on five runs, and sees it fail on six cycle-only mutants |
+| `make address-map-mutants VARIANT=l6wm` | runs the bench on eleven faults of the new address maps, each of which it must catch |
+| `make congestion-picture sram-end-picture VARIANT=l6wm` | draws the global route's congestion on the top's clock-tree stage and the routed SRAM end |
 | `make power-gates VARIANT=l6lp` | runs the bench's workload and core-reset runs with a checker that each of release 1.6's 19 new clock gates a tile opens only in the cycles its registers load, and sees it fail on 11 mutants |
 | `make lockstep VARIANT=l6lp` | runs all twelve bench runs with release 1.2's renamed engine beside release 1.6's, every output port compared at every clock edge, then on a tile whose results leave one cycle late, which must mismatch |
 | `make sequential-equivalence VARIANT=l6lp` | release 1.6's tile against release 1.2's at its ports from reset, registers unpaired; it does not decide (exit 2) |
@@ -909,9 +1055,9 @@ rebuilt when the content of its inputs changes.
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file; `rtl/l6/` and `rtl/l6eco/` hold the derivatives' configuration packages |
-| `eco/` | release 1.2's patches to the RTL and the bench, and its ECO netlist with the script that writes it; in `eco/revision/` release 1.4's patches, the metal trial's RTL patch and the trials' edits; in `eco/output_held/` release 1.5's patches and its metal edits; in `eco/low_power/` release 1.6's RTL patch |
+| `eco/` | release 1.2's patches to the RTL and the bench, and its ECO netlist with the script that writes it; in `eco/revision/` release 1.4's patches, the metal trial's RTL patch and the trials' edits; in `eco/output_held/` release 1.5's patches and its metal edits; in `eco/low_power/` release 1.6's RTL patch; in `eco/wide_memory/` release 1.7's |
 | `designs/` | the design descriptions of the tile and of the derivatives' levels, beside `design.json` of the top |
-| `tb/`, `tests/` | the testbench, its SRAM and clock-gate models, the generated cases of each width and of release 1.2, the four-state test, the lane clock-gate test, the full-scale, revision and output-held mutants, the broken-input tests of the targets and the window-survivor probe; release 1.6's clock-gate test, lock-step comparison and power measurement |
+| `tb/`, `tests/` | the testbench, its SRAM and clock-gate models, the generated cases of each width and of release 1.2, the four-state test, the lane clock-gate test, the full-scale, revision and output-held mutants, the broken-input tests of the targets and the window-survivor probe; release 1.6's clock-gate test, lock-step comparison and power measurement; release 1.7's macro model, transaction comparison, memory schedule test and address-map mutants |
 | `model/` | the reference model and the case generator |
 | `constraints/` | SDC of each level by mode (`func`, `shift`), and the speed grades' at 800 ps in `constraints/1g25/` |
 | `flow/`, `scripts/` | the stage scripts and make rules, and the project's own checks |
