@@ -865,13 +865,10 @@ comparison, schedule and address-map steps with 3, 15 in all. The jobs go to the
 simulations and to synthesis, layout and equivalence threads. Each step's
 log is `build/ci/STEP.log`, and the run prints each step's verdict and time,
 the lanes' times and the count of passed and failed steps. On a fresh clone
-of commit 3b9eb3a with an empty `HOME` and build folder, `make ci` took
-527 s, 8.8 minutes, with 14 of 14 steps passed: the top's lane 526 s, the
-flow's 428 s and the tile's 176 s. That run was not on a quiet machine: run
-V1's top sign-off ran beside it, so the figure is an upper bound of a sort
-that the 30-minute limit allows, not the quiet-machine measurement asked
-for, which was not made at release 1.7. At release 1.6, on a quiet machine,
-`.ci/run` took 472 s.
+of commit 139fa8b with an empty `HOME` and build folder, and no other run of
+the project on the 15-core machine, `.ci/run` took 480 s, 8.0 minutes, with
+14 of 14 steps passed: the top's lane 477 s (its mutants most of it), the
+flow's 345 s and the tile's 151 s. The 30 minutes asked for are met.
 `.ci/run` installs what it needs and calls it.
 
 To rebuild both levels from the committed files and sign them off:
