@@ -160,6 +160,34 @@ if {[info exists env(CLOCK_ROOT_LEVELS)]} {
     }
 }
 
+# Route a clock's upper levels, the nets from its root down a number of levels, at triple width and double spacing,
+# where a build must keep an earlier release's mean arrival and the wires of these long hops add to their delay.
+# Every sink passes one net of each level, so all gain about alike, and the balance that the builder made stays.
+if {[info exists env(CLOCK_TRUNK_LEVELS)]} {
+    create_ndr -name clock_trunk -width *3 -spacing *2
+    foreach {clock levels} $env(CLOCK_TRUNK_LEVELS) {
+        set nets [list [[$block findBTerm $clock] getNet]]
+        for {set level 0} {$level < $levels} {incr level} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {![string match BUF* [[$inst getMaster] getName]]} {
+                        error "clock: [$net getName] of $clock at level $level drives [$inst getName], not a buffer"
+                    }
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+            set nets $next
+            foreach net $nets {
+                assign_ndr -ndr clock_trunk -net [$net getName]
+                puts "clock: level $level net [$net getName] of $clock at triple width and double spacing"
+            }
+        }
+    }
+}
+
 # Time the built tree, the port budgets from the registers' mean arrival
 set ::clock_tree_built 1
 lappend findings {*}[lmap line [load_constraints $constraints/$design/func.sdc] {string cat "constraints: $line"}]

@@ -32,18 +32,24 @@ $(B)/aerial_engine/2_floorplan.odb: $(WIDE_MEMORY_TOP_REFERENCE)/final.def
 # level buffer 20 um west) gave clk +5.7 and +5.0 ps at SS and FF and pclk +17.2 and +10.4 ps, so pclk drops the level
 WIDE_MEMORY_CLOCK_ROOTS = clk BUFx12f_ASAP7_75t_SL pclk BUFx8_ASAP7_75t_SL
 WIDE_MEMORY_CLOCK_LEVELS =
+# With those roots clk came out +7.8 and +6.5 ps: the builder balances the top's registers to the tile's, and 1.6's
+# tile has 13 ps more insertion delay in its view than 1.2's. The three hops of clk's trunk from the port to the tree's
+# centre, about 100 um each with one load, go at triple width (run C8: +4.3 and +3.9 ps); double width on them (C6)
+# and on five levels (C7), and triple width on four (C9) came out later
+WIDE_MEMORY_CLOCK_TRUNK = clk 3
 $(B)/aerial_engine/7_clock_tree.odb: private export CLOCK_ROOT_MASTERS = $(WIDE_MEMORY_CLOCK_ROOTS)
 $(B)/aerial_engine/7_clock_tree.odb: private export CLOCK_ROOT_LEVELS = $(WIDE_MEMORY_CLOCK_LEVELS)
+$(B)/aerial_engine/7_clock_tree.odb: private export CLOCK_TRUNK_LEVELS = $(WIDE_MEMORY_CLOCK_TRUNK)
 $(B)/aerial_engine/7_clock_tree.odb: $(B)/aerial_engine/clock_roots.sha
 $(B)/aerial_engine/clock_roots.sha: FORCE
-	$(call STAMP,/dev/null,$(WIDE_MEMORY_CLOCK_ROOTS) $(WIDE_MEMORY_CLOCK_LEVELS))
+	$(call STAMP,/dev/null,$(WIDE_MEMORY_CLOCK_ROOTS) $(WIDE_MEMORY_CLOCK_LEVELS) trunk $(WIDE_MEMORY_CLOCK_TRUNK))
 
 # The releases' own makes must not see this build's memories, pins or roots
 build/l6lp/%: FORCE
-	@unset SRAMS OUTLINE_DEF CLOCK_ROOT_MASTERS CLOCK_ROOT_LEVELS PIN_EXACT PIN_ORDER PIN_ORDER_DEF SPARE_CELLS && \
+	@unset SRAMS OUTLINE_DEF CLOCK_ROOT_MASTERS CLOCK_ROOT_LEVELS CLOCK_TRUNK_LEVELS PIN_EXACT PIN_ORDER PIN_ORDER_DEF SPARE_CELLS && \
 		$(MAKE) --no-print-directory VARIANT=l6lp $@
 build/l6eco/%: FORCE
-	@unset SRAMS OUTLINE_DEF CLOCK_ROOT_MASTERS CLOCK_ROOT_LEVELS PIN_EXACT PIN_ORDER PIN_ORDER_DEF SPARE_CELLS && \
+	@unset SRAMS OUTLINE_DEF CLOCK_ROOT_MASTERS CLOCK_ROOT_LEVELS CLOCK_TRUNK_LEVELS PIN_EXACT PIN_ORDER PIN_ORDER_DEF SPARE_CELLS && \
 		$(MAKE) --no-print-directory VARIANT=l6eco $@
 
 endif
