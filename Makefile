@@ -96,6 +96,7 @@ include flow/metal_revision.mk
 include flow/stages.mk
 include flow/metal_trial.mk
 include flow/metal_targets.mk
+include flow/cts_drop.mk
 -include flow/scan.mk flow/checks.mk flow/handoff.mk flow/analysis.mk tests/lane_gates/lane_gates.mk tests/window_survivor/window_survivor.mk \
 	tests/full_scale/full_scale.mk tests/revision/revision.mk tests/output_held/output_held.mk tests/lockstep/lockstep.mk \
 	tests/power_gates/power_gates.mk tests/power/power.mk tests/transactions/transactions.mk tests/address_map/address_map.mk \

@@ -38,7 +38,8 @@ if [ "$variant" = l6lp ]; then
 fi
 wide_memory_steps=
 if [ "$variant" = l6wm ]; then
-    wide_memory_steps="power-gates transactions memory-schedule address-map-mutants power-breakdown targets-broken-drop-in"
+    wide_memory_steps="power-gates transactions memory-schedule address-map-mutants power-breakdown targets-broken-drop-in
+        cts-drop cts-drop-broken"
 fi
 
 # Start the run folder with the commit it builds
@@ -130,9 +131,12 @@ if step layout make --no-print-directory route-lane_tile gds-lane_tile views-lan
     fi
     wait $signoff_chain
 
-    # Split release 1.7's sign-off power by unit, once both runs have ended
+    # Split release 1.7's sign-off power by unit, once both runs have ended, and estimate its drop on the clock
+    # tree with the tile's signed-off power, then on a feed that must fail
     if [ -n "$wide_memory_steps" ]; then
         step power-breakdown make --no-print-directory power-breakdown
+        step cts-drop make --no-print-directory cts-drop PNR_THREADS=4
+        step cts-drop-broken make --no-print-directory cts-drop-broken PNR_THREADS=4
     fi
 
     # Time the power windows on sign-off's parasitics and split its power by class and unit, once both runs have

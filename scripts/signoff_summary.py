@@ -258,7 +258,7 @@ def main():
                         "test, comparisons with release 1.2, drop-in targets' broken inputs and power breakdown")
     parser.add_argument("--wide-memory", action="store_true", help="the variant is release 1.6 with 256x256 SRAMs, with its "
                         "gate test, comparison with release 1.6, memory schedule, address-map mutants, broken drop-in "
-                        "inputs and power breakdown")
+                        "inputs, power breakdown and drop estimate on the clock tree")
     args = parser.parse_args()
     summary = Summary(args.run, args.build, args.names, args.package)
 
@@ -303,6 +303,8 @@ def main():
         parse_plain(summary, "address-map-mutants", r"^address-map: (\d+) of \1 mutants caught")
         parse_plain(summary, "targets-broken-drop-in", r"^drop-in-broken: (\d+) of \1 cases caught$")
         parse_plain(summary, "power-breakdown", r"^power-breakdown: totals .* match$")
+        parse_plain(summary, "cts-drop", r"^cts-drop: clock tree VDD ")
+        parse_plain(summary, "cts-drop-broken", r"^cts-drop-broken: the estimate fails ")
     if not commit.exists():
         summary.verdict("run", False, f"{commit} is missing")
 
