@@ -121,19 +121,19 @@ aerial_engine_l6lp,timed_endpoints,15828
 aerial_engine_l6lp,wire_length_um,193253
 aerial_engine_l6wm,bench_cycles_per_source_point,256
 aerial_engine_l6wm,bench_pixels_per_pass,48
-aerial_engine_l6wm,cell_area_um2,2380.33
+aerial_engine_l6wm,cell_area_um2,2342.89
 aerial_engine_l6wm,core_area_um2,142033
 aerial_engine_l6wm,die_area_um2,143766
 aerial_engine_l6wm,excepted_endpoints,344
 aerial_engine_l6wm,exceptions,18
-aerial_engine_l6wm,hold_slack_ns,0.007826
+aerial_engine_l6wm,hold_slack_ns,0.007751
 aerial_engine_l6wm,max_delays_ns,0.8888
 aerial_engine_l6wm,period_ns,0.8888
-aerial_engine_l6wm,power_mw,113.998
-aerial_engine_l6wm,setup_slack_ns,0.100077
+aerial_engine_l6wm,power_mw,113.947
+aerial_engine_l6wm,setup_slack_ns,0.071616
 aerial_engine_l6wm,synth_cells,11037
 aerial_engine_l6wm,timed_endpoints,16316
-aerial_engine_l6wm,wire_length_um,196809
+aerial_engine_l6wm,wire_length_um,197448
 lane_tile,bench_cycles_per_source_point,256
 lane_tile,bench_pixels_per_pass,32
 lane_tile,cell_area_um2,5053.52
