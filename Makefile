@@ -272,7 +272,8 @@ references: $(FROZEN_STARTS) $(DROP_IN_REFERENCES) $(METAL_START_GDS)
 # run). Release 1.0 is commit 4f503c3, built without VARIANT; release 1.1 is commit fa05856, built with VARIANT=l6;
 # release 1.2 is commit 5c55bf8, built with VARIANT=l6eco; release 1.3 is commit c2fbbf2, built with VARIANT=1g25;
 # release 1.4 is commit 5cb3e4e, built with VARIANT=1g25sp; release 1.5 is commit adba62a, built with VARIANT=1g25m1;
-# release 1.6 is commit f7e8362, built with VARIANT=l6lp.
+# release 1.6 is commit f7e8362, built with VARIANT=l6lp; release 1.7 is built with VARIANT=l6wm over release 1.6's
+# tile, its digests from run V3.
 RELEASE_LAYOUTS_1.0 = runs/release_1.0_layouts.txt
 RELEASE_LAYOUTS_1.1 = runs/release_1.1_layouts.txt
 RELEASE_LAYOUTS_1.2 = runs/release_1.2_layouts.txt
@@ -280,6 +281,7 @@ RELEASE_LAYOUTS_1.3 = runs/release_1.3_layouts.txt
 RELEASE_LAYOUTS_1.4 = runs/release_1.4_layouts.txt
 RELEASE_LAYOUTS_1.5 = runs/release_1.5_layouts.txt
 RELEASE_LAYOUTS_1.6 = runs/release_1.6_layouts.txt
+RELEASE_LAYOUTS_1.7 = runs/release_1.7_layouts.txt
 RELEASE_VARIANT_1.0 =
 RELEASE_VARIANT_1.1 = l6
 RELEASE_VARIANT_1.2 = l6eco
@@ -287,10 +289,11 @@ RELEASE_VARIANT_1.3 = 1g25
 RELEASE_VARIANT_1.4 = 1g25sp
 RELEASE_VARIANT_1.5 = 1g25m1
 RELEASE_VARIANT_1.6 = l6lp
+RELEASE_VARIANT_1.7 = l6wm
 LAYOUT_FILES = $(foreach level,$(LAYOUT_DESIGNS),$(1)/$(level)/final.def $(1)/$(level)/final.gds)
 
-.PHONY: layouts-1.0 layouts-1.1 layouts-1.2 layouts-1.3 layouts-1.4 layouts-1.5 layouts-1.6
-layouts-1.0 layouts-1.1 layouts-1.2 layouts-1.3 layouts-1.4 layouts-1.5 layouts-1.6: layouts-%:
+.PHONY: layouts-1.0 layouts-1.1 layouts-1.2 layouts-1.3 layouts-1.4 layouts-1.5 layouts-1.6 layouts-1.7
+layouts-1.0 layouts-1.1 layouts-1.2 layouts-1.3 layouts-1.4 layouts-1.5 layouts-1.6 layouts-1.7: layouts-%:
 ifneq ($(VARIANT),)
 	$(error $@ builds its release's own variant: call it without VARIANT)
 endif
