@@ -479,8 +479,9 @@ Derivative with 256x256 memories (release 1.7)
 
 The plan for release 1.7, release 1.6 with its eight SRAMs as three
 ``fakeram7_256x256``, was reviewed before the patch was written, which gave
-five findings, Q1 to Q5. Runs F1 and C0 to C5 are the top's floorplan and
-clock trials, and run V1 its full sign-off (``make signoff VARIANT=l6wm``).
+five findings, Q1 to Q5. Runs F1 and C0 to C9 are the top's floorplan and
+clock trials, run D1 its drop estimate on the clock tree, and run V3 its full
+sign-off (``make signoff VARIANT=l6wm``).
 
 .. list-table::
    :header-rows: 1
@@ -501,23 +502,23 @@ clock trials, and run V1 its full sign-off (``make signoff VARIANT=l6wm``).
        16th row (808 cycles idle, 808 + W writing) and the last row's latency.
      - ``make VARIANT=l6wm transactions`` (all twelve runs equal, each job's first-pass and last-row cycles beside
        1.6's) and ``transactions-broken`` (a byte-swap mutant and an edited log caught); the bounds in
-       ``make VARIANT=l6wm memory-schedule`` (run V1)
+       ``make VARIANT=l6wm memory-schedule`` (runs V1, V3)
    * - Q2
      - Release 1.6's worst drop lies beside a kernel SRAM's read registers, and each 256x256 has twice or four
        times the read registers beside its pins.
      - high
      - The SRAM end keeps 1.6's width, with 24.19 um pin-side channels, so the read registers keep their density
        and the tiles their places.
-     - the floorplan (run F1) and sign-off's ``ir`` check on the routed top (run V1). The drop was not read on the
-       clock-tree database before routing, since the project has no drop analysis of its own there; open, in the
-       README.
+     - the floorplan (run F1); ``make VARIANT=l6wm cts-drop`` on the clock-tree database (run D1: 1.35% VDD,
+       1.42% VSS, the worst cell at the east edge, 1.30% beside the SRAMs, so the read registers were not gated)
+       and ``cts-drop-broken``; sign-off's ``ir`` check on the routed top (run V3: 1.15%)
    * - Q3
      - A write that also fires on the first beat of a pair, or a feeder that reads both words for every beat
        (1,536 reads), only costs cycles, so the locked bench and a transaction comparison cannot see it.
      - medium
      - An own test counts the macro writes, the reads of each window load and the first-pass bound.
      - ``make VARIANT=l6wm memory-schedule``: one write for every two beats, 800 reads a load, the bound; six
-       mutants caught with the bench passing, among them both named here (run V1)
+       mutants caught with the bench passing, among them both named here (runs V1, V3)
    * - Q4
      - The stated 12 mW for each 256x256 was called cautious, but the 256x64's rate per bit gives 16 mW.
      - medium
@@ -528,5 +529,5 @@ clock trials, and run V1 its full sign-off (``make signoff VARIANT=l6wm``).
      - Holding the arrivals to 1.6's figures would let them drift 6.3 ps from release 1.2's, which the chip keeps.
      - low
      - The top's mean ``clk`` and ``pclk`` arrivals at SS and FF are targets against release 1.2's figures.
-     - the four arrival targets of ``make VARIANT=l6wm targets`` (runs C0 to C5, V1). ``pclk`` meets them; ``clk``
-       misses by 2.8 ps (SS) and 1.5 ps (FF) beyond the 5 ps and stays open.
+     - the four arrival targets of ``make VARIANT=l6wm targets`` and their broken inputs (runs C0 to C9, V3):
+       ``clk`` +4.3 and +3.9 ps with its trunk at triple width (C8), ``pclk`` +3.3 and +0.5 ps

@@ -1,13 +1,13 @@
-Runs F1 and C0 to C5: release 1.7's floorplan and clock trials
-=============================================================
+Runs F1, D1 and C0 to C9: release 1.7's floorplan, drop and clock trials
+=======================================================================
 
 Release 1.7's top holds three ``fakeram7_256x256`` (33.25 by 84 um, 523
 signal pins on M4 along one edge at a pitch of 0.144 um) where release 1.6
 has eight 256x128 and 256x64 SRAMs in four columns. Every run here is
 ``make VARIANT=l6wm route-aerial_engine`` at 8 threads over release 1.6's
 tile, whose DEF and GDS equal ``runs/release_1.6_layouts.txt``, on the tree of
-commit 634f900 or on uncommitted states of ``flow/wide_memory.mk`` and
-``flow/clock_tree.tcl`` named below. The clock figures are those of the
+commit 634f900 (F1, C0 to C5), of commit 4318e0a (C8), or on uncommitted
+states of ``flow/wide_memory.mk`` and ``flow/clock_tree.tcl`` named below. The clock figures are those of the
 routed top's clock report (``scripts/clock_report.tcl``, extracted wires).
 
 Floorplan (F1)
@@ -44,14 +44,37 @@ the east kernel SRAM beside the spine, is at 89% of what detailed routing can
 fill (1.6: 81%, at a tile's corner). The 523 wires of each SRAM leave on M4
 into its channel and climb there, with no gcell in a channel over 89%. The
 congestion map and the SRAM end of the routed top are in
-``runs/pictures/l6wm/``. Detailed routing ended with no violation.
+``runs/pictures/l6wm/``, drawn from C8's layout. Detailed routing ended
+with no violation. On C8's layout the first routes were short by 12,694
+tracks on 4,438 edges, more than C4's, which the wider ``clk`` nets alone do
+not explain; the global router again ended with no overflow, and its
+tightest area, at (59.3, 187.0) um over the east kernel SRAM, is at 86%.
 
-The drop was not read on the clock-tree database: the project has no drop
-analysis of its own before routing, and sign-off's ``ir`` check reads the
-routed top only. The drop figure of release 1.7 is therefore the routed
-top's (run V1), and the read registers were not gated.
+Drop on the clock-tree database (D1)
+------------------------------------
 
-Clock trials (C0 to C5)
+Run D1 is ``make VARIANT=l6wm cts-drop`` on C8's layout (commit 7d7d57d,
+``flow/cts_drop.tcl``). It prices the top's cells with the timer at TT, data
+nets toggling 0.1 times a clock cycle and clocks at their period, each tile
+at its own sign-off power (7.597 mW) and each SRAM at the limits' 12 mW,
+feeds both nets at the committed M9 feed points, and solves the grid of the
+clock-tree database. The same script on the routed top, with the same power
+model, gives the routed column::
+
+    net   clock tree   routed     worst cell                        worst beside an SRAM
+    VDD   1.349%       1.357%     u_output_fifo.entry_data[356]     9.13 mV (1.30%)
+    VSS   1.421%       1.443%     u_output_fifo.entry_data[356]     9.91 mV (1.42%)
+
+Macros draw 96.8 of the 105.7 mW in this model, so the grid's drop follows
+the tiles, and the worst cell lies at the east edge (x = 513 um), not in the
+SRAM channels. The read registers beside the SRAM pins do not set the drop,
+and they were not gated. The estimate reads 0.2 to 0.3 points above
+sign-off's routed figure (1.15%, run V3), whose cell activity comes from the
+workload. With the feed points of one 60 um corner alone
+(``make VARIANT=l6wm cts-drop-broken``) the estimate reads 44.3% and fails on
+its limit, as it must.
+
+Clock trials (C0 to C9)
 -----------------------
 
 The top's mean arrivals must stay within 5 ps of release 1.2's: ``clk``
@@ -73,15 +96,47 @@ C5     C4 with every buffer below the ``clk`` root a     +12.2   +10.0   +3.2   
 =====  ================================================  ======  ======  ======  ======  =============
 
 ``pclk`` needs no level here: with 1.6's level it came out 17 ps late, and
-without it within 3.4 ps at both corners. ``clk`` is the miss. The tree
+without it within 3.4 ps at both corners. ``clk`` was the miss. The tree
 builder's own root (C2) puts it 10.3 ps late at SS, where release 1.6's
-tree with its builder's root came out 2.9 ps early (run K1), so this
-placement's tree is some 13 ps slower. It holds 90 BUFx12f and 40 BUFx8
-where 1.6's holds 112 BUFx6f, and the read registers now lie in channels
-twice as wide. The root's size moves the mean by 2.5 ps at most (C1 to C4),
-and stronger buffers below the root (C5) made it later, not earlier, since
-they load the root more. C4 is kept: it meets ``pclk`` and is closest on
-``clk`` among the trials with ``pclk`` met, 2.8 ps (SS) and 1.5 ps (FF)
-beyond the 5 ps. The target stays open, with C4's figures, and what limits
-it is the tree that the builder makes for this placement; a further attempt
-would build ``clk``'s upper levels by hand, which was not tried.
+tree with its builder's root came out 2.9 ps early (run K1). The root's size
+moves the mean by 2.5 ps at most (C1 to C4), and stronger buffers below the
+root (C5) made it later, not earlier, since they load the root more.
+
+The cause is in the tile's timing view. The builder balances the top's
+registers against the tile's registers, the arrival at each tile's ``clk``
+pin plus the insertion delay that its view gives, and release 1.6's view
+gives about 13 ps more than release 1.2's at SS (midway between its
+``min_clock_tree_path`` and ``max_clock_tree_path``, 188 ps against 175 ps).
+With the tile pins reached at 174 ps (mean of early and late), the
+registers land at 174 + 188 = 362 ps, which is C4's 362.3 ps. The way to an
+earlier mean is therefore a faster path to the tile pins, shared with every
+register, not another balance. Every ``clk`` sink, tile pin or register,
+passes the same three hops from the root at the west edge (x = 1 um) to the
+tree's centre (x = 309 um), each about 100 um of wire with one buffer as
+its load. Their wires were routed at the default width, 19 ohm/um on M5,
+and took about 9.5 ps of each hop's 29 ps.
+
+=====  ================================================  ======  ======  ======  ======  =============
+run    C4's tree with ``clk``'s upper nets wider         clk SS  clk FF  pclk    pclk    setup / hold
+                                                                         SS      FF
+=====  ================================================  ======  ======  ======  ======  =============
+C6     three hops, double width and spacing              +4.8    +4.4    +3.1    +0.5    +67.4 / +8.2
+C7     five levels (six nets), double width              +6.4    +5.4    +3.5    +0.6    +61.5 / +7.6
+C8     three hops, triple width, double spacing          +4.3    +3.9    +3.3    +0.5    +60.0 / +7.6
+C9     four levels (four nets), triple width             +5.2    +4.4    +3.1    +0.4    +71.6 / +7.7
+=====  ================================================  ======  ======  ======  ======  =============
+
+C8 is kept (``CLOCK_TRUNK_LEVELS`` in ``flow/clock_tree.tcl``, set in
+``flow/wide_memory.mk``): the three hops' outputs come 0.7, 1.7 and 3.3 ps
+earlier than in C4, and the tile pins about 3.7 ps earlier, so the whole
+tree moves with them and the registers' mean falls by 3.5 ps at SS and 2.6
+ps at FF. The nets of the fourth and fifth levels branch to two and three
+loads over shorter distances, where width adds more capacitance than it
+takes resistance, and widening them came out later (C7, C9). The tile's
+registers stay balanced with the top's (365.4 ps against 358.8 ps at SS, 6.6
+ps apart as in C4). The margin is small: 0.7 ps at SS and 1.1 ps at FF
+within the 5 ps, on a layout whose clock reports came out the same when it
+was built again at 8 threads. The router met the wider nets with no
+violation, and setup at the top fell from +90.7 to +60.0 ps in the flow, on
+other paths that repair left differently, with hold unchanged.
+

@@ -1,5 +1,5 @@
-Runs V1 and V2: release 1.7's sign-off
-=====================================
+Runs V1 to V3: release 1.7's sign-off
+====================================
 
 Run V1 is ``make signoff VARIANT=l6wm`` with ``--record`` at commit 634f900,
 8 threads, on the layouts of run C4 (``runs/wide_memory_f1.rst``), whose
@@ -62,3 +62,44 @@ Runs R30 to R36 are ``make layouts-1.0`` to ``make layouts-1.6`` at 8
 threads in a checkout of commit 634f900 (with the ``layouts-1.6`` target,
 committed in 3b9eb3a) and an empty build folder, between 15:02 and 15:19:
 each ended ``layout-digest: 4 of 4 equal, 0 differences or gaps``.
+
+Run V3
+------
+
+Run V3 is ``make signoff VARIANT=l6wm`` with ``--record`` at commit 4318e0a,
+8 threads, after the clock trunk of run C8 (``runs/wide_memory_f1.rst``).
+The layout step built the top again from its clock tree and release 1.6's
+tile again from its clock tree (the tree script had changed), both to the
+same files as the trials, in 209 s; the whole run took 45 minutes. Its
+summary::
+
+    layout                  PASS  exit 0 after 209 s; flow's final timing: lane_tile SS setup 14.2 hold 22.2 ps, lane_tile FF setup 178.9 hold 6.1 ps, aerial_engine SS setup 60.0 hold 32.3 ps, aerial_engine FF setup 231.8 hold 7.6 ps
+    feed-points             PASS  exit 0 after 4 s
+    signoff-lane_tile       PASS  SIGNOFF PASS lane_tile_l6lp: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record (6 n/a, 28 pass); setup +21.2 ps, hold +5.3 ps, drop 0.32%, mutants 93.3%, control mutants 95.0%, die 10,820 um2
+    signoff-aerial_engine   PASS  SIGNOFF PASS aerial_engine_l6wm: 30 passed; not applicable: antenna, rebuilt, faults, record (4 n/a, 30 pass); setup +71.6 ps, hold +7.8 ps, drop 1.15%, mutants 100.0%, control mutants 95.0%, die 143,766 um2
+    scan-lane_tile          PASS  exit 0 after 13 s; 4 chains shifted in order, 0 failed
+    scan-aerial_engine      PASS  exit 0 after 11 s; 9 chains shifted in order, 0 failed
+    four-state              PASS  exit 0 after 3 s; passed on rtl and netlist
+    flat-timing             PASS  exit 0 after 25 s; setup at SS +14.2 ps (loops from +62.9 ps), hold at SS +22.2 ps (loops from +121.0 ps), hold at FF +6.1 ps (loops from +52.3 ps)
+    targets                 PASS  exit 0 after 27 s; 23 met, 0 missed
+    lane-gates              PASS  exit 0 after 4 s
+    handoff                 PASS  exit 0 after 27 s
+    full-scale              PASS  exit 0 after 8 s
+    power-gates             PASS  exit 0 after 5 s
+    transactions            PASS  exit 0 after 7 s
+    memory-schedule         PASS  exit 0 after 11 s
+    address-map-mutants     PASS  exit 0 after 6 s
+    targets-broken-drop-in  PASS  exit 0 after 156 s
+    power-breakdown         PASS  exit 0 after 4 s
+
+    summary: 18 passed, 0 failed
+
+Every step passed, with both levels' sign-off and all 23 targets met in one
+run: the top at setup +71.6 ps (SS) and hold +7.8 ps (FF), drop 1.15% (8.05
+mV), 113.95 mW; the targets at ``clk`` +4.3 and +3.9 ps, ``pclk`` +3.3 and
++0.5 ps; the broken drop-in inputs 10 of 10 caught, the ``clk`` case now
+judged. The top's setup at SS fell from V2's +100.1 ps to +71.6 ps on the
+same netlist with another tree and the repairs that followed it, and hold at
+FF is unchanged. The drop estimate on the clock tree (run D1) joined the
+run's own steps at commit 7d7d57d, after V3.
+
