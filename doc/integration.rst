@@ -1471,11 +1471,10 @@ Release 1.7
 Release 1.7 is release 1.6 for a chip whose memory set offers this depth only
 as 256x256 single-port macros: the engine holds three ``fakeram7_256x256``
 (two for the kernel store, one for the mask ring) in place of release 1.6's
-eight SRAMs. It is not released: its mean ``clk`` arrival misses the drop-in
-target (below). The registers, ID and REVISION are release 1.2's, so software
-sees release 1.2. Figures come from runs V1 and V2
-(``make signoff VARIANT=l6wm`` at commit 634f900, and the top's sign-off
-again at commit 986bb8c on the same layout).
+eight SRAMs. The registers, ID and REVISION are release 1.2's, so software
+sees release 1.2. Figures come from run V3 (``make signoff VARIANT=l6wm`` at
+commit 4318e0a), which the release run V5 on a fresh clone of commit 09bfe52
+repeats with the release bars. Release 1.7 is commit 09bfe52.
 
 Memories
 ~~~~~~~~
@@ -1488,8 +1487,8 @@ where 1.6's eight stated 40 mW. That figure is an estimate (twice the
 256x128's 6 mW), between a straight-line fit on word width (10 mW) and the
 256x64's rate per bit (16 mW), so treat it as an assumption when you size
 the chip's grid over the engine's west end, and check it against the memory
-set's own figure. With it the top's static drop is 1.11% (7.7 mV, run V2)
-against 2.07% for release 1.6, and the engine draws 114.0 mW at TT on the
+set's own figure. With it the top's static drop is 1.15% (8.0 mV, run V3)
+against 2.07% for release 1.6, and the engine draws 113.9 mW at TT on the
 workload against 133.4 mW, 19.2 mW of the fall coming from the macro count
 alone, since the kit's Liberty charges each macro the same energy on every
 clock edge whatever its size.
@@ -1504,16 +1503,18 @@ in ps:
 ========================  =======  =======  =======  =======
 sinks                     SS 1.2   SS 1.7   FF 1.2   FF 1.7
 ========================  =======  =======  =======  =======
-top registers on ``clk``  354.5    362.3    237.5    244.0
+top registers on ``clk``  354.5    358.8    237.5    241.4
 registers on ``pclk``     88.1     91.4     56.4     56.9
 ========================  =======  =======  =======  =======
 
-The ``clk`` mean is 7.8 ps (SS) and 6.5 ps (FF) later than 1.2's, beyond the
-5 ps that the chip's balance allows. With 1.2's insertion delays in your
-clock tree, the engine's input ports see their data that much earlier
-against the engine's registers, and its outputs leave that much later, which
-the project did not time against the chip's budgets. Take 362 ps and 244 ps
-as the engine's ``clk`` insertion delay if you balance to the engine alone.
+Each mean is within the 5 ps that the chip's balance allows, so you can keep
+1.2's insertion delays in your clock tree. The ``clk`` margin is small (+4.3
+ps at SS, +3.9 ps at FF): the engine's tile has 13 ps more insertion delay
+than 1.2's, and the top's registers follow it, so its clock trunk from the
+``clk`` port is routed at triple width to win that back (run C8). Treat the
+engine's ``clk`` inputs as seeing their data up to 4.3 ps earlier against
+the engine's registers, and its outputs as leaving up to 4.3 ps later, than
+with release 1.2.
 
 Port timing
 ~~~~~~~~~~~
@@ -1531,7 +1532,7 @@ Timing views
 ~~~~~~~~~~~~
 
 The Liberty views at SS, TT and FF are written at 888.8 ps, each in a
-session of its own, by ``make VARIANT=l6wm handoff`` (run V1), and the
+session of its own, by ``make VARIANT=l6wm handoff`` (run V3), and the
 hand-off check times a path into and out of the engine through them (setup
-+507.5 ps and +650.3 ps, hold +261.2 ps and +206.9 ps). The tile's views are
++504.7 ps and +680.6 ps, hold +241.1 ps and +181.3 ps). The tile's views are
 release 1.6's.

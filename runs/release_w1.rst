@@ -134,3 +134,43 @@ Verdict lines of the sign-off command:
 In the same clone, after W2's layout step had built what they share,
 ``make layouts-1.0`` to ``make layouts-1.5`` (runs R24 to R29) each ended
 "4 of 4 equal, 0 differences or gaps", in 196, 93, 61, 181, 204 and 71 s.
+
+Run W3: the release run again, on a fresh clone
+-----------------------------------------------
+
+A run of the release command on a fresh clone of commit 7fb2c73 (documents
+after f7e8362), on another machine with an empty build folder and ``HOME``,
+ended in W2's verdicts but a summary of 17 passed, 1 failed: its targets
+step was the first to build release 1.2's clock reports, and their layout
+lines in its log were rejected as unparsed. Since commit 634f900 the layout
+step builds every file of another release that a later step reads (``make
+references``).
+
+Run W3 is ``make signoff VARIANT=l6lp SIGNOFF_FLAGS=--release`` on a fresh
+clone of commit 4318e0a with ``build/`` linked to an empty folder and an
+empty ``HOME``, 8 threads, in 53 minutes, beside another run on the same
+machine. Both verdicts and their figures equal W2's, both levels' DEF and GDS
+equal ``runs/release_1.6_layouts.txt`` (4 of 4), and the targets step's log
+holds only its own command and output. Its summary::
+
+    layout                  PASS  exit 0 after 241 s; flow's final timing: lane_tile SS setup 14.2 hold 22.2 ps, lane_tile FF setup 178.9 hold 6.1 ps, aerial_engine SS setup 35.5 hold 36.4 ps, aerial_engine FF setup 199.7 hold 10.1 ps
+    feed-points             PASS  exit 0 after 2 s
+    signoff-lane_tile       PASS  SIGNOFF PASS lane_tile_l6lp: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults (5 n/a, 29 pass); setup +21.2 ps, hold +5.3 ps, drop 0.32%, mutants 93.3%, control mutants 95.0%, die 10,820 um2
+    signoff-aerial_engine   PASS  SIGNOFF PASS aerial_engine_l6lp: 31 passed; not applicable: antenna, rebuilt, faults (3 n/a, 31 pass); setup +55.5 ps, hold +3.9 ps, drop 2.07%, mutants 100.0%, control mutants 95.0%, die 143,766 um2
+    scan-lane_tile          PASS  exit 0 after 14 s; 4 chains shifted in order, 0 failed
+    scan-aerial_engine      PASS  exit 0 after 9 s; 9 chains shifted in order, 0 failed
+    four-state              PASS  exit 0 after 2 s; passed on rtl and netlist
+    flat-timing             PASS  exit 0 after 40 s; setup at SS +14.2 ps (loops from +62.9 ps), hold at SS +22.2 ps (loops from +121.0 ps), hold at FF +4.1 ps (loops from +52.3 ps)
+    targets                 PASS  exit 0 after 20 s; 25 met, 0 missed
+    lane-gates              PASS  exit 0 after 8 s
+    handoff                 PASS  exit 0 after 49 s
+    full-scale              PASS  exit 0 after 14 s
+    power-gates             PASS  exit 0 after 7 s
+    lockstep                PASS  exit 0 after 34 s
+    power-activity          PASS  exit 0 after 517 s
+    power-windows           PASS  exit 0 after 138 s
+    power-breakdown         PASS  exit 0 after 4 s
+    targets-broken-drop-in  PASS  exit 0 after 103 s
+
+    summary: 18 passed, 0 failed
+

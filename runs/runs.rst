@@ -37,12 +37,19 @@ rebuilt by run R23; run L1 is the tile's clock gates, runs K1 to K5 the top's
 clock arrivals, and run W1 its full sign-off with ``--record`` at commit
 a46e896. Release 1.6 is commit f7e8362, signed off by run W2 from a clean
 clone; runs R24 to R29 rebuilt the layouts of 1.0 to 1.5 in the same clone.
-Release 1.7, three 256x256 SRAMs (``make VARIANT=l6wm``), is not released:
-run F1 is its floorplan and runs C0 to C5 the top's clock trials, run V1 its
-full sign-off with ``--record`` at commit 634f900, and run V2 the top's
-sign-off again at commit 986bb8c after V1's ``frozen`` check could not read
-its start. Runs R30 to R36 rebuilt the layouts of 1.0 to 1.6 from the layout
-files of commit 634f900 in a checkout with an empty build folder.
+Release 1.7, three 256x256 SRAMs (``make VARIANT=l6wm``): run F1 is its
+floorplan, runs C0 to C9 the top's clock trials and run D1 its drop estimate
+on the clock tree; run V1 its first full sign-off with ``--record`` at commit
+634f900, and run V2 the top's sign-off again at commit 986bb8c after V1's
+``frozen`` check could not read its start. Runs R30 to R36 rebuilt the
+layouts of 1.0 to 1.6 from the layout files of commit 634f900 in a checkout
+with an empty build folder. Run V3 is the full sign-off with ``--record`` at
+commit 4318e0a, after the clock trunk of C8. Release 1.7 is commit 09bfe52,
+signed off by run V5 from a clean clone (V4, at 7d7d57d, failed the
+``record`` check); runs R37 to R44 rebuilt the layouts of 1.0 to 1.7 in the
+same clone. Run W3 is release 1.6's release run again on a fresh clone of
+commit 4318e0a, which shows its summary independent of which step builds
+another release's files.
 
 RTL freeze: the RTL is frozen at commit 5897797, after the changes that the
 runs called for: the magnitude unit's squares registered in two halves
@@ -915,6 +922,72 @@ a reason from a report, a review or a failing test.
      - 634f900
      - both levels of 1.0 to 1.6
      - ``make layouts-1.0`` to ``make layouts-1.6``, each 4 of 4 equal
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``wide_memory_v1.rst``
+   * - C6 to C9, D1
+     - 4318e0a
+     - ``aerial_engine_l6wm``
+     - the ``clk`` trunk at double and triple width, routed, clock reports; drop estimate on the clock tree
+     - +71.6 to +60.0 (flow)
+     - 0.0
+     - +8.2 to +7.6 (flow, FF)
+     - 0
+     - 0
+     - \-
+     - ``wide_memory_f1.rst``
+   * - V3
+     - 4318e0a
+     - ``lane_tile_l6lp``, ``aerial_engine_l6wm``
+     - full sign-off with ``--record``, 18 of 18 steps
+     - +21.2 tile, +71.6 top
+     - 0.0
+     - +5.3 tile, +7.8 top
+     - 0
+     - 0
+     - 2342.9 top
+     - ``wide_memory_v1.rst``
+   * - W3
+     - 4318e0a
+     - ``lane_tile_l6lp``, ``aerial_engine_l6lp``
+     - release 1.6's release run on a fresh clone, ``--release``, 18 of 18 steps
+     - +21.2 tile, +55.5 top
+     - 0.0
+     - +5.3 tile, +3.9 top
+     - 0
+     - 0
+     - \-
+     - ``release_w1.rst``
+   * - V4
+     - 7d7d57d
+     - ``lane_tile_l6lp``, ``aerial_engine_l6wm``
+     - release run on a fresh clone, ``--release``; the top failed ``record``
+     - +21.2 tile, +71.6 top
+     - 0.0
+     - +5.3 tile, +7.8 top
+     - 0
+     - 0
+     - \-
+     - ``wide_memory_v1.rst``
+   * - V5
+     - 09bfe52
+     - ``lane_tile_l6lp``, ``aerial_engine_l6wm``
+     - release run on a clean clone, ``--release``, 20 of 20 steps
+     - +21.2 tile, +71.6 top
+     - 0.0
+     - +5.3 tile, +7.8 top
+     - 0
+     - 0
+     - 2342.9 top
+     - ``wide_memory_v1.rst``
+   * - R37 to R44
+     - 09bfe52
+     - both levels of 1.0 to 1.7
+     - ``make layouts-1.0`` to ``make layouts-1.7`` in V5's clone, each 4 of 4 equal
      - \-
      - \-
      - \-

@@ -1,5 +1,5 @@
-Runs V1 to V3: release 1.7's sign-off
-====================================
+Runs V1 to V5: release 1.7's sign-off and release
+=================================================
 
 Run V1 is ``make signoff VARIANT=l6wm`` with ``--record`` at commit 634f900,
 8 threads, on the layouts of run C4 (``runs/wide_memory_f1.rst``), whose
@@ -102,4 +102,50 @@ judged. The top's setup at SS fell from V2's +100.1 ps to +71.6 ps on the
 same netlist with another tree and the repairs that followed it, and hold at
 FF is unchanged. The drop estimate on the clock tree (run D1) joined the
 run's own steps at commit 7d7d57d, after V3.
+
+Runs V4 and V5: the release
+---------------------------
+
+Run V4 is ``make signoff VARIANT=l6wm SIGNOFF_FLAGS=--release`` on a fresh
+clone of commit 7d7d57d, with ``build/`` linked to an empty folder and an
+empty ``HOME``, 8 threads. It built V3's layouts again to the same DEF and
+GDS, and every step passed but the top's sign-off, which failed its
+``record`` check: V3's figures had been written to ``runs/signoff.csv`` in
+the working tree but not committed, so the clone held V2's, and V3's setup
+(+71.6 ps) lay beyond 2% of V2's (+100.1 ps). Commit 78539e3 commits V3's
+rows.
+
+Run V5 is the same command on a fresh clone of commit 09bfe52, again with an
+empty build folder and ``HOME``, in 50 minutes. Its summary::
+
+    layout                  PASS  exit 0 after 219 s; flow's final timing: lane_tile SS setup 14.2 hold 22.2 ps, lane_tile FF setup 178.9 hold 6.1 ps, aerial_engine SS setup 60.0 hold 32.3 ps, aerial_engine FF setup 231.8 hold 7.6 ps
+    feed-points             PASS  exit 0 after 4 s
+    signoff-lane_tile       PASS  SIGNOFF PASS lane_tile_l6lp: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults (5 n/a, 29 pass); setup +21.2 ps, hold +5.3 ps, drop 0.32%, mutants 93.3%, control mutants 95.0%, die 10,820 um2
+    signoff-aerial_engine   PASS  SIGNOFF PASS aerial_engine_l6wm: 31 passed; not applicable: antenna, rebuilt, faults (3 n/a, 31 pass); setup +71.6 ps, hold +7.8 ps, drop 1.15%, mutants 100.0%, control mutants 95.0%, die 143,766 um2
+    scan-lane_tile          PASS  exit 0 after 10 s; 4 chains shifted in order, 0 failed
+    scan-aerial_engine      PASS  exit 0 after 9 s; 9 chains shifted in order, 0 failed
+    four-state              PASS  exit 0 after 3 s; passed on rtl and netlist
+    flat-timing             PASS  exit 0 after 24 s; setup at SS +14.2 ps (loops from +62.9 ps), hold at SS +22.2 ps (loops from +121.0 ps), hold at FF +6.1 ps (loops from +52.3 ps)
+    targets                 PASS  exit 0 after 24 s; 23 met, 0 missed
+    lane-gates              PASS  exit 0 after 5 s
+    handoff                 PASS  exit 0 after 26 s
+    full-scale              PASS  exit 0 after 8 s
+    power-gates             PASS  exit 0 after 5 s
+    transactions            PASS  exit 0 after 6 s
+    memory-schedule         PASS  exit 0 after 9 s
+    address-map-mutants     PASS  exit 0 after 5 s
+    targets-broken-drop-in  PASS  exit 0 after 157 s
+    power-breakdown         PASS  exit 0 after 4 s
+    cts-drop                PASS  exit 0 after 5 s
+    cts-drop-broken         PASS  exit 0 after 3 s
+
+    summary: 20 passed, 0 failed
+
+Both levels pass with the release bars, and the layouts equal V3's
+(``runs/release_1.7_layouts.txt``, 4 of 4). Release 1.7 is commit 09bfe52.
+
+Runs R37 to R44 are ``make layouts-1.0`` to ``make layouts-1.7`` in V5's
+clone after V5, between 19:43 and 19:56: each ended ``layout-digest: 4 of 4
+equal, 0 differences or gaps``, in 164, 79, 53, 153, 145, 59, 73 and 18 s
+(1.6's and 1.7's files were already built by V5).
 

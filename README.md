@@ -8,8 +8,7 @@ intensities for every 16 mask rows on a 128-bit AXI4-Stream output, with APB
 registers for control and status. It is built on ASAP7 at 1.125 GHz, and at
 1.25 GHz as a speed grade, as eight hardened lane tiles (`lane_tile`) under a
 top (`aerial_engine`) with its own logic and eight SRAMs, or three wider ones
-in release 1.7. Seven releases and a derivative in work are built from the
-same RTL:
+in release 1.7. Eight releases are built from the same RTL:
 
 - **Release 1.0, commit 4f503c3**: four lanes a tile (`LANES = 4`, the width
   that the sizing rule chose in run T1), 32 pixels a pass, 272,783 cells
@@ -101,33 +100,42 @@ same RTL:
   log were rejected as unparsed. Since commit 634f900 the layout step of
   `make signoff` builds every file of another release that a later step
   reads (`make references`), so a step's log holds only its own output. The
-  fix was shown on this machine's build, with those reports deleted and made
-  again (the targets log then held only its own lines, and the summary of
-  that run's folder gave 18 passed, 0 failed); it was not shown on a fresh
-  clone, whose whole run takes over an hour.
-- **Release 1.7, not released**: release 1.6 with its eight SRAMs as three
+  fix was shown on a fresh clone of commit 4318e0a with an empty build
+  folder and `HOME` (run W3): the same command took 53 minutes, both
+  verdicts equal W2's (29 and 31 checks passed, the same figures), flat
+  timing +14.2 ps, both levels' DEF and GDS equal
+  `runs/release_1.6_layouts.txt` (4 of 4), the targets log held only its own
+  output, and the summary read 18 passed, 0 failed.
+- **Release 1.7, commit 09bfe52**: release 1.6 with its eight SRAMs as three
   `fakeram7_256x256`, for a chip whose memory set offers this depth only as
   256x256 single-port macros (`make VARIANT=l6wm`). The tile is 1.6's, the
-  top keeps 1.2's outline and pins, and the results equal 1.6's on every
-  transaction. Both levels pass the sign-off command (the top in run V2), but
-  the top's mean `clk` arrival is 7.8 ps (SS) and 6.5 ps (FF) later than
-  1.2's where the target allows 5 ps, after six clock trials, so the release
-  is held; see its section below.
+  top keeps 1.2's outline, pins and mean clock arrivals (the `clk` trunk
+  routed at triple width to stay within 5 ps), and the results equal 1.6's
+  on every transaction. The engine draws 113.9 mW against 133.4 mW, almost
+  all of the fall from the macro count alone.
+  `make signoff VARIANT=l6wm SIGNOFF_FLAGS=--release` on a fresh clone of
+  that commit with an empty build folder and `HOME` (run V5) ended in
+  `SIGNOFF PASS` with the release bars for `lane_tile_l6lp` (29 checks
+  passed) and `aerial_engine_l6wm` (31 checks passed), every target met and
+  its summary 20 passed, 0 failed. In the same clone `make layouts-1.0` to
+  `make layouts-1.7` (runs R37 to R44) found every release's DEF and GDS
+  equal to those that its commit builds.
 
-At every release the top's `levels` check read the tile's run, nothing is on a
-pending list, and every check of the project's own passed on the same layouts,
-where `make handoff` also wrote the hand-off views. Between the releases the
-make files, scripts and checks changed for the derivatives, and runs R5, R8,
-R9, R11 to R13, R14 to R17, R18 to R22 and R24 to R29 show that the earlier
-releases' layouts stay those of their commits. Release 1.5's layouts are made
-on release 1.4's, rebuilt from the committed files with their DEF and GDS
-equal to H2's digests. Commits after release 1.6 are release 1.7's work;
-the layouts of releases 1.0 to 1.6 built from the layout files of commit
-634f900 (runs R30 to R36, `make layouts-1.0` to `make layouts-1.6`, the last
-target as committed in 3b9eb3a, in a checkout with an empty build folder)
-equal those that their commits build, 4 of 4 files each. The integration notes are in
-[doc/integration.rst](doc/integration.rst), with a section for each later
-release.
+At every release the top's `levels` check read the tile's run, nothing is on
+a pending list, and every check of the project's own passed on the same
+layouts, where `make handoff` also wrote the hand-off views. Between the
+releases the make files, scripts and checks changed for the derivatives, and
+runs R5, R8, R9, R11 to R13, R14 to R17, R18 to R22 and R24 to R29 show that
+the earlier releases' layouts stay those of their commits. Release 1.5's
+layouts are made on release 1.4's, rebuilt from the committed files with
+their DEF and GDS equal to H2's digests. Commits after release 1.6 are
+release 1.7's work; the layouts of releases 1.0 to 1.6 built from the layout
+files of commit 634f900 (runs R30 to R36, `make layouts-1.0` to `make
+layouts-1.6`, the last target as committed in 3b9eb3a, in a checkout with an
+empty build folder) equal those that their commits build, 4 of 4 files each,
+and so do those of 1.0 to 1.7 in release 1.7's clone (runs R37 to R44). The
+integration notes are in [doc/integration.rst](doc/integration.rst), with a
+section for each later release.
 
 ![routed top level, release 1.0](runs/pictures/aerial_engine_routed.png)
 
@@ -450,57 +458,57 @@ The pictures of both routed levels are in `runs/pictures/l6lp/`:
 
 ![routed tile, release 1.6](runs/pictures/l6lp/lane_tile_routed.png)
 
-### Release 1.7, 256x256 memories (LANES = 6, 888.8 ps, not released)
+### Release 1.7, 256x256 memories (LANES = 6, 888.8 ps)
 
 Release 1.7 is release 1.6 with its eight SRAMs as three `fakeram7_256x256`,
 two for the kernel store and one for the mask ring, over release 1.6's tile
-in release 1.2's top outline (`make VARIANT=l6wm`). Run V1 is
-`make signoff VARIANT=l6wm` with `--record` at commit 634f900. Its top
-sign-off failed one check, `frozen`, which could not read release 1.2's
-routed top without the views of 1.2's SRAMs; commit 259a929 lists them, and
-run V2 is the top's sign-off alone with `--record` on the same layout at
-commit 986bb8c, whose own steps were run again then (`build/l6wm/own_v2`).
-The floorplan and clock trials F1 and C0 to C5 are in
-[runs/wide_memory_f1.rst](runs/wide_memory_f1.rst). Release 1.6's figures
-(W1) are in brackets.
+in release 1.2's top outline (`make VARIANT=l6wm`). Every figure below comes
+from run V3 (`make signoff VARIANT=l6wm` with `--record` at commit 4318e0a),
+and the release run V5 on a fresh clone of commit 09bfe52 repeats them with
+the release bars on the same layouts (their digests equal). Runs V1 to V5 are
+recorded in [runs/wide_memory_v1.rst](runs/wide_memory_v1.rst). The
+floorplan, the drop estimate on the clock tree and the clock trials F1, D1
+and C0 to C9 are in [runs/wide_memory_f1.rst](runs/wide_memory_f1.rst).
+Release 1.6's figures (W1) are in brackets.
 
 | target | specification | measured |
 |---|---|---|
 | function | release 1.6's on every transaction, each engine on its own bench | `make VARIANT=l6wm transactions`: every output beat's data and TLAST and every quiet APB read equal on all twelve runs; a byte-swap mutant and an edited log caught (`transactions-broken`). Workload: first passes 1 cycle earlier than 1.6's; elsewhere up to 225 cycles later |
 | memory schedule | one write for two beats, 800 reads a window load, first pass within 808 cycles of the 16th row (808 + W with W stream writes) | `make VARIANT=l6wm memory-schedule` on five runs: met, worst 844 cycles with 36 writes; six mutants caught with the bench passing, among them a write on the first beat of a pair and a feeder reading both words (1,536 reads) |
 | address maps | mutants caught by the locked bench | `make VARIANT=l6wm address-map-mutants`: 11 of 11 caught |
-| sign-off | SIGNOFF PASS at both levels | `lane_tile_l6lp` SIGNOFF PASS, 28 passed (V1); `aerial_engine_l6wm` SIGNOFF PASS, 30 passed (V2) |
-| outline and pins | the top's outline and every pin's layer, box and place 1.2's | equal: 366 pins on M4 to M7 (targets, and sign-off's `frozen` in V2) |
-| insertion delay | the top's mean `clk` and `pclk` arrivals at SS and FF within 5 ps of 1.2's | `clk` 362.3 / 244.0 ps (354.5 / 237.5), +7.8 and +6.5 ps: **missed**; `pclk` 91.4 / 56.9 ps (88.1 / 56.4), +3.3 and +0.5 ps |
+| sign-off | SIGNOFF PASS at both levels | `lane_tile_l6lp` SIGNOFF PASS, 28 passed (V3), 29 with the release bars (V5); `aerial_engine_l6wm` SIGNOFF PASS, 30 passed (V3), 31 with the release bars (V5) |
+| outline and pins | the top's outline and every pin's layer, box and place 1.2's | equal: 366 pins on M4 to M7 (targets, and sign-off's `frozen`) |
+| insertion delay | the top's mean `clk` and `pclk` arrivals at SS and FF within 5 ps of 1.2's | `clk` 358.8 / 241.4 ps (354.5 / 237.5), +4.3 and +3.9 ps; `pclk` 91.4 / 56.9 ps (88.1 / 56.4), +3.3 and +0.5 ps; met, `clk` with its trunk at triple width (run C8) |
 | memories | exactly three `fakeram7_256x256`, their clocks free-running | 3 of 3, each reaching `clk` through repeaters alone |
 | tile | release 1.6's DEF and GDS | equal to `runs/release_1.6_layouts.txt` |
-| core clock, tile | 888.8 ps at every corner, both modes | setup +21.2 ps, hold +5.3 ps (V1, 1.6's tile) |
-| core clock, top | 888.8 ps at every corner, both modes | setup +100.1 ps, hold +7.8 ps at FF (V2) (+55.5, +3.9) |
+| broken inputs | each drop-in target fails once on a bad input | `make VARIANT=l6wm targets-broken-drop-in`: 10 of 10 cases caught |
+| core clock, tile | 888.8 ps at every corner, both modes | setup +21.2 ps, hold +5.3 ps (1.6's tile) |
+| core clock, top | 888.8 ps at every corner, both modes | setup +71.6 ps, hold +7.8 ps at FF (+55.5, +3.9) |
 | core clock, flat | the engine timed flat | setup +14.2 ps, hold +22.2 ps at SS and +6.1 ps at FF, inside a tile (+14.2, +22.2, +4.1) |
 | accumulator loops | each of the 96 loops one add | setup +62.9 ps, hold +121.0 ps at SS and +52.3 ps at FF |
 | scan | every chain shifts | top chains of up to 8,810 flops and 197, tile chains as 1.6's |
-| utilization, SLVT | tile 58% ± 2 points, SLVT at most 32% | tile 57.1%; SLVT tile 6.4%, top 10.1%, engine 6.6% |
+| utilization, SLVT | tile 58% ± 2 points, SLVT at most 32% | tile 57.1%; SLVT tile 6.4%, top 10.9%, engine 6.7% |
 | channels | at most 12 um between tiles | 8.0 um between columns, 12.0 um spine; SRAM pin-side channels 24.19 um |
-| cells | ceiling 24,000 at the top | top 16,569 routed (15,690), engine 311,457 |
-| static IR drop | 2.2% at the top | 1.11% (7.7 mV), worst of VDD and VSS (V2) (2.07%) |
-| power, engine | at most 147.0 mW | 114.0 mW (133.4), goal met (V2) |
+| cells | ceiling 24,000 at the top | top 16,635 routed (15,690), engine 311,523 |
+| static IR drop | 2.2% at the top | 1.15% (8.0 mV), worst of VDD and VSS (2.07%); estimate on the clock-tree database 1.35% (VDD) and 1.42% (VSS) (`make VARIANT=l6wm cts-drop`, run D1) |
+| power, engine | at most 147.0 mW | 113.9 mW (133.4), goal met |
 | throughput | at most 256 cycles per source point | 256 |
 
 The engine's power split by part, at TT on the workload (mW):
 
-| part | 1.6 (W1) | 1.7 (V1) |
+| part | 1.6 (W1) | 1.7 (V3) |
 |---|---|---|
 | eight tiles, at their own run's figure | 60.78 | 60.78 |
 | SRAMs, the limits' stated power | 40.00 | 36.00 |
 | SRAMs, Liberty (charge on every clock edge) | 24.53 | 9.29 |
-| the top's own cells (clock tree 2.47, registers 4.01, logic and buffers 1.03, leakage 0.42) | 8.08 | 7.93 |
-| engine | 133.39 | 114.00 |
+| the top's own cells (clock tree 2.46, registers 4.01, logic and buffers 0.99, leakage 0.42) | 8.08 | 7.88 |
+| engine | 133.39 | 113.95 |
 
 The fall of 19.4 mW is 19.2 mW from the macro count alone: the kit's Liberty
 charges each macro 1.345 pJ on every clock edge whatever its size, and the
 limits state 12 mW for each of three macros where 1.6's stated 40 mW for
 eight. Neither says anything of a real memory, and none of it is a saving of
-the design; the top's own cells changed by 0.15 mW. By unit, the stream
+the design; the top's own cells changed by 0.20 mW. By unit, the stream
 input's held beat and the window feeder's kept bytes add 0.28 and 0.10 mW.
 The breakdown script counts the mask SRAM's Liberty power under "mask_ring
 wrappers", since its unit rules name 1.6's instances.
@@ -566,25 +574,15 @@ bounds of a job's timing, the RTL patch and the project's own model of the
 macro, the review rows Q1 to Q5, the transaction comparison with release
 1.6, the memory schedule test and the address-map mutants, the floorplan
 judged at placement, clock tree and global route with its congestion map,
-and both levels' sign-off (the top's in run V2).
+the drop estimate on the clock-tree database, the clock trunk that brings
+the mean `clk` arrival within 5 ps of release 1.2's, and the drop-in targets
+with their broken inputs, in one `make signoff VARIANT=l6wm` run (V3) and
+again with the release bars on a fresh clone (V5). The first release run
+(V4, commit 7d7d57d) failed the top's `record` check because V3's figures
+were not yet committed; it is recorded beside V5.
 
-Open: nothing that a check fails at releases 1.0 to 1.6, and no pending list
-holds a row for them or the trials. Release 1.7 is not released:
-
-- The top's mean `clk` arrival misses its target: 7.8 ps (SS) and 6.5 ps (FF)
-  later than release 1.2's, against 5 ps, after six trials of roots, levels
-  and trunk buffers (runs C0 to C5), and the targets step and the arrival
-  case of its broken inputs fail on it. What limits it is the tree that the
-  builder makes for this placement, some 13 ps slower than 1.6's at the same
-  root; building `clk`'s upper levels by hand was not tried.
-- The drop was not read on the clock-tree database before routing, as the
-  plan asks: the project has no drop analysis of its own there, and the
-  sign-off command's `ir` check reads the routed top only. The routed top's
-  drop is in the table.
-- There is no single clean `make signoff VARIANT=l6wm` run: V1 failed the
-  top's `frozen` check (mended in 259a929) and four own steps, which were
-  mended in 3b9eb3a and run again on the same layouts; V2 is the top's
-  sign-off alone. The release run on a fresh clone was not done.
+Open: nothing that a check fails at releases 1.0 to 1.7, and no pending list
+holds a row for them or the trials.
 
 Known weaknesses of release 1.0, none of them a failing check:
 
@@ -809,7 +807,20 @@ Known weaknesses of release 1.6, none of them a failing check:
   power charged on every clock edge; neither follows accesses, so the engine's
   figure overstates what a real memory would draw.
 
-Known weaknesses of release 1.7 beside its open items:
+Known weaknesses of release 1.7, none of them a failing check:
+
+- The mean `clk` arrival is within its target by 0.7 ps at SS and 1.1 ps at
+  FF. The top's registers follow the tile's, whose view holds 13 ps more
+  insertion delay than release 1.2's, and only the wider trunk wins that
+  back, so a change to the tree, its repairs or the tile's view can move the
+  mean past 5 ps. The trunk's width was chosen from four trials (C6 to C9).
+- The drop estimate on the clock tree takes one switching activity for every
+  data net (0.1 a cycle) and the tiles' signed-off power as a whole, and
+  reads 0.2 to 0.3 points above sign-off's routed figure; it was not
+  calibrated instance by instance.
+- With the wider trunk the global router's first routes were short by 12,694
+  tracks against C4's 1,558, which the three nets alone do not explain; the
+  router ended with no overflow and detailed routing with no violation.
 
 - The transaction comparison pairs quiet APB reads by address in bench order,
   because the bench polls STATUS from two threads and the number of reads
@@ -840,7 +851,7 @@ The test command is:
 
     make ci
 
-It runs, for release 1.7, the design under work, the sign-off command's lock,
+It runs, for release 1.7, the latest release, the sign-off command's lock,
 design, bench, coverage and mutant checks at both levels: the tile, which is
 release 1.6's, on release 1.2's tile bench with its own draw of mutants, and
 1.7's top on 1.2's full-scale bench. It synthesizes the tile, takes it
@@ -1000,6 +1011,10 @@ builds copies of `rtl/` and `tb/` with 1.2's and 1.6's patches and then
 `signoff/aerial_engine_l6wm.toml` and the tile on
 `signoff/lane_tile_l6lp.toml`, and `make layouts-1.6` rebuilds release 1.6's
 layouts and compares them with `runs/release_1.6_layouts.txt`.
+`make layouts-1.7` rebuilds release 1.7's layouts and compares them with
+`runs/release_1.7_layouts.txt`. The top's clock trunk, its three upper hops
+from the `clk` port, is routed at triple width and double spacing
+(`CLOCK_TRUNK_LEVELS` in `flow/wide_memory.mk`).
 
 Other targets:
 
@@ -1024,10 +1039,12 @@ Other targets:
 | `make window-survivor` | a probe: runs every bench run on the window's beat-4 survivor and reports how many catch it and the highest beat that reaches a tile |
 | `make placed-paths` | names the placed tile's tap path into the lanes' multipliers and every field-accumulator loop with its slack |
 | `make placed-pictures` | draws both placed levels into the variant's pictures |
-| `make layouts-1.0` to `make layouts-1.6` | rebuild a release's layouts and compare them with those of its commit |
+| `make layouts-1.0` to `make layouts-1.7` | rebuild a release's layouts and compare them with those of its commit |
 | `make transactions VARIANT=l6wm` | runs all twelve bench runs on release 1.6's and 1.7's engines, each on its own, and compares every output beat and quiet APB read, with each job's first-pass and last-row cycles side by side; `transactions-broken` sees it fail on a mutant and an edited log |
 | `make memory-schedule VARIANT=l6wm` | counts the macro writes and the reads of each window load and checks the first-pass bound on five runs, and sees it fail on six cycle-only mutants |
 | `make address-map-mutants VARIANT=l6wm` | runs the bench on eleven faults of the new address maps, each of which it must catch |
+| `make cts-drop VARIANT=l6wm` | estimates the top's static drop on its clock-tree database and on the routed top, with the timer's cell power, the tiles at their sign-off power and the SRAMs at the limits' figure; `cts-drop-broken` sees it fail with the supply fed in one corner |
+| `make targets-broken-drop-in VARIANT=l6wm` | runs release 1.7's drop-in targets on ten broken inputs, each of which must fail |
 | `make congestion-picture sram-end-picture VARIANT=l6wm` | draws the global route's congestion on the top's clock-tree stage and the routed SRAM end |
 | `make power-gates VARIANT=l6lp` | runs the bench's workload and core-reset runs with a checker that each of release 1.6's 19 new clock gates a tile opens only in the cycles its registers load, and sees it fail on 11 mutants |
 | `make lockstep VARIANT=l6lp` | runs all twelve bench runs with release 1.2's renamed engine beside release 1.6's, every output port compared at every clock edge, then on a tile whose results leave one cycle late, which must mismatch |
