@@ -876,10 +876,11 @@ comparison, schedule and address-map steps with 3, 15 in all. The jobs go to the
 simulations and to synthesis, layout and equivalence threads. Each step's
 log is `build/ci/STEP.log`, and the run prints each step's verdict and time,
 the lanes' times and the count of passed and failed steps. On a fresh clone
-of commit 139fa8b with an empty `HOME` and build folder, and no other run of
-the project on the 15-core machine, `.ci/run` took 480 s, 8.0 minutes, with
-14 of 14 steps passed: the top's lane 477 s (its mutants most of it), the
-flow's 345 s and the tile's 151 s. The 30 minutes asked for are met.
+of commit 1da5f53 with an empty `HOME` and build folder, and no other run of
+the project on the 15-core machine, `.ci/run` took 408 s, 6.8 minutes, with
+14 of 14 steps passed: the top's lane 406 s (its mutants most of it), the
+flow's 223 s and the tile's 98 s (at commit 139fa8b it took 480 s). The 30
+minutes asked for are met.
 `.ci/run` installs what it needs and calls it.
 
 To rebuild both levels from the committed files and sign them off:
