@@ -38,6 +38,8 @@ module aerial_engine_tb;
   localparam int RING_CHECK_ROWS = 2;
   localparam int LONG_STALL = 8600;
   localparam int QUIET_CYCLES = 600;
+  localparam int RESULT_LEAD = 15;
+  localparam int PULSE_CYCLES = 32000;
 
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -894,6 +896,7 @@ module aerial_engine_tb;
     join
     finish_case();
     fill_ring();
+    pulse_in_results();
   endtask
 
   task automatic fill_ring();
@@ -972,6 +975,78 @@ module aerial_engine_tb;
     expect_read(ADDR_ERROR, '1, 32'd0, "ERROR after cutting the long job");
     expect_read(ADDR_ROWS_DONE, '1, 32'd0, "ROWS_DONE after cutting the long job");
     note("long job cut by a core reset, engine idle");
+  endtask
+
+  // Time the first output beat of a lone job from its last input beat
+  task automatic lone_job(output longint lead);
+    longint last_beat;
+    load_case("reset_after");
+    if (failed) begin
+      return;
+    end
+    out_index = 0;
+    rows_out = 0;
+    row_beat = 0;
+    drive_stream(0, stream_count - 1, 0);
+    last_beat = cycle;
+    idle_stream();
+    wait (out_index >= 1);
+    lead = cycle - last_beat;
+  endtask
+
+  task automatic pulse_in_results();
+    longint lead;
+    longint second_lead;
+    longint pulse_at;
+
+    // Run a lone job to learn when its results leave the tiles
+    watchdog_limit = cycle + PULSE_CYCLES;
+    lone_job(lead);
+    finish_case();
+    if (failed) begin
+      return;
+    end
+    note($sformatf("lone job's first output beat %0d cycles after its last input beat", lead));
+
+    // Send it again, and hold rst_n low for one cycle while the first tile sends its result bytes
+    load_case("reset_after");
+    out_index = 0;
+    rows_out = 0;
+    row_beat = 0;
+    drive_stream(0, stream_count - 1, 0);
+    pulse_at = cycle + lead - RESULT_LEAD;
+    idle_stream();
+    while (cycle < pulse_at) begin
+      @(posedge clk);
+    end
+
+    // Refuse every output beat from here, since the reset cuts the row before its first beat
+    expect_count = 0;
+    #(clock_half * 0.6);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(clock_half * 0.6);
+    rst_n = 1'b1;
+    note($sformatf("rst_n low for one cycle, %0d cycles before the row's first beat", RESULT_LEAD));
+
+    // Check that the core is idle with no kernel set and its counts cleared
+    repeat (QUIET_CYCLES) @(posedge clk);
+    expect_read(ADDR_STATUS, '1, CORE_READY, "STATUS after a one-cycle core reset");
+    expect_read(ADDR_ROWS_DONE, '1, 32'd0, "ROWS_DONE after a one-cycle core reset");
+    expect_read(ADDR_JOBS_DONE, '1, 32'd0, "JOBS_DONE after a one-cycle core reset");
+
+    // Run the lone job whole, in its usual time
+    lone_job(second_lead);
+    if (failed) begin
+      return;
+    end
+    if (second_lead != lead) begin
+      fail($sformatf("first output beat %0d cycles after the last input beat following a one-cycle core reset, expected %0d",
+                     second_lead, lead));
+      return;
+    end
+    finish_case();
+    note("lone job correct after a one-cycle core reset in a result transfer");
   endtask
 
   task automatic run_apb_reset();
