@@ -94,6 +94,7 @@ include flow/eco.mk
 include flow/speed_grade.mk
 include flow/metal_revision.mk
 include flow/stages.mk
+include flow/reset_mend.mk
 include flow/metal_trial.mk
 include flow/metal_targets.mk
 include flow/cts_drop.mk
@@ -233,8 +234,8 @@ CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 # made first: their sources are frozen, and their mutants run in their own make signoff
 RELEASED_DESIGNS = design.json $(addprefix designs/,lane_tile.json lane_tile_l6.json aerial_engine_l6.json \
 	aerial_engine_l6eco.json lane_tile_1g25.json aerial_engine_1g25.json lane_tile_1g25sp.json aerial_engine_1g25sp.json \
-	aerial_engine_1g25m1.json aerial_engine_l6lp.json)
-RELEASED_PATCHED = l6eco 1g25 1g25sp 1g25m1 l6lp
+	aerial_engine_1g25m1.json lane_tile_l6lp.json aerial_engine_l6lp.json aerial_engine_l6wm.json)
+RELEASED_PATCHED = l6eco 1g25 1g25sp 1g25m1 l6lp l6wm
 RELEASED_SOURCES = runs/release_sources.txt
 
 .PHONY: released-sources source-digests

@@ -47,7 +47,8 @@ $(FLOW_DESIGNS:%=$(B)/%/9_detail_route.odb): $(B)/%/9_detail_route.odb: $(B)/%/8
 		$(call CONTENT,flow/detail_route.tcl)
 	$(call PNR_RUN,$*,detail_route)
 
-$(FLOW_DESIGNS:%=$(B)/%/final.odb): $(B)/%/final.odb: $(B)/%/9_detail_route.odb \
+# The top's final database is an ECO's on its finished start (flow/reset_mend.mk)
+$(patsubst %,$(B)/%/final.odb,$(filter-out aerial_engine,$(FLOW_DESIGNS))): $(B)/%/final.odb: $(B)/%/9_detail_route.odb \
 		$(call CONTENT,flow/finish.tcl)
 	$(call PNR_RUN,$*,finish)
 

@@ -5,7 +5,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/aerial_engine/1_synth.v"
+synth = "build/aerial_engine/synth/1_synth.v"
 def = "build/aerial_engine/final.def"
 gds = "build/aerial_engine/final.gds"
 

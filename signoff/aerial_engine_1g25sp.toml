@@ -5,7 +5,7 @@ design = "designs/aerial_engine_1g25sp.json"
 patience = 4
 
 [files]
-synth = "build/1g25sp/aerial_engine/1_synth.v"
+synth = "build/1g25sp/aerial_engine/synth/1_synth.v"
 def = "build/1g25sp/aerial_engine/final.def"
 gds = "build/1g25sp/aerial_engine/final.gds"
 

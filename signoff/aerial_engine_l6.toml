@@ -5,7 +5,7 @@ design = "designs/aerial_engine_l6.json"
 patience = 4
 
 [files]
-synth = "build/l6/aerial_engine/1_synth.v"
+synth = "build/l6/aerial_engine/synth/1_synth.v"
 def = "build/l6/aerial_engine/final.def"
 gds = "build/l6/aerial_engine/final.gds"
 

@@ -5,7 +5,7 @@ design = "designs/aerial_engine_l6lp.json"
 patience = 4
 
 [files]
-synth = "build/l6lp/aerial_engine/1_synth.v"
+synth = "build/l6lp/aerial_engine/synth/1_synth.v"
 def = "build/l6lp/aerial_engine/final.def"
 gds = "build/l6lp/aerial_engine/final.gds"
 
