@@ -98,5 +98,5 @@ reason = "the mask is held from the write until the acknowledge returns, and the
 # APB inputs that no register reads
 [[allow]]
 what = "unread_input"
-names = ["apb_penable", "apb_pwdata[*]"]
+names = ["apb_penable", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the registers decide the access in its setup phase, so PENABLE is not needed, and no register has write bits above bit 6"
