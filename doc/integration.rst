@@ -75,8 +75,28 @@ set of RC rules for both corners. The netlists leave out the tap, filler and
 decap cells.
 
 The stand-alone SDC files give each port delay as the budget plus the clock
-arrival at the block's reference register, resolved at SS. Input paths time
-exactly as under the block's own constraints. Output paths read up to 40.7 ps
+arrival at the block's reference register, resolved at SS, so they hold for
+timing at SS only. At SS, input paths time exactly as under the block's own
+constraints. Used with the FF views, they delay every input's early data by
+the clock's earlier arrival at FF, and so read input hold better than it is,
+and output setup better by the same amount, by about the difference of the
+clock's mean arrival between the corners (ps, from the clock reports of each
+release's routed top and tile, runs U0 to U7):
+
+=======  =============  ==============  ====================
+release  ``clk`` (top)  ``pclk`` (top)  ``clk`` (tile)
+=======  =============  ==============  ====================
+1.0      112.1          21.9            66.2
+1.1      116.9          31.6            66.7
+1.2      117.0          31.7            66.7
+1.3      112.4          28.3            67.8
+1.4      114.7          83.5            70.0
+1.5      114.8          83.5            70.0
+1.6      117.0          30.7            72.2
+1.7      117.5          34.5            72.2
+=======  =============  ==============  ====================
+
+At SS, output paths read up to 40.7 ps
 worse at the top and 8.7 ps worse in the tile, because a plain number cannot
 carry the clock reconvergence credit between the launching register and the
 reference register. The top's Liberty views leave out the exceptions between
@@ -360,20 +380,29 @@ Both resets are active low and may change at any time relative to the clocks.
 APB registers, in the ``pclk`` domain. Each pin enters a two-stage synchroniser
 on its clock, whose stages have no reset. Assertion and release therefore
 both take effect on clock edges, and each clock must run while its reset is
-low. Behind its synchroniser the core reset is registered
-once more, and once again for each tile, and each flip-flop that has a reset
-takes it synchronously (the specification, section Resets).
+low. ``pclk`` may stop between APB accesses, and ``clk`` while the engine is
+idle and no ERROR write is under way. After ``pclk`` restarts, the registers
+show the core's state within four ``pclk`` cycles. Behind its synchroniser
+the core reset is registered once more, and once again for each tile, and
+each flip-flop that has a reset takes it synchronously (the specification,
+section Resets).
 
-The specification gives no minimum reset length. The shortest core reset that
-the testbench applies is 10 ``clk`` cycles, and at start-up it holds both
-resets low for at least four ``pclk`` cycles.
+The tiles take the core reset two ``clk`` cycles after the top's blocks. The
+core reset register therefore stays low for at least four cycles once it has
+fallen, so the top's blocks leave reset only after the tiles' reset has
+reached every port between them. The specification gives no minimum reset
+length: a core reset that one to three edges sample acts as one of four
+cycles, and a longer one is passed on as it is. The shortest core reset that the testbench
+applies is one ``clk`` cycle, during a tile's result transfer; at start-up it
+holds both resets low for at least four ``pclk`` cycles.
 
 No order is required between the two resets. Each domain can be reset alone:
 
 * ``rst_n`` alone resets the stream input, job queue, kernel set, mask buffer
   pointers, sequencer, feeders, tiles, result collector, output FIFO, error
-  flags and counts. A packet in flight on the input is cut, and its remaining
-  beats are dropped as bad headers (flag HEADER). A row in flight on the
+  flags and counts. A packet in flight on the input is cut, and the first beat
+  taken after the reset is read as a header, so the rest of the cut packet is
+  dropped with HEADER set. A row in flight on the
   output is cut without TLAST. The SRAMs keep their contents but are not read
   again until rewritten. ENABLE keeps its value.
 * ``presetn`` alone returns ENABLE to 0 and abandons a pending flag clear. The
@@ -389,12 +418,16 @@ event                                  behaviour
 ``rst_n`` sampled low                  ``m_axis_tvalid`` and ``s_axis_tready`` are low from the
                                        third rising edge of ``clk``
 ``rst_n`` sampled high                 ``s_axis_tready`` rises between the third and the sixth
-                                       rising edge of ``clk``, and the first beat taken is a
-                                       header
+                                       rising edge of ``clk`` (the sixth after a one-cycle
+                                       reset), and the first beat taken is a header
 APB access during a core reset         completes with no wait state, STATUS reads CORE_READY 0,
                                        and ERROR and the counts read 0 once the reset has
                                        reached them
-``presetn`` low                        ``apb_pready`` is low, so no access completes
+ERROR write while STATUS reads         completes with no wait state and clears nothing, during
+CORE_READY 0                           a core reset and up to four ``pclk`` cycles after it, so
+                                       clear ERROR once STATUS reads CORE_READY 1
+``presetn`` low                        ``apb_pready`` is low from the second rising edge of
+                                       ``pclk``, so no access completes
 first APB access after ``presetn``     an access whose setup phase is in the first cycle after
                                        ``presetn`` is sampled high gets at most 4 wait states,
                                        then completes
@@ -1523,7 +1556,8 @@ The ports are release 1.2's and their budgets unchanged. What differs from
 release 1.6 is when things happen, not what: a job's first pass starts
 exactly 808 cycles after its 16th row is written with the stream idle (1.6:
 768), and 808 + W cycles with W stream words written during the window load,
-at most 1,608 at the full stream rate. ``s_axis_tready`` (while the ring is
+at most 1,608 at the full stream rate. The 16th row is written two ``clk``
+cycles after its last beat is taken at ``s_axis``. ``s_axis_tready`` (while the ring is
 full or a kernel header waits) and status read in mid-run move with it. Every
 output beat's data and TLAST, and every register read while the engine is
 quiet, equal release 1.6's.

@@ -137,6 +137,8 @@ release  ID                  REVISION            STATUS ``[3]``
 1.3      ``32'h41494706``    not listed          reads 0
 1.4      ``32'h41494716``    ``32'h00000100``    reads 0
 1.5      ``32'h41494716``    ``32'h00000101``    OUTPUT_HELD
+1.6      ``32'h41494706``    not listed          reads 0
+1.7      ``32'h41494706``    not listed          reads 0
 =======  ==================  ==================  =====================
 
 A write to ERROR takes bits ``[5:0]`` of ``apb_pwdata`` in releases 1.0 and
@@ -247,13 +249,20 @@ enable cleared during a packet                       the packet and every accept
                                                      waits
 APB access during a core reset                       completes with no wait state; STATUS reads CORE_READY 0,
                                                      ERROR and the counts read 0 once the reset has reached them
-APB access during an APB reset                       ``apb_pready`` is low, so no access completes
+APB access during an APB reset                       ``apb_pready`` is low from the second rising edge of
+                                                     ``pclk`` after ``presetn`` is sampled low, so no access
+                                                     completes
 write to ERROR while the previous clear is pending   wait states until the previous clear has been applied
+ERROR write while the registers show CORE_READY 0    completes with no wait state and clears nothing, so after a
+(during a core reset and up to four ``pclk`` cycles  core reset clear ERROR once STATUS reads CORE_READY 1
+after it ends)
 flag set and cleared in the same core cycle          the set wins, and the flag stays 1. In release 1.2 this
                                                      includes a full-scale beat taken in the cycle of the clear
-ERROR write followed by a read                       the write ends only after the core has cleared the flags,
-                                                     so the read shows the clear, except for a flag set again
-                                                     in or after the cycle of the clear
+ERROR write while CORE_READY reads 1, followed by a   the write ends only after the core has cleared the flags,
+read                                                 so the read shows the clear, except for a flag set again
+                                                     in or after the cycle of the clear. An ERROR write has four
+                                                     wait states with both clocks at their frequencies, more
+                                                     only while the previous clear is pending
 count read while a core reset starts                 may return a value mixing the old count and 0, for at most
                                                      two ``pclk`` cycles; then 0
 first beat after a core reset                        ``s_axis_tready`` rises between the 3rd and the 6th rising
@@ -281,3 +290,6 @@ OUTPUT_HELD after power-up or a scan test (1.5)      may read 1 until ``clk`` an
 result request while a transfer runs                 ignored
 window beat in the cycle of the first tap            forbidden to the top (see Window)
 ===================================================  ==============================================================
+
+Edges are counted after the edge that samples the reset pin, and a port
+changes at the edge named, so a transfer can still take place at it.

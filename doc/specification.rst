@@ -141,7 +141,8 @@ A job whose packet ends early (TLAST before ``4 R`` payload beats) keeps the
 complete rows that arrived, ``R'`` of them, drops a partial last row, runs its
 passes ``0`` to ``R' - 16`` and ends. It sets JOB_SHORT. With ``R'`` under 16
 it runs no pass and is not counted as done. Beats after the ``4 R``-th payload
-beat are dropped up to TLAST and set JOB_LONG.
+beat are dropped up to TLAST and set JOB_LONG. A job that runs no pass stays
+outstanding until the jobs ahead of it have issued their last tap.
 
 Kernel sets
 ~~~~~~~~~~~
@@ -163,7 +164,10 @@ falls once it holds two beats:
 * while a header waits: ENABLE is 0, a kernel header waits for the
   outstanding jobs, or a job header waits for a free job slot;
 * while the mask buffer holds 128 rows that are still needed and the next
-  beat would start a new row.
+  beat would start a new row;
+* of the headers that fail their checks, one with a wrong signature or type
+  waits only for ENABLE, and a job header with fewer than 16 rows waits for a
+  free job slot like any job header.
 
 ``s_axis_tready`` is also low while the core is in reset and for the first
 cycles after it (see Resets).
@@ -191,7 +195,9 @@ Errors
 ~~~~~~
 
 Each malformed case is dropped as described and sets a sticky flag in the
-ERROR register. The engine carries on with the next header. Release 1.2 adds
+ERROR register. The engine carries on with the next header. A header with a
+wrong signature or type is dropped with the rest of its packet, up to TLAST,
+and so is a job header with fewer than 16 rows. Release 1.2 adds
 one flag that marks a result rather than a malformed input, FULL_SCALE.
 
 ==============  ===========================================================
@@ -241,13 +247,18 @@ Resets
 
 The engine has two reset domains. Both resets are active low, asynchronous at
 the pins, and reach the logic through two-stage synchronisers, after which
-every flip-flop that has a reset takes it synchronously.
+every flip-flop that has a reset takes it synchronously. A reset pulse that no
+rising edge of its clock samples low has no effect. The tiles take the core
+reset two ``clk`` cycles after the top's blocks, so a core reset that one to
+three edges sample acts as one of four cycles, and the top's blocks leave it
+only after the tiles' reset has reached every port between them.
 
 ``rst_n`` alone resets the core: the stream input, job queue, kernel valid bit,
 mask buffer pointers, sequencer, feeders, tiles, result collector, output FIFO,
 error flags and the row and job counts. A packet in flight on the input is cut,
-and its remaining beats are read as headers after the reset, so they are
-dropped with HEADER set. A row in flight on the output is cut without TLAST.
+and the first beat taken after the reset is read as a header, so the rest of
+the cut packet is dropped with HEADER set. A row in flight on the output is cut
+without TLAST.
 The SRAM contents are kept but are not read again until rewritten. ENABLE is in
 the APB domain and keeps its value.
 
@@ -1029,7 +1040,8 @@ Timing of a job
 
 Results equal release 1.6's on every transaction: every output beat's data
 and TLAST, and every APB read taken while the engine is quiet. They do not
-come in the same cycles. With the engine free when a job's 16th row is
+come in the same cycles. The 16th row is written two ``clk`` cycles after its
+last beat is taken at ``s_axis``. With the engine free when a job's 16th row is
 written, its first pass starts exactly 808 cycles later with the stream idle
 (800 reads, one cycle to start the load and seven to the first tap), and
 808 + W cycles later when the stream writes W words during the load, so at
