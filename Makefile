@@ -213,11 +213,11 @@ $(VARIANT_STEPS):
 	$(MAKE) --no-print-directory VARIANT=$(lastword $(subst -, ,$@)) $(@:%-$(lastword $(subst -, ,$@))=%)
 
 # Continuous integration: lanes run side by side, and the steps of a lane one after another (scripts/ci.sh). Release
-# 1.7 is the design under work, over release 1.6's tile: the bench, coverage and mutants of the tile and of 1.7's top
+# 1.7, the latest release, over release 1.6's tile: the bench, coverage and mutants of the tile and of 1.7's top
 # take a lane each, and the tile's flow to global placement, equivalence and early checks, the top's synthesis and
 # early checks, the clock-gate test, the transaction comparison with release 1.6, the memory schedule test and the
 # address-map mutants a third. The released designs' sources are frozen: CI holds them to their digests, and leaves
-# their benches and mutants to their own make signoff and their layouts to make layouts-1.0 to layouts-1.6. A lane's jobs go to its sign-off
+# their benches and mutants to their own make signoff and their layouts to make layouts-1.0 to layouts-1.7. A lane's jobs go to its sign-off
 # simulations and to synthesis, layout and equivalence threads, and the lanes' jobs add up to the machine's 15 cores.
 CI_LANES = tile top flow
 CI_JOBS_tile = 6
@@ -230,7 +230,8 @@ CI_STEPS_flow = source-digests synth-lane_tile-l6lp findings-lane_tile-l6lp equi
 	transactions-l6wm memory-schedule-l6wm address-map-mutants-l6wm
 CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 
-# Released designs' sources, bench and cases against the digests recorded at release 1.7, each variant's patched copy
+# Released designs' sources, bench and cases against the digests recorded with the core reset's minimum length, each
+# variant's patched copy
 # made first: their sources are frozen, and their mutants run in their own make signoff
 RELEASED_DESIGNS = design.json $(addprefix designs/,lane_tile.json lane_tile_l6.json aerial_engine_l6.json \
 	aerial_engine_l6eco.json lane_tile_1g25.json aerial_engine_1g25.json lane_tile_1g25sp.json aerial_engine_1g25sp.json \
@@ -269,12 +270,10 @@ signoff:
 references: $(FROZEN_STARTS) $(DROP_IN_REFERENCES) $(METAL_START_GDS)
 
 # Released layouts: build both levels of a release to GDS at the pinned thread count, and compare their DEF and
-# GDS with the digests of a fresh build of its commit (a GDS without its header dates, which the writer stamps per
-# run). Release 1.0 is commit 4f503c3, built without VARIANT; release 1.1 is commit fa05856, built with VARIANT=l6;
-# release 1.2 is commit 5c55bf8, built with VARIANT=l6eco; release 1.3 is commit c2fbbf2, built with VARIANT=1g25;
-# release 1.4 is commit 5cb3e4e, built with VARIANT=1g25sp; release 1.5 is commit adba62a, built with VARIANT=1g25m1;
-# release 1.6 is commit f7e8362, built with VARIANT=l6lp; release 1.7 is built with VARIANT=l6wm over release 1.6's
-# tile, its digests from run V3.
+# GDS with the digests of its release run's build (a GDS without its header dates, which the writer stamps per run).
+# Every release is commit d44ee17, each top with the core reset's minimum length made on it as an ECO: release 1.0 is
+# built without VARIANT, 1.1 with VARIANT=l6, 1.2 with VARIANT=l6eco, 1.3 with VARIANT=1g25, 1.4 with
+# VARIANT=1g25sp, 1.5 with VARIANT=1g25m1, 1.6 with VARIANT=l6lp and 1.7 with VARIANT=l6wm over release 1.6's tile.
 RELEASE_LAYOUTS_1.0 = runs/release_1.0_layouts.txt
 RELEASE_LAYOUTS_1.1 = runs/release_1.1_layouts.txt
 RELEASE_LAYOUTS_1.2 = runs/release_1.2_layouts.txt

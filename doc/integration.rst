@@ -439,6 +439,17 @@ when the core is out of reset. Send a kernel packet before the first job,
 since a job header that arrives with no valid kernel set is dropped and sets
 NO_KERNEL.
 
+Every release's top carries the core reset's minimum length as an ECO on its
+routed layout: three scan flops that hold the core reset register's last
+three values, three inverters, an AND3 and an OA21, placed beside that
+register, with no other cell added, moved or resized and 13 nets rerouted.
+The flops join the core chain just ahead of the core reset register, so that
+chain is three flops longer, and take its leaf clock. Release 1.2's and 1.5's
+tops are made on 1.1's and 1.4's with the change already in place. The
+tiles are unchanged. Each release's figures in these notes are those of its
+release run, U0 to U7 for releases 1.0 to 1.7, on the commit that the
+README names.
+
 Power
 -----
 
@@ -1395,7 +1406,8 @@ Release 1.6 is release 1.2's function with less power, placed and routed
 afresh, and a drop-in for release 1.2: you replace 1.2's views with 1.6's
 and change nothing else. The registers, ID and REVISION are 1.2's, so
 software sees release 1.2 and needs no change. Every figure here comes from
-run W1 (``make signoff VARIANT=l6lp``) unless another run is named.
+the release run U6 (``make signoff VARIANT=l6lp`` with the release bars)
+unless another run is named.
 
 Outline, pins and clock arrivals
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1430,19 +1442,20 @@ Timing views
 The Liberty views at SS, TT and FF are written at 888.8 ps as for 1.2, each
 in a session of its own, from ``make VARIANT=l6lp handoff``, and the hand-off
 check times a path into and out of the engine through them (setup +505.4 ps
-and +669.6 ps, hold +250.7 ps and +195.0 ps). W1's sign-off gives these worst
+and +669.6 ps, hold +250.7 ps and +195.0 ps). U6's sign-off gives these worst
 slacks in mode ``func``, in ps:
 
 ======  =======  ============================================  =====  ======================================
 corner  setup    worst setup path                              hold   worst hold path
 ======  =======  ============================================  =====  ======================================
-SS      +55.5    ``rst_n`` into the core reset synchroniser    +37.2  the job queue's count
-TT      +175.6   the same                                      +18.7  ``s_axis_tdata[117]`` into the input
+SS      +57.1    ``s_axis_tdata[31]`` into the input skid      +37.2  the job queue's count
+                 register
+TT      +175.5   ``m_axis_tready`` into the FULL_SCALE flag    +18.6  ``s_axis_tdata[117]`` into the input
                                                                       skid register
-FF      +222.5   the same                                      +3.9   the same
+FF      +222.6   the same                                      +4.0   the same
 ======  =======  ============================================  =====  ======================================
 
-The hold margin at FF is 3.9 ps where 1.2 had 11.3 ps, on a stream input
+The hold margin at FF is 4.0 ps where 1.2 had 11.3 ps, on a stream input
 into its skid register. If your rasterizer's data can change less than 4 ps
 after the engine's clock edge at the fast corner, this path fails first. The
 tile's own sign-off gives +21.2 ps of setup at SS, in the magnitude unit, and
@@ -1452,7 +1465,9 @@ Power and drop
 ~~~~~~~~~~~~~~
 
 Power at TT on the testbench's workload at 888.8 ps, each level measured as
-in 1.2 (the tile on 1.2's tile bench, the top on 1.2's full-scale bench):
+in 1.2 (the tile on 1.2's tile bench, the top on 1.2's full-scale bench).
+Release 1.2's column is run B1's breakdown of its top before the core reset
+ECO, which U2 measures at 154.45 mW with it:
 
 =============================  ===========  ===========
 part                           1.2 (mW)     1.6 (mW)
@@ -1460,7 +1475,7 @@ part                           1.2 (mW)     1.6 (mW)
 eight tiles                    81.95        60.78
 eight SRAMs                    64.54        64.53
 the top's own cells            7.95         8.08
-engine                         154.44       133.39
+engine                         154.44       133.40
 =============================  ===========  ===========
 
 A tile draws 7.60 mW where 1.2's drew 10.24 mW. Its clock tree falls from
@@ -1470,8 +1485,8 @@ of it in the magnitude unit, whose 790 registers now take a clock edge in
 
 Over the streaming part of the workload alone, from the first tap to the
 last row's TLAST, a tile draws 8.58 mW (1.2: 11.35 mW) and the engine
-140.92 mW (162.97 mW); on the impulse run 2.72 mW and 93.14 mW, on the
-saturation run 4.19 mW and 105.17 mW. The SRAMs' figure is the models'
+140.92 mW (162.97 mW); on the impulse run 2.72 mW and 93.15 mW, on the
+saturation run 4.19 mW and 105.18 mW. The SRAMs' figure is the models'
 charge on every clock edge and the limits' stated 40 mW, an estimate that
 does not follow their accesses.
 
@@ -1505,9 +1520,9 @@ Release 1.7 is release 1.6 for a chip whose memory set offers this depth only
 as 256x256 single-port macros: the engine holds three ``fakeram7_256x256``
 (two for the kernel store, one for the mask ring) in place of release 1.6's
 eight SRAMs. The registers, ID and REVISION are release 1.2's, so software
-sees release 1.2. Figures come from run V3 (``make signoff VARIANT=l6wm`` at
-commit 4318e0a), which the release run V5 on a fresh clone of commit 09bfe52
-repeats with the release bars. Release 1.7 is commit 09bfe52.
+sees release 1.2. Figures come from the release run U7 (``make signoff
+VARIANT=l6wm`` with the release bars on a fresh clone of commit d44ee17).
+Release 1.7 is commit d44ee17.
 
 Memories
 ~~~~~~~~
@@ -1520,7 +1535,7 @@ where 1.6's eight stated 40 mW. That figure is an estimate (twice the
 256x128's 6 mW), between a straight-line fit on word width (10 mW) and the
 256x64's rate per bit (16 mW), so treat it as an assumption when you size
 the chip's grid over the engine's west end, and check it against the memory
-set's own figure. With it the top's static drop is 1.15% (8.0 mV, run V3)
+set's own figure. With it the top's static drop is 1.15% (8.0 mV, run U7)
 against 2.07% for release 1.6, and the engine draws 113.9 mW at TT on the
 workload against 133.4 mW, 19.2 mW of the fall coming from the macro count
 alone, since the kit's Liberty charges each macro the same energy on every
@@ -1536,17 +1551,17 @@ in ps:
 ========================  =======  =======  =======  =======
 sinks                     SS 1.2   SS 1.7   FF 1.2   FF 1.7
 ========================  =======  =======  =======  =======
-top registers on ``clk``  354.5    358.8    237.5    241.4
+top registers on ``clk``  354.5    359.1    237.5    241.6
 registers on ``pclk``     88.1     91.4     56.4     56.9
 ========================  =======  =======  =======  =======
 
 Each mean is within the 5 ps that the chip's balance allows, so you can keep
-1.2's insertion delays in your clock tree. The ``clk`` margin is small (+4.3
-ps at SS, +3.9 ps at FF): the engine's tile has 13 ps more insertion delay
+1.2's insertion delays in your clock tree. The ``clk`` margin is small (+4.6
+ps at SS, +4.1 ps at FF): the engine's tile has 13 ps more insertion delay
 than 1.2's, and the top's registers follow it, so its clock trunk from the
 ``clk`` port is routed at triple width to win that back (run C8). Treat the
-engine's ``clk`` inputs as seeing their data up to 4.3 ps earlier against
-the engine's registers, and its outputs as leaving up to 4.3 ps later, than
+engine's ``clk`` inputs as seeing their data up to 4.6 ps earlier against
+the engine's registers, and its outputs as leaving up to 4.6 ps later, than
 with release 1.2.
 
 Port timing
@@ -1566,7 +1581,7 @@ Timing views
 ~~~~~~~~~~~~
 
 The Liberty views at SS, TT and FF are written at 888.8 ps, each in a
-session of its own, by ``make VARIANT=l6wm handoff`` (run V3), and the
+session of its own, by ``make VARIANT=l6wm handoff`` (run U7), and the
 hand-off check times a path into and out of the engine through them (setup
 +504.7 ps and +680.6 ps, hold +241.1 ps and +181.3 ps). The tile's views are
 release 1.6's.

@@ -52,3 +52,15 @@ TOP_CHAINS_NETLIST = $(B)/aerial_engine/scan/final.v
 FOUR_STATE_TOP = $(B)/aerial_engine/scan/final.v
 
 endif
+
+# Draw release 1.0's top with the change's cells and wires marked, and the area around the core reset register
+.PHONY: reset-mend-picture
+RESET_MEND_PICTURE = runs/pictures/reset_mend/aerial_engine_reset_mend.png
+$(RESET_MEND_PICTURE): build/aerial_engine/final.def build/lane_tile/lane_tile.lef $(call CONTENT,scripts/eco_picture.tcl)
+	@mkdir -p $(@D)
+	BUILD_DIR=build/aerial_engine TILE_LEF=build/lane_tile/lane_tile.lef PICTURE=$@ PICTURE_RESOLUTION=0.43 \
+	PICTURE_AREAS="reset {54 114 84 136}" QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -log build/aerial_engine/logs/picture_reset_mend.log -exit scripts/eco_picture.tcl > /dev/null
+
+reset-mend-picture:
+	@$(MAKE) --no-print-directory VARIANT= $(RESET_MEND_PICTURE)

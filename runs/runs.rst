@@ -51,11 +51,23 @@ same clone. Run W3 is release 1.6's release run again on a fresh clone of
 commit 4318e0a, which shows its summary independent of which step builds
 another release's files.
 
+Every release is now commit d44ee17, with the core reset's minimum length
+made on each routed top as an ECO: run Y0 is the bench's ``core_reset`` run
+failing on the released RTL (commit 46bb7e5), Y1 the same run passing on the
+changed RTL at every release's sources, Y2 the layouts of all releases from
+an empty build folder, Y3 sign-off's logic checks on four of the changed
+tops, and Y4 two probe benches. Runs U0 to U7 are the release runs of
+releases 1.0 to 1.7 on fresh clones of commit d44ee17, each with an empty
+build folder and ``HOME`` (``runs/reset_mend_y1.rst``). The earlier release
+runs above are those of each release's start layout, which the ECO leaves as
+it was but for its own cells and wires.
+
 RTL freeze: the RTL is frozen at commit 5897797, after the changes that the
 runs called for: the magnitude unit's squares registered in two halves
 (commit 0bb08b7, after placement P1) and the tiles' scan chains wired in the
 top's RTL (commit 5897797, after the sign-off of R1). A later RTL change needs
-a reason from a report, a review or a failing test.
+a reason from a report, a review or a failing test. The core reset's minimum
+length (commit 435a9dc) is one, after the failing bench run Y0.
 
 .. list-table::
    :header-rows: 1

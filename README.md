@@ -147,7 +147,7 @@ section for each later release.
 
 ![release 1.4's top: each spare group a red square within its 50 um circle, the revision ties green, over the cells and macros](runs/pictures/1g25sp/aerial_engine_spares.png)
 
-**RTL freeze** is declared at commit 5897797, the last RTL change, which wired
+**RTL freeze** is declared at commit 5897797, which wired
 the tiles' scan chains in the top's RTL after sign-off's equivalence checks
 failed on them (run R1). A later RTL change needs a reason from a report, a
 review or a failing test. The derivative changed no RTL file: it reads its
@@ -168,7 +168,14 @@ and `eco/output_held/output_held_tb.patch`, applied after 1.4's for
 `VARIANT=1g25m1`. Release 1.6's change, the tile's clock gates, is a fourth
 patch, `eco/low_power/low_power_rtl.patch`, applied after 1.2's full-scale
 patch for `VARIANT=l6lp`; its reason is the breakdown of release 1.2's power
-(run B1).
+(run B1). Release 1.7's memory maps are a fifth,
+`eco/wide_memory/wide_memory_rtl.patch`, applied after 1.6's for
+`VARIANT=l6wm`. The core reset's minimum length is a change of
+`rtl/aerial_engine.sv` itself, after the bench's `core_reset` run failed on
+a one-cycle reset (run Y0), so it is in every release's RTL, and every patch
+above applies on it. `eco/reset_mend/reset_mend_rtl.patch` holds the same
+change, which make takes back out of a copy of the top's sources to place
+and route each top's start before the ECO.
 
 ## Targets and results
 
@@ -254,35 +261,39 @@ routed pictures are in `runs/pictures/l6/`.
 
 ### Release 1.2, the full-scale flag (LANES = 6, an ECO on 1.1)
 
-Every figure below comes from the release run E4 (commit 5c55bf8), recorded
-in [runs/release_e4.rst](runs/release_e4.rst), whose layouts and sign-off
-figures equal those of the first run E1 (commit 8fb5864,
-[runs/eco_e1.rst](runs/eco_e1.rst)). The tile is 1.1's, with D2's figures
-above; the rows here are the top's and the engine's.
+Every figure below comes from the release run U2 on a fresh clone of commit
+d44ee17 ([runs/reset_mend_y1.rst](runs/reset_mend_y1.rst)), whose full-scale
+ECO starts from release 1.1's top with the core reset ECO. The ECO itself was
+made and first signed off in runs E1 and E4
+([runs/eco_e1.rst](runs/eco_e1.rst),
+[runs/release_e4.rst](runs/release_e4.rst)). The tile is 1.1's, with U1's
+figures above; the rows here are the top's and the engine's.
 
 | target | specification | measured |
 |---|---|---|
-| the change | ERROR bit 6, FULL_SCALE, as a functional ECO on 1.1's routed top | 69 cells from the ECO netlist and 12 repair buffers added; 0 start cells moved, removed or resized; 247 nets rerouted (sign-off's `frozen`) |
-| frozen layout | pins, pin order, outline, placement and clock tree of 1.1's top | all five unchanged; the four new registers are the only new clock sinks (`frozen`, E4) |
-| equivalence | the layout equal to the resynthesized patched RTL and to the RTL | sign-off's `equiv` and `rtl` checks pass (E4) |
+| the change | ERROR bit 6, FULL_SCALE, as a functional ECO on 1.1's routed top | 69 cells from the ECO netlist and 12 repair buffers added; 0 start cells moved, removed or resized; 250 nets rerouted (sign-off's `frozen`) |
+| frozen layout | pins, pin order, outline, placement and clock tree of 1.1's top | all five unchanged; the four new registers are the only new clock sinks (`frozen`) |
+| equivalence | the layout equal to the resynthesized patched RTL and to the RTL | sign-off's `equiv` and `rtl` checks pass |
+| core reset | a core reset of any length leaves the core as a long one does | the bench's `core_reset` run with a one-cycle reset during a result transfer passes on the RTL and both netlists; 1.1's top carries the core reset ECO |
 | core clock, top | 888.8 ps at every corner, both modes | setup +48.2 ps, hold +11.3 ps at FF (1.1: +48.3 and +11.3) |
-| core clock, flat | the engine timed flat | setup +15.3 ps; hold +20.0 ps at SS, +7.5 ps at FF, as in 1.1 (EF4) |
-| accumulator loops | each of the 96 loops, no exception | worst setup +30.2 ps, hold +119.5 ps at SS and +54.9 ps at FF, as in 1.1 (EF4) |
-| new crossings | 888.8 ps, as the other crossings | clear mask bit 6 into the flag +176.1 ps, the flag into its synchroniser +238.0 ps at SS |
+| core clock, flat | the engine timed flat | setup +15.3 ps; hold +20.0 ps at SS, +7.5 ps at FF, as in 1.1 |
+| accumulator loops | each of the 96 loops, no exception | worst setup +30.2 ps, hold +119.5 ps at SS and +54.9 ps at FF, as in 1.1 |
+| new crossings | 888.8 ps, as the other crossings | clear mask bit 6 into the flag +176.1 ps, the flag into its synchroniser +238.0 ps at SS (E4) |
 | throughput | at most 256 cycles per source point | 256 (bench `test=workload`) |
 | pixels per pass | 48 | 48 |
 | bit-exact output and ERROR | the model after every job | every bench run passes on the RTL and on the netlists, with ERROR compared after each job |
-| top's own logic | ceiling 24,000 cells | 10,598 synthesized; 15,658 routed |
+| top's own logic | ceiling 24,000 cells | 10,705 synthesized; 15,666 routed |
 | static IR drop | 2.2% at the top | 1.48% (VDD), 1.35% (VSS), as in 1.1 |
 | SLVT share | at most 32% of cells | top 4.8%, engine 6.1% |
-| scan | every chain shifts, the new registers on chains of their clocks | top chains of 8,792 to 8,805 flops and 197 (1.1: 194); the first `clk` chain has 8,805 (8,804) |
+| scan | every chain shifts, the new registers on chains of their clocks | top chains of 8,792 to 8,805 flops and 197 (1.1: 194); the first `clk` chain has 8,805 (8,804) and chain 7, with the core reset register, 8,795 |
 | coverage | 90% of lines and branches | 99.7% of lines and 99.2% of branches at the top |
 | mutants | 85% of 30, 70% of 20 in control | top 100% and 95.0%; ten faults of the flag's logic caught by `make full-scale-mutants` |
 | power | recorded | top 154.4 mW on the bench's workload at TT |
-| sign-off | SIGNOFF PASS at both levels | `lane_tile_l6` SIGNOFF PASS; `aerial_engine_l6_eco` SIGNOFF PASS |
+| sign-off | SIGNOFF PASS at both levels | with the release bars: `lane_tile_l6` SIGNOFF PASS, 27 passed; `aerial_engine_l6_eco` SIGNOFF PASS, 31 passed |
 
-The sign-off command's console output of both levels is in
-[runs/signoff_e4.rst](runs/signoff_e4.rst); the picture of the added cells
+Excerpts of U2's sign-off output are in
+[runs/reset_mend_y1.rst](runs/reset_mend_y1.rst); E4's are in
+[runs/signoff_e4.rst](runs/signoff_e4.rst). The picture of the added cells
 and their wires, with close-ups of the output and register areas, is in
 `runs/pictures/l6eco/`.
 
@@ -416,16 +427,17 @@ The pictures of the routed top and of the change's wires over it are in
 
 ### Release 1.6, the low-power build of release 1.2 (LANES = 6, 888.8 ps)
 
-Every figure below comes from run W1 (commit a46e896, `make signoff
-VARIANT=l6lp` with `--record`), recorded in
-[runs/release_w1.rst](runs/release_w1.rst) with the release run W2 (commit
-f7e8362), which repeats them with the release bars on the same layouts, byte
-for byte. The reasons and trials come before it: release 1.2's breakdown B1
+Every figure below comes from the release run U6 on a fresh clone of commit
+d44ee17, its top with the core reset ECO
+([runs/reset_mend_y1.rst](runs/reset_mend_y1.rst)). The start of the ECO is
+the top of runs W1 and W2, recorded in
+[runs/release_w1.rst](runs/release_w1.rst). The reasons and trials come
+before them: release 1.2's breakdown B1
 ([runs/power_breakdown_b1.rst](runs/power_breakdown_b1.rst)), the tile's
 clock gates L1 ([runs/low_power_l1.rst](runs/low_power_l1.rst)) and the
 top's clock trials K1 to K5
 ([runs/clock_arrivals_k1.rst](runs/clock_arrivals_k1.rst)). Release 1.2's
-figures (E4, B1) are in brackets.
+figures (U2, and B1 for its power) are in brackets.
 
 | target | specification | measured |
 |---|---|---|
@@ -433,13 +445,14 @@ figures (E4, B1) are in brackets.
 | power, tile | at most 9.2 mW at TT on the workload | 7.60 mW (10.24), goal met |
 | power, engine | at most 147.0 mW | 133.4 mW (154.4), goal met: eight tiles 60.78 mW, SRAMs 64.53 mW, the top's own cells 8.08 mW |
 | power, streaming part | reported beside the whole run | tile 8.58 mW (11.35), engine 140.92 mW (162.97) |
-| power, impulse and saturation runs | reported | tile 2.72 and 4.19 mW (5.18, 6.66); engine 93.14 and 105.17 mW (112.75, 124.84) |
+| power, impulse and saturation runs | reported | tile 2.72 and 4.19 mW (5.18, 6.66); engine 93.15 and 105.18 mW (112.75, 124.84) |
 | clock gates | ICGx1, test enable on `scan_en`, closed only where every register behind would hold its value | 19 a tile: six magnitude stages, six intensity registers, the result buffer with the byte out, six snapshot pairs; `make power-gates` passes on the RTL and catches 11 mutants, each with the bench passing |
 | SRAM clocks | on the free-running clock | 8 of 8 SRAM clock pins reach the `clk` port through repeaters alone (targets) |
 | outline and pins | the top's outline and every pin's layer, box and place 1.2's; the tile's outline 1.2's | equal: 366 top pins on M4 to M7, 126 tile pins on M5 (targets, and sign-off's `frozen`) |
 | insertion delay | the top's mean `clk` and `pclk` arrivals at SS and FF within 5 ps of 1.2's | `clk` 355.8 / 238.8 ps (354.5 / 237.5), `pclk` 85.1 / 54.4 ps (88.1 / 56.4): +1.3, +1.3, -3.0 and -2.0 ps |
 | core clock, tile | 888.8 ps at every corner, both modes | setup +21.2 ps, in the magnitude unit; hold +5.3 ps at FF (+26.6, +7.2) |
-| core clock, top | 888.8 ps at every corner, both modes | setup +55.5 ps, hold +3.9 ps at FF (+48.2, +11.3) |
+| core clock, top | 888.8 ps at every corner, both modes | setup +57.1 ps, hold +4.0 ps at FF (+48.2, +11.3) |
+| core reset | a core reset of any length leaves the core as a long one does | the bench's `core_reset` run with a one-cycle reset during a result transfer passes on the RTL and both netlists; the ECO added 8 cells, moved none, rerouted 13 nets |
 | core clock, flat | the engine timed flat | setup +14.2 ps, inside a tile; hold +22.2 ps at SS, +4.1 ps at FF on `s_axis_tdata[117]` into the input skid register (+15.3, +20.0, +7.5) |
 | accumulator loops | each of the 96 loops one add, no exception | worst setup +62.9 ps, hold +121.0 ps at SS and +52.3 ps at FF; all 96 listed |
 | tap latency | at most six cycles | unchanged: the patch touches no register on the tap's path |
@@ -448,9 +461,9 @@ figures (E4, B1) are in brackets.
 | SLVT share | at most 32% | tile 6.4%, top 8.4%, engine 6.5% |
 | channels | at most 12 um | 8.0 um between columns, 12.0 um spine |
 | static IR drop | 0.8% in the tile, 2.2% at the top | tile 0.28% (VDD), 0.32% (VSS); top 2.07% (VDD), 1.93% (VSS) (1.48%, 1.35%) |
-| cells | ceilings 48,000 a tile, 24,000 top | tile 36,861 routed (37,399), top 15,690 (15,658), engine 310,578 |
+| cells | ceilings 48,000 a tile, 24,000 top | tile 36,861 routed (37,399), top 15,698 (15,666), engine 310,586 |
 | throughput | at most 256 cycles per source point | 256 |
-| sign-off | SIGNOFF PASS at both levels with the power goals | `lane_tile_l6lp` SIGNOFF PASS (28 in W1, 29 with the release bars in W2); `aerial_engine_l6lp` SIGNOFF PASS (30 in W1, 31 in W2), the power goals met |
+| sign-off | SIGNOFF PASS at both levels with the power goals | with the release bars: `lane_tile_l6lp` SIGNOFF PASS, 29 passed; `aerial_engine_l6lp` SIGNOFF PASS, 31 passed, the power goals met |
 
 The pictures of both routed levels are in `runs/pictures/l6lp/`:
 
@@ -463,46 +476,47 @@ The pictures of both routed levels are in `runs/pictures/l6lp/`:
 Release 1.7 is release 1.6 with its eight SRAMs as three `fakeram7_256x256`,
 two for the kernel store and one for the mask ring, over release 1.6's tile
 in release 1.2's top outline (`make VARIANT=l6wm`). Every figure below comes
-from run V3 (`make signoff VARIANT=l6wm` with `--record` at commit 4318e0a),
-and the release run V5 on a fresh clone of commit 09bfe52 repeats them with
-the release bars on the same layouts (their digests equal). Runs V1 to V5 are
-recorded in [runs/wide_memory_v1.rst](runs/wide_memory_v1.rst). The
-floorplan, the drop estimate on the clock tree and the clock trials F1, D1
-and C0 to C9 are in [runs/wide_memory_f1.rst](runs/wide_memory_f1.rst).
-Release 1.6's figures (W1) are in brackets.
+from the release run U7 on a fresh clone of commit d44ee17, its top with the
+core reset ECO ([runs/reset_mend_y1.rst](runs/reset_mend_y1.rst)). The start
+of the ECO is the top of run V3, recorded with runs V1 to V5 in
+[runs/wide_memory_v1.rst](runs/wide_memory_v1.rst). The floorplan, the drop
+estimate on the clock tree and the clock trials F1, D1 and C0 to C9 are in
+[runs/wide_memory_f1.rst](runs/wide_memory_f1.rst). Release 1.6's figures
+(U6) are in brackets.
 
 | target | specification | measured |
 |---|---|---|
 | function | release 1.6's on every transaction, each engine on its own bench | `make VARIANT=l6wm transactions`: every output beat's data and TLAST and every quiet APB read equal on all twelve runs; a byte-swap mutant and an edited log caught (`transactions-broken`). Workload: first passes 1 cycle earlier than 1.6's; elsewhere up to 225 cycles later |
 | memory schedule | one write for two beats, 800 reads a window load, first pass within 808 cycles of the 16th row (808 + W with W stream writes) | `make VARIANT=l6wm memory-schedule` on five runs: met, worst 844 cycles with 36 writes; six mutants caught with the bench passing, among them a write on the first beat of a pair and a feeder reading both words (1,536 reads) |
 | address maps | mutants caught by the locked bench | `make VARIANT=l6wm address-map-mutants`: 11 of 11 caught |
-| sign-off | SIGNOFF PASS at both levels | `lane_tile_l6lp` SIGNOFF PASS, 28 passed (V3), 29 with the release bars (V5); `aerial_engine_l6wm` SIGNOFF PASS, 30 passed (V3), 31 with the release bars (V5) |
+| sign-off | SIGNOFF PASS at both levels | with the release bars: `lane_tile_l6lp` SIGNOFF PASS, 29 passed; `aerial_engine_l6wm` SIGNOFF PASS, 31 passed |
+| core reset | a core reset of any length leaves the core as a long one does | the bench's `core_reset` run with a one-cycle reset during a result transfer passes on the RTL and both netlists (`gatesim`); the ECO added 8 cells, moved none, rerouted 13 nets |
 | outline and pins | the top's outline and every pin's layer, box and place 1.2's | equal: 366 pins on M4 to M7 (targets, and sign-off's `frozen`) |
-| insertion delay | the top's mean `clk` and `pclk` arrivals at SS and FF within 5 ps of 1.2's | `clk` 358.8 / 241.4 ps (354.5 / 237.5), +4.3 and +3.9 ps; `pclk` 91.4 / 56.9 ps (88.1 / 56.4), +3.3 and +0.5 ps; met, `clk` with its trunk at triple width (run C8) |
+| insertion delay | the top's mean `clk` and `pclk` arrivals at SS and FF within 5 ps of 1.2's | `clk` 359.1 / 241.6 ps (1.2: 354.5 / 237.5), +4.6 and +4.1 ps; `pclk` 91.4 / 56.9 ps (88.1 / 56.4), +3.3 and +0.5 ps; met, `clk` with its trunk at triple width (run C8) |
 | memories | exactly three `fakeram7_256x256`, their clocks free-running | 3 of 3, each reaching `clk` through repeaters alone |
 | tile | release 1.6's DEF and GDS | equal to `runs/release_1.6_layouts.txt` |
 | broken inputs | each drop-in target fails once on a bad input | `make VARIANT=l6wm targets-broken-drop-in`: 10 of 10 cases caught |
 | core clock, tile | 888.8 ps at every corner, both modes | setup +21.2 ps, hold +5.3 ps (1.6's tile) |
-| core clock, top | 888.8 ps at every corner, both modes | setup +71.6 ps, hold +7.8 ps at FF (+55.5, +3.9) |
+| core clock, top | 888.8 ps at every corner, both modes | setup +72.0 ps, hold +7.8 ps at FF (+57.1, +4.0) |
 | core clock, flat | the engine timed flat | setup +14.2 ps, hold +22.2 ps at SS and +6.1 ps at FF, inside a tile (+14.2, +22.2, +4.1) |
 | accumulator loops | each of the 96 loops one add | setup +62.9 ps, hold +121.0 ps at SS and +52.3 ps at FF |
-| scan | every chain shifts | top chains of up to 8,810 flops and 197, tile chains as 1.6's |
+| scan | every chain shifts | top chains of 8,810 to 8,824 flops and 197, tile chains as 1.6's |
 | utilization, SLVT | tile 58% ± 2 points, SLVT at most 32% | tile 57.1%; SLVT tile 6.4%, top 10.9%, engine 6.7% |
 | channels | at most 12 um between tiles | 8.0 um between columns, 12.0 um spine; SRAM pin-side channels 24.19 um |
-| cells | ceiling 24,000 at the top | top 16,635 routed (15,690), engine 311,523 |
+| cells | ceiling 24,000 at the top | top 16,643 routed (15,698), engine 311,531 |
 | static IR drop | 2.2% at the top | 1.15% (8.0 mV), worst of VDD and VSS (2.07%); estimate on the clock-tree database 1.35% (VDD) and 1.42% (VSS) (`make VARIANT=l6wm cts-drop`, run D1) |
 | power, engine | at most 147.0 mW | 113.9 mW (133.4), goal met |
 | throughput | at most 256 cycles per source point | 256 |
 
 The engine's power split by part, at TT on the workload (mW):
 
-| part | 1.6 (W1) | 1.7 (V3) |
+| part | 1.6 (U6) | 1.7 (U7) |
 |---|---|---|
 | eight tiles, at their own run's figure | 60.78 | 60.78 |
 | SRAMs, the limits' stated power | 40.00 | 36.00 |
 | SRAMs, Liberty (charge on every clock edge) | 24.53 | 9.29 |
-| the top's own cells (clock tree 2.46, registers 4.01, logic and buffers 0.99, leakage 0.42) | 8.08 | 7.88 |
-| engine | 133.39 | 113.95 |
+| the top's own cells (clock tree 2.47, registers 4.01, logic and buffers 0.99, leakage 0.42) | 8.08 | 7.89 |
+| engine | 133.40 | 113.95 |
 
 The fall of 19.4 mW is 19.2 mW from the macro count alone: the kit's Liberty
 charges each macro 1.345 pJ on every clock edge whatever its size, and the
@@ -657,9 +671,9 @@ hold for it too:
   hand-off check's path out through that port has 21.0 ps less setup slack
   than in 1.1 (+672.7 ps). The shift mode's worst path is now the new
   crossing from the clear mask into the flag, +176.1 ps against its bound.
-- The sign-off command counts 247 rerouted nets, four more than the ECO
-  stage rerouted on purpose: the router redrew a few nets beside the new
-  cells, which the stage does not hold.
+- The sign-off command counts 250 rerouted nets, seven more than the 243
+  that the ECO stage rerouted on purpose: the router redrew a few nets
+  beside the new cells, which the stage does not hold.
 
 Known weaknesses of release 1.3, none of them a failing check; those of 1.2
 hold for it too:
@@ -809,11 +823,13 @@ Known weaknesses of release 1.6, none of them a failing check:
 
 Known weaknesses of release 1.7, none of them a failing check:
 
-- The mean `clk` arrival is within its target by 0.7 ps at SS and 1.1 ps at
-  FF. The top's registers follow the tile's, whose view holds 13 ps more
-  insertion delay than release 1.2's, and only the wider trunk wins that
-  back, so a change to the tree, its repairs or the tile's view can move the
-  mean past 5 ps. The trunk's width was chosen from four trials (C6 to C9).
+- The mean `clk` arrival is within its target by 0.4 ps at SS and 0.9 ps at
+  FF; the core reset ECO's three registers, on the core reset register's
+  leaf, took 0.3 and 0.2 ps of the margin. The top's registers follow the
+  tile's, whose view holds 13 ps more insertion delay than release 1.2's,
+  and only the wider trunk wins that back, so a change to the tree, its
+  repairs or the tile's view can move the mean past 5 ps. The trunk's width
+  was chosen from four trials (C6 to C9).
 - The drop estimate on the clock tree takes one switching activity for every
   data net (0.1 a cycle) and the tiles' signed-off power as a whole, and
   reads 0.2 to 0.3 points above sign-off's routed figure; it was not
@@ -838,6 +854,26 @@ Known weaknesses of release 1.7, none of them a failing check:
 - The SRAMs' stated 12 mW each is an estimate (Q4), and their Liberty power
   does not follow accesses.
 
+Known weaknesses of the core reset's minimum length, in every release, none
+of them a failing check:
+
+- The bench applies a one-cycle core reset at one moment only, 15 cycles
+  before a job's first output beat, while the first tile sends its result
+  bytes. Resets of two and three cycles, and other moments of a transfer,
+  of a tap or of a window load, rest on the reasoning that any reset now
+  acts as one of at least four cycles, which the bench's longer resets
+  cover; no sweep over lengths and moments was run.
+- A short core reset now ends later: after a one-cycle reset
+  `s_axis_tready` rises at the 6th `clk` edge after `rst_n` is sampled
+  high, the interface's bound (probe Y4, which is not committed).
+- The change adds three flops to core chain 7 in every release, so scan
+  patterns must be made again from the new netlists.
+- Releases 1.4 and 1.5 carry the change in new cells, not in 1.4's spare
+  cells, so 1.4's base layers change with it; 1.5 stays a metal-only change
+  of the new 1.4.
+- In release 1.7 the three flops on the core reset register's clock leaf
+  took 0.3 ps (SS) and 0.2 ps (FF) of the mean `clk` arrival's margin.
+
 ## Using it
 
 You need the installed tools of this machine: the ASAP7 platform of
@@ -861,11 +897,11 @@ unconnected supplies), proves the placed netlist equal to the RTL, holds the
 placed tile to the floorplan and scan targets, synthesizes 1.7's top, runs
 the early sign-off checks at both levels, the clock-gate test, the
 transaction comparison with release 1.6, the memory schedule test and the
-address-map mutants. Releases 1.0 to 1.6 are frozen: CI holds each one's
-expanded RTL, bench, cases and plusargs to the digests in
-`runs/release_sources.txt` (`make source-digests`), release 1.6's top added
-at 1.7, and leaves their benches, mutants and early checks to their own
-`make signoff` and their layouts to `make layouts-1.0` to `make layouts-1.6`. CI also leaves every
+address-map mutants. Every release's sources are frozen: CI holds each
+one's expanded RTL, bench, cases and plusargs to the digests in
+`runs/release_sources.txt` (`make source-digests`), and leaves the benches,
+mutants and early checks of releases 1.0 to 1.6 to their own `make signoff`
+and every release's layouts to `make layouts-1.0` to `make layouts-1.7`. CI also leaves every
 layout beyond global placement, the sign-off command's layout, timing and
 deck checks, flat timing, the targets, the power measurement, the sequential
 proof and the other own checks to `make signoff`.
@@ -910,11 +946,12 @@ which writes its summary to `build/l6/signoff_run/summary.txt`, and
 
     make layouts-1.0
 
-rebuilds 1.0's layouts and compares their DEF and GDS with the digests of what
-commit 4f503c3 builds (`runs/release_1.0_layouts.txt`; a GDS is compared
-without the dates that its writer stamps into its headers). `make layouts-1.1`
-does the same for 1.1 against a fresh build of commit fa05856
-(`runs/release_1.1_layouts.txt`).
+rebuilds 1.0's layouts and compares their DEF and GDS with the digests in
+`runs/release_1.0_layouts.txt`, those of the layouts that run U0 signed off
+(a GDS is compared without the dates that its writer stamps into its
+headers). `make layouts-1.1` to `make layouts-1.7` do the same for the later
+releases against `runs/release_1.1_layouts.txt` to
+`runs/release_1.7_layouts.txt`.
 
 `VARIANT=l6eco` selects release 1.2. It takes the tile and the ECO's start,
 1.1's routed top, from `build/l6/` through a make of `VARIANT=l6`, builds
@@ -938,8 +975,8 @@ and 1.2's top. The release run is
 
     make signoff VARIANT=1g25 SIGNOFF_FLAGS=--release
 
-and `make layouts-1.2` rebuilds 1.2's layouts and compares them with a fresh
-build of commit 5c55bf8 (`runs/release_1.2_layouts.txt`).
+and `make layouts-1.2` rebuilds 1.2's layouts and compares them with
+`runs/release_1.2_layouts.txt`.
 
 `VARIANT=1g25sp` selects release 1.4. It builds copies of `rtl/` and `tb/`
 with 1.2's patches and then those in `eco/revision/`, reads the constraints
@@ -953,8 +990,8 @@ pin order with 1.3's. The release run is
 
     make signoff VARIANT=1g25sp SIGNOFF_FLAGS=--release
 
-and `make layouts-1.3` rebuilds 1.3's layouts and compares them with a fresh
-build of commit c2fbbf2 (`runs/release_1.3_layouts.txt`, from run G5).
+and `make layouts-1.3` rebuilds 1.3's layouts and compares them with
+`runs/release_1.3_layouts.txt`.
 `make VARIANT=1g25sp metal-trials` makes the metal-only trials on 1.4's
 routed levels into `build/1g25sp_metal/`, and each is signed off on its own
 configuration:
@@ -979,8 +1016,8 @@ estimates. The release run is
 
     make signoff VARIANT=1g25m1 SIGNOFF_FLAGS=--release
 
-and `make layouts-1.4` rebuilds 1.4's layouts and compares them with a fresh
-build of commit 5cb3e4e (`runs/release_1.4_layouts.txt`, from run H2).
+and `make layouts-1.4` rebuilds 1.4's layouts and compares them with
+`runs/release_1.4_layouts.txt`.
 `make VARIANT=1g25m1 handoff` writes the top's views again and the spare list
 with a column that marks the spares in use.
 
@@ -1000,8 +1037,8 @@ is
 
     make signoff VARIANT=l6lp SIGNOFF_FLAGS=--release
 
-and `make layouts-1.5` rebuilds 1.5's layouts and compares them with a fresh
-build of commit adba62a (`runs/release_1.5_layouts.txt`, from run O4).
+and `make layouts-1.5` rebuilds 1.5's layouts and compares them with
+`runs/release_1.5_layouts.txt`.
 
 `VARIANT=l6wm` selects release 1.7, release 1.6 with three 256x256 SRAMs. It
 builds copies of `rtl/` and `tb/` with 1.2's and 1.6's patches and then
@@ -1040,7 +1077,8 @@ Other targets:
 | `make window-survivor` | a probe: runs every bench run on the window's beat-4 survivor and reports how many catch it and the highest beat that reaches a tile |
 | `make placed-paths` | names the placed tile's tap path into the lanes' multipliers and every field-accumulator loop with its slack |
 | `make placed-pictures` | draws both placed levels into the variant's pictures |
-| `make layouts-1.0` to `make layouts-1.7` | rebuild a release's layouts and compare them with those of its commit |
+| `make layouts-1.0` to `make layouts-1.7` | rebuild a release's layouts and compare them with those of its release run |
+| `make reset-mend-picture` | draws release 1.0's top with the core reset ECO's cells and wires, and the area around the core reset register, into `runs/pictures/reset_mend/` |
 | `make transactions VARIANT=l6wm` | runs all twelve bench runs on release 1.6's and 1.7's engines, each on its own, and compares every output beat and quiet APB read, with each job's first-pass and last-row cycles side by side; `transactions-broken` sees it fail on a mutant and an edited log |
 | `make memory-schedule VARIANT=l6wm` | counts the macro writes and the reads of each window load and checks the first-pass bound on five runs, and sees it fail on six cycle-only mutants |
 | `make address-map-mutants VARIANT=l6wm` | runs the bench on eleven faults of the new address maps, each of which it must catch |
@@ -1054,6 +1092,7 @@ Other targets:
 | `make targets-broken-drop-in VARIANT=l6lp` | runs release 1.6's drop-in targets on nine broken inputs, each of which must fail |
 | `make source-digests` | holds the released designs' expanded sources, benches and cases to `runs/release_sources.txt` |
 | `make eco VARIANT=l6eco` | the ECO stage on 1.1's routed top, with `gds-aerial_engine` its GDS |
+| `make route-aerial_engine` (any variant that places its top) | the top placed and routed from its sources without the core reset change (`build/VARIANT/aerial_engine/start_final.odb`), then the change made on it as an ECO (`flow/reset_mend.mk`), and the sources as they are synthesized into `synth/` for sign-off |
 | `make eco-neutral` | applies the RTL patch with FULL_SCALE at 0 and checks that both earlier tops synthesize from it byte for byte |
 | `make full-scale-mutants VARIANT=l6eco` | runs the bench's full-scale run on the patched RTL and sees it fail on ten faults of the flag's logic |
 | `make speed-grade-analysis` | times release 1.2's routed levels at 800 ps, per level and flat, and counts the failing paths by class (run A1); with `ANALYSIS`, `ANALYSIS_TILE` and `ANALYSIS_TOP` it times other layouts, as runs A2 to A4 did |
@@ -1070,7 +1109,7 @@ rebuilt when the content of its inputs changes.
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file; `rtl/l6/` and `rtl/l6eco/` hold the derivatives' configuration packages |
-| `eco/` | release 1.2's patches to the RTL and the bench, and its ECO netlist with the script that writes it; in `eco/revision/` release 1.4's patches, the metal trial's RTL patch and the trials' edits; in `eco/output_held/` release 1.5's patches and its metal edits; in `eco/low_power/` release 1.6's RTL patch; in `eco/wide_memory/` release 1.7's |
+| `eco/` | release 1.2's patches to the RTL and the bench, and its ECO netlist with the script that writes it; in `eco/reset_mend/` the core reset change as a patch and its ECO netlist with the script that writes it; in `eco/revision/` release 1.4's patches, the metal trial's RTL patch and the trials' edits; in `eco/output_held/` release 1.5's patches and its metal edits; in `eco/low_power/` release 1.6's RTL patch; in `eco/wide_memory/` release 1.7's |
 | `designs/` | the design descriptions of the tile and of the derivatives' levels, beside `design.json` of the top |
 | `tb/`, `tests/` | the testbench, its SRAM and clock-gate models, the generated cases of each width and of release 1.2, the four-state test, the lane clock-gate test, the full-scale, revision and output-held mutants, the broken-input tests of the targets and the window-survivor probe; release 1.6's clock-gate test, lock-step comparison and power measurement; release 1.7's macro model, transaction comparison, memory schedule test and address-map mutants |
 | `model/` | the reference model and the case generator |
