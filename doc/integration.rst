@@ -446,9 +446,11 @@ register, with no other cell added, moved or resized and 13 nets rerouted.
 The flops join the core chain just ahead of the core reset register, so that
 chain is three flops longer, and take its leaf clock. Release 1.2's and 1.5's
 tops are made on 1.1's and 1.4's with the change already in place. The
-tiles are unchanged. Each release's figures in these notes are those of its
+tiles are unchanged. A release's figures in these notes are those of its
 release run, U0 to U7 for releases 1.0 to 1.7, on the commit that the
-README names.
+README names; a figure that names an earlier run comes from the release's
+layout before this ECO, which the ECO leaves as it was but for its own cells
+and wires.
 
 Power
 -----
@@ -1022,9 +1024,9 @@ function, the registers, the ID, the packet formats and the throughput of
 256 cycles per source point are 1.2's, and everything under the earlier
 sections holds but for the figures below. It is placed and routed afresh from
 1.2's sources by ``make VARIANT=1g25``. Its release commit is named in the
-README; it passed sign-off at both levels with the release bars in run G5,
-whose layouts are those of run G4, and every figure in this section is G4's
-and G5's.
+README; it passed sign-off at both levels with the release bars in run U3,
+on run G4's layout with the core reset ECO, and every figure in this section
+is U3's unless another run is named.
 
 What changes for you
 ~~~~~~~~~~~~~~~~~~~~
@@ -1048,9 +1050,9 @@ Views
 
 ``make VARIANT=1g25 handoff`` writes the same files as for 1.0 into
 ``build/1g25/handoff/``, with a manifest, and ``make VARIANT=1g25
-handoff-check`` reads them back at 800 ps. In G4 the check's path into the
-engine through ``s_axis_tvalid`` had +443.7 ps of setup and +238.3 ps of hold,
-and its path out through ``m_axis_tvalid`` +635.1 ps and +143.5 ps, with
+handoff-check`` reads them back at 800 ps. In U3 the check's path into the
+engine through ``s_axis_tvalid`` had +443.6 ps of setup and +238.2 ps of hold,
+and its path out through ``m_axis_tvalid`` +635.2 ps and +143.5 ps, with
 ideal clocks. The tile's views are the speed grade's tile's.
 
 Outline
@@ -1110,14 +1112,14 @@ port                      width  edge   layer              position (um)
 Clocks and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Arrivals from the clock pin on G4's extracted layout, each midway between its
+Arrivals from the clock pin on U3's extracted layout, each midway between its
 early and late value with the derates applied, in ps:
 
 ========================  =====  =====  =====  =====  =====  =====  =====
 sinks                     count  SS     SS     SS     FF     FF     FF
                                  min    mean   max    min    mean   max
 ========================  =====  =====  =====  =====  =====  =====  =====
-top registers on ``clk``  2,825  327.8  338.5  363.0  220.8  226.1  243.5
+top registers on ``clk``  2,828  327.8  338.5  363.0  220.8  226.1  243.5
 tile registers            8      358.2  360.4  363.2  237.2  239.5  242.3
 SRAM clock pins           8      346.0  354.5  363.0  229.2  236.3  243.5
 registers on ``pclk``     197    74.9   77.7   80.0   47.7   49.4   50.5
@@ -1127,7 +1129,7 @@ The tile registers add the tile's own mean insertion delay (185.0 ps at SS,
 117.2 ps at FF) to the arrival at each tile's ``clk`` pin, and arrive 21.9 ps
 (SS) and 13.4 ps (FF) after the mean of the top's registers. In clock tree
 synthesis, give the ``clk`` pin an insertion delay of 339 ps at SS (226 ps
-at FF) and the ``pclk`` pin one of 78 ps (49 ps). G4's sign-off, with its own
+at FF) and the ``pclk`` pin one of 78 ps (49 ps). U3's sign-off, with its own
 extraction, measured the means at 351.7 ps (SS), 277.3 ps (TT) and 238.1 ps
 (FF) for ``clk`` and 76.6, 57.9 and 49.0 ps for ``pclk``, with every register
 on a port path within 11.9 ps of its mean.
@@ -1135,14 +1137,14 @@ on a port path within 11.9 ps of its mean.
 Worst slacks
 ~~~~~~~~~~~~
 
-G4's sign-off gives these worst slacks in mode ``func``, in ps:
+U3's sign-off gives these worst slacks in mode ``func``, in ps:
 
 ======  =======  ================================  =====  ====================================
 corner  setup    worst setup path                  hold   worst hold path
 ======  =======  ================================  =====  ====================================
-SS      +26.7    ``m_axis_tready`` to the          +40.3  between two window-feeder registers
+SS      +26.9    ``m_axis_tready`` to the          +40.3  between two window-feeder registers
                  FULL_SCALE flag                          on the scan path
-TT      +109.6   the same                          +24.7  ``scan_in[8]`` to the scan input of
+TT      +109.5   the same                          +24.7  ``scan_in[8]`` to the scan input of
                                                           an APB read-data register
 FF      +153.7   the same                          +11.4  between two mask-ring read registers
                                                           on the scan path
@@ -1167,7 +1169,7 @@ part                           power (mW)
 =============================  ===========
 eight tiles, 11.50 mW each     91.98
 eight SRAMs                    73.07
-the top's own cells            7.86
+the top's own cells            7.87
 engine                         172.91
 =============================  ===========
 
@@ -1178,13 +1180,13 @@ a tile's energy for the workload rose 1.6%.
 =====  ========  ===============  ================  ==============
 level  net       drop             budget            worst place
 =====  ========  ===============  ================  ==============
-top    VDD       12.2 mV, 1.74%   2.2% (15.4 mV)    an SRAM clock buffer at (49.1, 128.8) um
+top    VDD       12.2 mV, 1.75%   2.2% (15.4 mV)    an SRAM clock buffer at (49.1, 128.8) um
 top    VSS       10.5 mV, 1.50%   2.2% (15.4 mV)    the same buffer at (49.1, 129.1) um
 tile   VDD       2.2 mV, 0.32%    0.8% (5.6 mV)     a clock buffer at (20.8, 33.8) um in the tile
 tile   VSS       2.5 mV, 0.36%    0.8% (5.6 mV)     the clock root buffer at (29.9, 56.2) um in the tile
 =====  ========  ===============  ================  ==============
 
-The drops reached leave 3.0% - 0.32% - 1.74% = 0.94% on VDD and
+The drops reached leave 3.0% - 0.32% - 1.75% = 0.93% on VDD and
 3.0% - 0.36% - 1.50% = 1.14% on VSS for the chip's grid.
 
 The speed-grade tile
@@ -1199,9 +1201,9 @@ signal pins         126 on M5 on the south edge, in 1.1's order
 The insertion delay to its 8,449 registers is 177.9 / 185.0 / 193.2 ps (min,
 mean, max) at SS and 111.1 / 117.2 / 124.9 ps at FF. The tile's sign-off in
 G4 has +19.0 ps of setup at SS, in the magnitude unit, +5.9 ps of hold at FF,
-on a scan path, and 11.50 mW on the workload at TT. The scan chains hold
+on a scan path, and 11.50 mW on the workload at TT (U3 repeats them). The scan chains hold
 2,113, 2,113, 2,113 and 2,110 flops, and the top's as in 1.2, 8,792 to 8,805
-and 197.
+and 197, chain 7 with the core reset register holding 8,795.
 
 Spare cells and the revision register, release 1.4
 ---------------------------------------------------
@@ -1212,7 +1214,9 @@ metal and via layers only. The function, the packet formats, the budgets and
 the core clock of 800 ps are 1.3's, and everything under the section for 1.3
 holds but for what follows. It is placed and routed afresh by
 ``make VARIANT=1g25sp``. Its release commit is named in the README; the
-figures in this section are those of run H1 (``runs/spare_cells_h1.rst``).
+figures in this section are those of the release run U4, on run H1's layout
+(``runs/spare_cells_h1.rst``) with the core reset ECO, which uses new cells,
+not spares.
 
 ID and REVISION for software
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1252,23 +1256,23 @@ Timing views
 ~~~~~~~~~~~~
 
 The Liberty views at SS, TT and FF are written at 800 ps as for 1.3. In
-H1's hand-off check the path into the engine through ``s_axis_tvalid`` had
-+465.1 ps of setup and +242.6 ps of hold, and the path out through
+U4's hand-off check the path into the engine through ``s_axis_tvalid`` had
++465.1 ps of setup and +242.7 ps of hold, and the path out through
 ``m_axis_tvalid`` +645.5 ps and +134.1 ps, with ideal clocks.
 
-H1's sign-off gives these worst slacks in mode ``func``, in ps:
+U4's sign-off gives these worst slacks in mode ``func``, in ps:
 
 ======  =======  ======================================  =====  ==================================
 corner  setup    worst setup path                        hold   worst hold path
 ======  =======  ======================================  =====  ==================================
-SS      +35.6    ``s_axis_tdata[14]`` into the input     +42.0  an input skid buffer scan path
+SS      +35.7    ``s_axis_tdata[14]`` into the input     +42.0  an input skid buffer scan path
                  skid buffer
-TT      +131.1   ``m_axis_tready`` into the output FIFO  +23.6  a window-feeder scan path
+TT      +131.1   ``m_axis_tready`` into the output FIFO  +23.7  a window-feeder scan path
 FF      +178.7   the same                                +10.2  the same
 ======  =======  ======================================  =====  ==================================
 
 The path from ``m_axis_tready`` into the FULL_SCALE flag, 1.3's worst, now
-has +83.5 ps at SS on the tile's views, since the flag stands beside the
+has +83.5 ps at SS on the tile's views (run A3), since the flag stands beside the
 output. In flat timing the worst path is still +6.2 ps, now from
 ``m_axis_tready`` into the output FIFO's data, so a comparator that drives
 ``m_axis_tready`` later than the 400 ps budget fails there first.
@@ -1276,7 +1280,7 @@ output. In flat timing the worst path is still +6.2 ps, now from
 Clocks
 ~~~~~~
 
-Arrivals from the clock pins on H1's extracted layout, in ps (min, mean,
+Arrivals from the clock pins on U4's extracted layout, in ps (min, mean,
 max): the top's ``clk`` registers 334.7 / 348.9 / 366.6 at SS and 227.1 /
 234.2 / 248.1 at FF; the tiles' registers, with the tile's own 189.1 ps (SS)
 and 119.1 ps (FF), 17.2 ps and 9.2 ps after the mean of the top's registers;
@@ -1305,8 +1309,8 @@ and via layers alone. The tile is 1.4's, unchanged, and so are the function,
 the packet formats, the budgets and the clocks, so everything under the
 section for 1.4 holds but for what follows. It is built by
 ``make VARIANT=1g25m1`` into ``build/1g25m1/``, starting from 1.4's routed
-top. The figures in this section are those of run O2
-(``make signoff VARIANT=1g25m1``), which the release run O4 repeats.
+top. The figures in this section are those of the release run U5, whose
+start is 1.4's top with the core reset ECO, unless another run is named.
 
 STATUS [3] and REVISION for software
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1356,15 +1360,15 @@ Timing views
 
 ``make VARIANT=1g25m1 handoff`` writes the top's views again into
 ``build/1g25m1/handoff/``, with a manifest, since the rerouted nets change
-its netlist, parasitics and timing. The tile's views are 1.4's. In O2's
+its netlist, parasitics and timing. The tile's views are 1.4's. In U5's
 hand-off check the path into the engine through ``s_axis_tvalid`` had
-465.1 ps of setup and 242.6 ps of hold, and the path out through
+465.1 ps of setup and 242.7 ps of hold, and the path out through
 ``m_axis_tvalid`` 618.4 ps and 160.6 ps, with ideal clocks.
 
 ``m_axis_tready`` now also feeds OUTPUT_HELD's first register through its
 input buffer, and its port net still drives that buffer alone. The sample's NOR2
 also loads the inverted output of ``m_axis_tvalid``'s register. The flat worst path,
-+6.2 ps from ``m_axis_tready`` in 1.4, is +1.9 ps in O2 on the same path.
++6.2 ps from ``m_axis_tready`` in 1.4, is +1.9 ps in U5 on the same path.
 The crossing from the spine register to the ``pclk`` synchroniser has
 306.5 ps of slack at SS against its 800 ps bound in O2's sign-off.
 

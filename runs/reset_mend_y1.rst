@@ -221,3 +221,59 @@ Run U2, release 1.2 (``VARIANT=l6eco``), summary::
 
     summary: 12 passed, 0 failed
 
+Run U3, release 1.3 (``VARIANT=1g25``), summary::
+
+    layout                 PASS  exit 0 after 202 s; flow's final timing: lane_tile SS setup 15.5 hold 16.8 ps, lane_tile FF setup 147.3 hold 5.8 ps, aerial_engine SS setup 27.7 hold 40.3 ps, aerial_engine FF setup 154.5 hold 11.2 ps
+    feed-points            PASS  exit 0 after 1 s
+    signoff-lane_tile      PASS  SIGNOFF PASS lane_tile_1g25: 28 passed; not applicable: macros, antenna, rebuilt, levels, goals, faults (6 n/a, 28 pass); setup +19.0 ps, hold +5.9 ps, drop 0.36%, mutants 93.3%, control mutants 95.0%, die 11,016 um2
+    signoff-aerial_engine  PASS  SIGNOFF PASS aerial_engine_1g25: 31 passed; not applicable: antenna, rebuilt, faults (3 n/a, 31 pass); setup +26.9 ps, hold +11.4 ps, drop 1.75%, mutants 100.0%, control mutants 95.0%, die 146,092 um2
+    scan-lane_tile         PASS  exit 0 after 9 s; 4 chains shifted in order, 0 failed
+    scan-aerial_engine     PASS  exit 0 after 7 s; 9 chains shifted in order, 0 failed
+    four-state             PASS  exit 0 after 2 s; passed on rtl and netlist
+    flat-timing            PASS  exit 0 after 23 s; setup at SS +6.2 ps (loops from +52.9 ps), hold at SS +16.8 ps (loops from +120.9 ps), hold at FF +5.8 ps (loops from +51.7 ps)
+    targets                PASS  exit 0 after 5 s; 12 met, 0 missed
+    lane-gates             PASS  exit 0 after 6 s
+    handoff                PASS  exit 0 after 22 s
+    full-scale             PASS  exit 0 after 13 s
+
+    summary: 12 passed, 0 failed
+
+Run U4, release 1.4 (``VARIANT=1g25sp``), summary::
+
+    layout                 PASS  exit 0 after 277 s; flow's final timing: lane_tile SS setup 16.3 hold 16.1 ps, lane_tile FF setup 143.0 hold 5.9 ps, aerial_engine SS setup 31.8 hold 41.6 ps, aerial_engine FF setup 169.2 hold 11.1 ps
+    feed-points            PASS  exit 0 after 2 s
+    signoff-lane_tile      PASS  SIGNOFF PASS lane_tile_1g25sp: 28 passed; not applicable: macros, antenna, rebuilt, levels, goals, faults (6 n/a, 28 pass); setup +20.9 ps, hold +5.1 ps, drop 0.37%, mutants 93.3%, control mutants 95.0%, die 11,002 um2
+    signoff-aerial_engine  PASS  SIGNOFF PASS aerial_engine_1g25sp: 31 passed; not applicable: antenna, rebuilt, faults (3 n/a, 31 pass); setup +35.7 ps, hold +10.2 ps, drop 1.73%, mutants 100.0%, control mutants 95.0%, die 146,092 um2
+    scan-lane_tile         PASS  exit 0 after 8 s; 4 chains shifted in order, 0 failed
+    scan-aerial_engine     PASS  exit 0 after 7 s; 9 chains shifted in order, 0 failed
+    four-state             PASS  exit 0 after 3 s; passed on rtl and netlist
+    flat-timing            PASS  exit 0 after 25 s; setup at SS +6.2 ps (loops from +43.9 ps), hold at SS +16.1 ps (loops from +120.4 ps), hold at FF +5.9 ps (loops from +51.7 ps)
+    targets                PASS  exit 0 after 7 s; 25 met, 0 missed
+    lane-gates             PASS  exit 0 after 5 s
+    handoff                PASS  exit 0 after 29 s
+    full-scale             PASS  exit 0 after 17 s
+    revision               PASS  exit 0 after 17 s
+    targets-broken         PASS  exit 0 after 60 s
+
+    summary: 14 passed, 0 failed
+
+Run U5, release 1.5 (``VARIANT=1g25m1``), summary::
+
+    layout                 PASS  exit 0 after 339 s; flow's final timing: lane_tile SS setup 16.3 hold 16.1 ps, lane_tile FF setup 143.0 hold 5.9 ps, aerial_engine SS setup 26.8 hold 41.6 ps, aerial_engine FF setup 169.5 hold 11.0 ps
+    feed-points            PASS  exit 0 after 6 s
+    signoff-lane_tile      PASS  SIGNOFF PASS lane_tile_1g25sp: 28 passed; not applicable: macros, antenna, rebuilt, levels, goals, faults (6 n/a, 28 pass); setup +20.9 ps, hold +5.1 ps, drop 0.37%, mutants 93.3%, control mutants 95.0%, die 11,002 um2
+    signoff-aerial_engine  PASS  SIGNOFF PASS aerial_engine_1g25m1: 31 passed; not applicable: antenna, rebuilt, faults (3 n/a, 31 pass); setup +32.3 ps, hold +10.2 ps, drop 1.73%, mutants 100.0%, control mutants 95.0%, die 146,092 um2
+    scan-lane_tile         PASS  exit 0 after 9 s; 4 chains shifted in order, 0 failed
+    scan-aerial_engine     PASS  exit 0 after 11 s; 9 chains shifted in order, 0 failed
+    four-state             PASS  exit 0 after 6 s; passed on rtl and netlist
+    flat-timing            PASS  exit 0 after 24 s; setup at SS +1.9 ps (loops from +43.9 ps), hold at SS +16.1 ps (loops from +120.4 ps), hold at FF +5.9 ps (loops from +51.7 ps)
+    targets                PASS  exit 0 after 67 s; 31 met, 0 missed
+    lane-gates             PASS  exit 0 after 6 s
+    handoff                PASS  exit 0 after 23 s
+    full-scale             PASS  exit 0 after 7 s
+    revision               PASS  exit 0 after 8 s
+    output-held            PASS  exit 0 after 7 s
+    targets-broken-eco     PASS  exit 0 after 87 s
+
+    summary: 15 passed, 0 failed
+

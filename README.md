@@ -299,10 +299,11 @@ and their wires, with close-ups of the output and register areas, is in
 
 ### Release 1.3, the 1.25 GHz speed grade (LANES = 6, 800 ps)
 
-Every figure below comes from the release run G5 (commit c2fbbf2), recorded
-in [runs/release_g5.rst](runs/release_g5.rst), whose layouts and sign-off
-figures equal those of run G4 (commit 5e1ea10,
-[runs/speed_grade_g4.rst](runs/speed_grade_g4.rst)). The comparison with
+Every figure below comes from the release run U3 on a fresh clone of commit
+d44ee17, its top with the core reset ECO
+([runs/reset_mend_y1.rst](runs/reset_mend_y1.rst)); the ECO's start is the
+top of runs G4 and G5 ([runs/speed_grade_g4.rst](runs/speed_grade_g4.rst),
+[runs/release_g5.rst](runs/release_g5.rst)). The comparison with
 release 1.2 and the path classes before and after closure come from runs A1
 ([runs/analysis_1g25.rst](runs/analysis_1g25.rst)) and A2, which time 1.2's
 and 1.3's layouts at 800 ps with the same script.
@@ -310,55 +311,58 @@ and 1.3's layouts at 800 ps with the same script.
 | target | specification | measured |
 |---|---|---|
 | core clock, tile | 800 ps at every corner, both modes | setup +19.0 ps, in the magnitude unit; hold +5.9 ps at FF, on a scan path (1.1 at 888.8 ps: +26.6 and +7.2) |
-| core clock, top | 800 ps at every corner, both modes | setup +26.7 ps, from `m_axis_tready` into the FULL_SCALE flag; hold +11.4 ps at FF (1.2: +48.2 and +11.3) |
+| core clock, top | 800 ps at every corner, both modes | setup +26.9 ps, from `m_axis_tready` into the FULL_SCALE flag; hold +11.4 ps at FF (1.2: +48.2 and +11.3) |
+| core reset | a core reset of any length leaves the core as a long one does | the bench's `core_reset` run with a one-cycle reset during a result transfer passes on the RTL and both netlists; the ECO added 8 cells, moved none, rerouted 13 nets |
 | core clock, flat | the engine timed flat | setup +6.2 ps, the same path; hold +16.8 ps at SS, +5.8 ps at FF (GF5) |
 | accumulator loops | each of the 96 loops, one carry-propagate add, no exception | worst setup +52.9 ps (`gen_lane[1]` `accumulator_im`, every tile); hold +120.9 ps at SS and +51.7 ps at FF; all 96 listed (GF5) |
 | tile's tap ports | 520 ps outside, 280 ps inside | `tap_*` +71.6 ps, other ports +60.8 ps (A2); port registers within 4.0 ps of the mean (sign-off) |
-| stream ports | 400 ps in, 445 ps out | worst +26.7 ps, `m_axis_tready` (sign-off); top's port registers within 11.9 ps of the mean |
+| stream ports | 400 ps in, 445 ps out | worst +26.9 ps, `m_axis_tready` (sign-off); top's port registers within 11.9 ps of the mean |
 | crossings | 800 ps | worst +299.6 ps, the clear mask into the flag (A2; A1 +105.5 ps) |
 | throughput | at most 256 cycles per source point | 256 (bench `test=workload` at `+period_ns=0.800`) |
 | pixels per pass | 48 | 48 |
 | bit-exact output and ERROR | the model after every job | every bench run passes on the RTL and on both levels' netlists |
 | tile size | ceiling 48,000 cells | 35,091 synthesized; 36,877 placed; 38,616 routed (1.1: 33,840, 35,648, 37,399) |
-| top's own logic | ceiling 24,000 cells | 10,596 synthesized; 12,867 placed; 15,655 routed |
-| engine | the top and eight tiles | 324,583 cells routed (1.2: 314,850) |
+| top's own logic | ceiling 24,000 cells | 10,639 synthesized; 12,867 placed (G4); 15,663 routed |
+| engine | the top and eight tiles | 324,591 cells routed (1.2: 314,858) |
 | outline, tile | 1.5:1, sized for 58% | die 86.076 x 127.980 um (11,016 um2, 1.1: 10,820) |
 | outline, top | 2:1, sized from the tiles | die 540.54 x 270.27 um (146,092 um2, 1.1: 143,766) |
 | tile utilization | 58% | 57.5% routed |
 | channels between tiles | at most 12 um | 7.956 to 8.004 um between columns, 12.0 um spine |
 | pin order | the top's pins on 1.2's edges and order, the tile's in 1.1's order | sign-off's `frozen` `pin_order`: 0 changes at both levels |
 | SLVT share | at most 32% of cells at each level and over the engine | tile 9.9%, top 11.6%, engine 10.0% (1.2: 6.2%, 4.8%, 6.1%) |
-| static IR drop | 0.8% in the tile, 2.2% at the top | tile 0.32% (VDD), 0.36% (VSS); top 1.74% (VDD), 1.50% (VSS) |
+| static IR drop | 0.8% in the tile, 2.2% at the top | tile 0.32% (VDD), 0.36% (VSS); top 1.75% (VDD), 1.50% (VSS) |
 | scan | every chain shifts in order | tile chains of 2,110 to 2,113 flops; top chains of 8,792 to 8,805 and 197 |
 | coverage | 90% of lines and branches | 99.7% of lines and 99.2% of branches at the top |
 | mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 95.0%; top 100% and 95.0%; the ten full-scale faults caught |
 | power | recorded, at TT on the workload | tile 11.50 mW (leakage 0.064 mW), top 172.9 mW (the top's own leakage 1.06 mW); 1.2: 10.24 and 154.4 mW |
-| sign-off | SIGNOFF PASS at both levels | `lane_tile_1g25` SIGNOFF PASS; `aerial_engine_1g25` SIGNOFF PASS |
+| sign-off | SIGNOFF PASS at both levels | with the release bars: `lane_tile_1g25` SIGNOFF PASS, 28 passed; `aerial_engine_1g25` SIGNOFF PASS, 31 passed |
 
 The speed grade needed no change beyond the period: synthesis at 800 ps
 built faster adders and used more SLVT cells, and every class that failed in
 A1 passes (runs/speed_grade_g4.rst, section Path classes after closure). The
-sign-off command's console output of both levels is in
-[runs/signoff_g5.rst](runs/signoff_g5.rst), and the pictures are in
-`runs/pictures/1g25/`.
+summaries of the release runs are in
+[runs/reset_mend_y1.rst](runs/reset_mend_y1.rst), G5's sign-off output of
+both levels in [runs/signoff_g5.rst](runs/signoff_g5.rst), and the pictures
+in `runs/pictures/1g25/`.
 
 ### Release 1.4, spare cells and the revision register (LANES = 6, 800 ps)
 
-Every figure below comes from run H1 (commit 08a4188), recorded in
-[runs/spare_cells_h1.rst](runs/spare_cells_h1.rst). The release run H2
-(commit 5cb3e4e, [runs/release_h2.rst](runs/release_h2.rst)) repeats them:
-every sign-off figure and own check of H2 equals H1's, and sign-off's
-`record` passed against H1's rows. H1's layout files were lost with the
-machine that built them, so H2's were not compared with them byte for
-byte. The flag's path comes from runs A3 and A4, which time 1.4's
-and 1.3's layouts with the same script, and the trials' figures from run M1
-([runs/metal_trials_m1.rst](runs/metal_trials_m1.rst)). Release 1.3's figures
-in brackets are those of G4 and G5.
+Every figure below comes from the release run U4 on a fresh clone of commit
+d44ee17, its top with the core reset ECO
+([runs/reset_mend_y1.rst](runs/reset_mend_y1.rst)); the ECO's start is the
+top of runs H1 and H2 ([runs/spare_cells_h1.rst](runs/spare_cells_h1.rst),
+[runs/release_h2.rst](runs/release_h2.rst)), from which the placed counts
+come. The flag's path comes from runs A3 and A4, which time 1.4's and 1.3's
+layouts before the core reset ECO with the same script, and the trials'
+figures from run M1 ([runs/metal_trials_m1.rst](runs/metal_trials_m1.rst)),
+on 1.4's layout before the ECO. Release 1.3's figures in brackets are
+U3's.
 
 | target | specification | measured |
 |---|---|---|
 | core clock, tile | 800 ps at every corner, both modes | setup +20.9 ps, in the magnitude unit; hold +5.1 ps at FF, on a scan path (1.3: +19.0 and +5.9) |
-| core clock, top | 800 ps at every corner, both modes | setup +35.6 ps, `s_axis_tdata[14]` into the input skid buffer; hold +10.2 ps at FF (1.3: +26.7 and +11.4) |
+| core clock, top | 800 ps at every corner, both modes | setup +35.7 ps, `s_axis_tdata[14]` into the input skid buffer; hold +10.2 ps at FF (1.3: +26.9 and +11.4) |
+| core reset | a core reset of any length leaves the core as a long one does | the bench's `core_reset` run with a one-cycle reset during a result transfer passes on the RTL and both netlists; the ECO added 8 new cells, not spares, moved none and rerouted 13 nets, and every spare target still holds |
 | core clock, flat | the engine timed flat | setup +6.2 ps, `m_axis_tready` into the output FIFO's data; hold +16.1 ps at SS, +5.9 ps at FF (1.3: +6.2, +16.8, +5.8) |
 | accumulator loops | each of the 96 loops, one carry-propagate add, no exception | worst setup +43.9 ps (`gen_lane[1]` `accumulator_re`); hold +120.4 ps at SS and +51.7 ps at FF; all 96 listed (1.3: +52.9) |
 | the full-scale flag | kept by the output stream | `m_axis_tready` into the flag +83.5 ps at the top and +58.0 ps flat (A3), against +27.7 and +6.2 ps in 1.3 (A4) |
@@ -370,8 +374,8 @@ in brackets are those of G4 and G5.
 | throughput | at most 256 cycles per source point | 256 (bench `test=workload` at `+period_ns=0.800`) |
 | pixels per pass | 48 | 48 |
 | tile size | ceiling 48,000 cells | 34,829 synthesized; 36,626 placed; 38,560 routed (1.3: 35,091, 36,877, 38,616) |
-| top's own logic | ceiling 24,000 cells | 11,046 synthesized; 13,436 placed; 16,269 routed (1.3: 10,596, 12,867, 15,655) |
-| engine | the top and eight tiles | 324,749 cells routed (1.3: 324,583) |
+| top's own logic | ceiling 24,000 cells | 11,073 synthesized; 13,436 placed (H1); 16,277 routed (1.3: 10,639, 12,867, 15,663) |
+| engine | the top and eight tiles | 324,757 cells routed (1.3: 324,591) |
 | outline, tile | 1.5:1, sized for 58% with the spare cells | die 85.968 x 127.980 um (11,002 um2, 1.3: 11,016) |
 | outline, top | 2:1, sized from the tiles | die 540.54 x 270.27 um (146,092 um2, as 1.3) |
 | tile utilization | 58% | 57.6% routed |
@@ -383,21 +387,23 @@ in brackets are those of G4 and G5.
 | coverage | 90% of lines and branches | 99.7% of lines and 99.2% of branches at the top, 100% of the tile's |
 | mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 95.0%; top 100% and 95.0% |
 | power | recorded, at TT on the workload | tile 11.47 mW (leakage 0.064 mW), top 173.1 mW (the top's own leakage 1.06 mW) |
-| sign-off | SIGNOFF PASS at both levels | `lane_tile_1g25sp` SIGNOFF PASS; `aerial_engine_1g25sp` SIGNOFF PASS |
+| sign-off | SIGNOFF PASS at both levels | with the release bars: `lane_tile_1g25sp` SIGNOFF PASS, 28 passed; `aerial_engine_1g25sp` SIGNOFF PASS, 31 passed |
 
-The sign-off command's console output of both levels is in
-[runs/signoff_h2.rst](runs/signoff_h2.rst), and the pictures, the routed
-levels and the spare maps, are in `runs/pictures/1g25sp/`.
+U4's summary is in [runs/reset_mend_y1.rst](runs/reset_mend_y1.rst), H2's
+sign-off output of both levels in [runs/signoff_h2.rst](runs/signoff_h2.rst),
+and the pictures, the routed levels and the spare maps before the core reset
+ECO, in `runs/pictures/1g25sp/`.
 
 ### Release 1.5, metal revision 1: OUTPUT_HELD (LANES = 6, 800 ps)
 
-Every figure below comes from run O2 (commit ce429f0,
-`make signoff VARIANT=1g25m1` with `--record`), recorded in
-[runs/release_o4.rst](runs/release_o4.rst) with the release run O4 (commit
-adba62a), which repeats them with the release bars. The edits were settled in
-run O1 ([runs/output_held_o1.rst](runs/output_held_o1.rst)) after the net
-survey N1 ([runs/net_survey_n1.rst](runs/net_survey_n1.rst)). Release 1.4's
-figures (H1, H2) are in brackets. The tile is 1.4's, so its figures are 1.4's.
+Every figure below comes from the release run U5 on a fresh clone of commit
+d44ee17 ([runs/reset_mend_y1.rst](runs/reset_mend_y1.rst)), the metal change
+made on release 1.4's top with the core reset ECO. The change was first
+signed off in runs O2 and O4 ([runs/release_o4.rst](runs/release_o4.rst));
+its edits were settled in run O1
+([runs/output_held_o1.rst](runs/output_held_o1.rst)) after the net survey N1
+([runs/net_survey_n1.rst](runs/net_survey_n1.rst)). Release 1.4's figures
+(U4) are in brackets. The tile is 1.4's, so its figures are 1.4's.
 
 | target | specification | measured |
 |---|---|---|
@@ -409,16 +415,17 @@ figures (H1, H2) are in brackets. The tile is 1.4's, so its figures are 1.4's.
 | crossing | 800 ps maximum delay from `clk` to `pclk` | +307.0 ps at the ECO stage (arrival 445.4 ps) from the second core register in spine group 15; in one stretch it took 722 to 772 ps against 752 ps (O1) |
 | equivalence | every register paired, no `[[retimed]]` | sign-off's `equiv` and `rtl` pass with the four spare flops under the ECO's names |
 | core clock, tile | 800 ps at every corner, both modes | setup +20.9 ps; hold +5.1 ps at FF (1.4's tile) |
-| core clock, top | 800 ps at every corner, both modes | setup +32.7 ps, `m_axis_tready` into the output FIFO's data, 3.9 ps slower than in 1.4 (+36.6) with the buffered ready's new load (1.4's worst: +35.6 on another path); hold +10.2 ps at FF (as 1.4) |
+| core clock, top | 800 ps at every corner, both modes | setup +32.3 ps, `m_axis_tready` into the output FIFO's data, with the buffered ready's new load (1.4's worst: +35.7 on another path); hold +10.2 ps at FF (as 1.4) |
+| core reset | a core reset of any length leaves the core as a long one does | the bench's `core_reset` run with a one-cycle reset during a result transfer passes on the RTL and both netlists; 1.4's top carries the core reset ECO |
 | core clock, flat | the engine timed flat | setup +1.9 ps, `m_axis_tready` into the output FIFO's data (1.4: +6.2); hold +16.1 ps at SS, +5.9 ps at FF (as 1.4) |
 | accumulator loops | each of the 96 loops, no exception | worst setup +43.9 ps, hold +120.4 ps at SS and +51.7 ps at FF; all 96 listed (as 1.4) |
 | scan | every chain shifts in order, the used spare flops included | tile chains of 2,116 to 2,119 flops; top chains of 8,822 to 8,834 and 199 |
-| engine | the top and eight tiles | 324,749 cells routed (as 1.4) |
+| engine | the top and eight tiles | 324,757 cells routed (as 1.4) |
 | SLVT share | at most 32% | tile 9.6%, top 12.2%, engine 9.7% (as 1.4) |
 | static IR drop | 0.8% in the tile, 2.2% at the top | tile 0.37% (VDD), 0.29% (VSS); top 1.73% (VDD), 1.33% (VSS) (as 1.4) |
 | power | recorded, at TT on the workload | tile 11.47 mW, top 173.1 mW (leakage 1.06 mW), as 1.4 to 0.1 mW |
 | throughput | at most 256 cycles per source point | 256 |
-| sign-off | SIGNOFF PASS at both levels | `lane_tile_1g25sp` SIGNOFF PASS (28); `aerial_engine_1g25m1` SIGNOFF PASS (31), release bars and `record` against O2 (O4); O4's own summary failed to read two GDS-merge lines in the targets log, mended afterwards (runs/release_o4.rst) |
+| sign-off | SIGNOFF PASS at both levels | with the release bars: `lane_tile_1g25sp` SIGNOFF PASS, 28 passed; `aerial_engine_1g25m1` SIGNOFF PASS, 31 passed; its summary 15 passed, 0 failed |
 
 The pictures of the routed top and of the change's wires over it are in
 `runs/pictures/1g25m1/`:
@@ -731,19 +738,12 @@ ID that could not tell the releases apart, which 1.4 closes:
   runs, not on a proof (runs/metal_trials_m1.rst).
 - The kit has no antenna rules, so the trials' antenna count of 0 shows
   nothing about mending an antenna fault by layer changes; none arose.
-- At release 1.4, CI took 42 minutes on this machine (runs/release_h2.rst),
-  against about 30 for release 1.3's and an aim of 20, with its steps one
-  after another. Release 1.5 runs them side by side (see Using it).
-- H2's layouts equal H1's in every sign-off figure but were not compared
-  with H1's files byte for byte, which were lost with the machine that
-  built them; `runs/release_1.4_layouts.txt` holds H2's digests for the
-  next rebuild.
 
 Known weaknesses of release 1.5, none of them a failing check; those of 1.4
 hold for it too, but for the metal-only change that 1.4 could not yet show:
 
-- Flat timing's worst path fell from +6.2 to +1.9 ps, and the top's from
-  +36.6 to +32.7 ps on the same path, `m_axis_tready` into the output FIFO's
+- Flat timing's worst path fell from +6.2 to +1.9 ps, and the top's worst
+  is +32.3 ps on the same path, `m_axis_tready` into the output FIFO's
   data: the sample's NOR2 loads the buffered ready about 12 um away, which the
   net survey predicted (+1.7 ps flat from its estimate, run N1). The change
   takes the ready after its input buffer as the plan asks; no other net
@@ -768,12 +768,6 @@ hold for it too, but for the metal-only change that 1.4 could not yet show:
   synchroniser samples, which one of its patterns hits nine times.
 - Four spare flops now carry function on the scan chains, so scan patterns
   made for 1.4 expect the wrong values there and must be regenerated.
-- The release run O4 passed both sign-offs with the release bars and every
-  own step, but its summary script failed on two GDS-merge lines in the
-  targets log; the script was mended after the run (15 of 15 on O4's folder)
-  and the run was not repeated from scratch. The first release run O3 failed
-  the targets on a missing prerequisite, mended in adba62a.
-- CI was not timed on an otherwise idle machine at the final commit.
 
 Known weaknesses of release 1.6, none of them a failing check:
 
