@@ -13,10 +13,11 @@ four ``fakeram_256x64`` for the mask rows) lie at the west end. What the engine
 computes and how it is driven are given in the specification and in the
 interface description.
 
-This guide describes release 1.0, commit 4f503c3, which both levels passed
-sign-off on in run R4, with the sign-off command's release bars. The layouts
-of R4 are byte for byte those of the earlier runs R2 and R3, and the figures
-in this guide are taken from R4. Its last sections describe release 1.1,
+This guide describes release 1.0, commit d44ee17, which both levels passed
+sign-off on in run U0, with the sign-off command's release bars. Its top is
+the top of the earlier runs R2 to R4, byte for byte, with the core reset ECO
+(see Resets), and the figures in this guide are taken from U0 unless another
+run is named. Its last sections describe release 1.1,
 the six-lane derivative, where it differs from 1.0, and the error flag that
 release 1.2 adds to it.
 
@@ -111,10 +112,10 @@ Outline and layers
 die                 497.34 x 248.67 um (2:1)
 die area            123,673.5 um2 (0.124 mm2)
 core                495.18 x 246.51 um, 1.08 um inside the die on each side
-placed cells        15,823 in the top, 69.6% of the core with the macros
+placed cells        15,831 in the top, 69.6% of the core with the macros
 ==================  ========================================================
 
-These are the figures of run R4. The die is 9,210 placement sites (0.054 um)
+These are the figures of run U0. The die is 9,210 placement sites (0.054 um)
 wide and 921 rows (0.27 um) high, so it falls on the kit's placement grid.
 Twelve engines take 1.484 mm2.
 
@@ -151,7 +152,7 @@ all                 366
 
 In the tables below, positions are pin centres in um from the die's
 south-west corner, measured along the edge (y on the west and east edges, x
-on the north edge), as the DEF of run R4 places them. Where a bus uses two
+on the north edge), as the DEF of run U0 places them. Where a bus uses two
 layers, the number of pins on each is given in parentheses.
 
 AXI4-Stream input
@@ -235,14 +236,14 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The clock arrivals below are measured from the clock pin on the extracted
-layout of run R4, each midway between its early and late value with the
+layout of run U0, each midway between its early and late value with the
 derates applied, in ps.
 
 ========================  =====  =====  =====  =====  =====  =====  =====
 sinks                     count  SS     SS     SS     FF     FF     FF
                                  min    mean   max    min    mean   max
 ========================  =====  =====  =====  =====  =====  =====  =====
-top registers on ``clk``  2,824  315.6  327.1  353.6  208.4  215.0  227.4
+top registers on ``clk``  2,827  315.6  327.1  353.6  208.4  215.0  227.4
 tile registers            8      349.1  350.7  351.7  228.2  230.6  234.8
 SRAM clock pins           8      336.6  345.2  353.6  218.9  223.5  227.4
 registers on ``pclk``     194    57.7   58.9   60.0   35.9   37.0   39.0
@@ -265,13 +266,13 @@ the table above, 327.1 ps at SS and 215.0 ps at FF for ``clk``, and 58.9 ps
 and 37.0 ps for ``pclk``. The stand-alone SDC resolves the budgets at SS
 against a register whose clock arrives at that mean.
 
-The sign-off of run R4, with an extraction of its own, measured the
+The sign-off of run U0, with an extraction of its own, measured the
 mean as follows, in ps:
 
 ==========  =====  =====  =====
 clock       SS     TT     FF
 ==========  =====  =====  =====
-``clk``     337.8  264.3  225.1
+``clk``     337.8  264.3  225.2
 ``pclk``    58.8   44.4   37.0
 ==========  =====  =====  =====
 
@@ -354,12 +355,12 @@ of 10 fF. Both clocks have 27 ps of setup and 8 ps of hold uncertainty, with
 with no hold check. In mode ``shift`` both clocks run at 10 ns and each port
 has 5 ns outside the engine, in and out.
 
-The sign-off of run R4 gives these worst slacks in mode ``func``, in ps:
+The sign-off of run U0 gives these worst slacks in mode ``func``, in ps:
 
 ======  =======  ===============================  =====  ====================================
 corner  setup    worst setup path                 hold   worst hold path
 ======  =======  ===============================  =====  ====================================
-SS      +101.4   ``s_axis_tdata[22]`` to the      +19.6  ``scan_in[8]`` to the scan input of
+SS      +101.5   ``s_axis_tdata[22]`` to the      +19.6  ``scan_in[8]`` to the scan input of
                  input skid buffer                       an APB read-data register
 TT      +202.2   ``m_axis_tready`` to the         +9.4   the same
                  output FIFO
@@ -457,7 +458,7 @@ Power
 
 The top has one supply pair, VDD and VSS, on a mesh of M8 and M9 straps over
 the whole die, with M7 straps down to the tiles' M6 pins and M5 grids over the
-SRAMs. The LEF gives the M8 and M9 straps as the supply pins. In run R4 they
+SRAMs. The LEF gives the M8 and M9 straps as the supply pins. In run U0 they
 are:
 
 =====  ===========  ======  =========  =======  ===============================
@@ -474,7 +475,7 @@ x 3.5 um to 496.5 um.
 Feed points
 ~~~~~~~~~~~
 
-The static drop analysis of run R4 fed each net with ideal sources at 414
+The static drop analysis of run U0 fed each net with ideal sources at 414
 points, nine on each of the net's 46 M9 straps, every 25 um along the strap
 from about y 24.5 um to y 224.5 um. They stand for a chip grid that crosses
 each M9 strap every 25 um. Your grid must connect to all M9 straps at least
@@ -483,7 +484,7 @@ that densely, and its drop counts against what is left of the budget below.
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off of run R4 computed the power at TT (0.7 V) on the testbench's
+The sign-off of run U0 computed the power at TT (0.7 V) on the testbench's
 workload, 17,093 ns at the signed-off periods, with activity from a simulation
 without cell delays, so glitch power is left out.
 
@@ -506,7 +507,7 @@ workload.
 Static drop
 ~~~~~~~~~~~
 
-At that power the static drop of run R4 was:
+At that power the static drop of run U0 was:
 
 =====  ========  ===============  ================  ==============
 level  net       drop             budget            worst place
@@ -525,7 +526,7 @@ as 0.8% inside a tile and 2.2% at the top, since the drops add (the
 specification, section Power). The budget left for your grid above the engine
 is the total minus both shares, 3.0% - 0.8% - 2.2% = 0%, so by the
 specification's shares nothing is left for the chip. The drops reached in run
-R4 leave more. Adding each level's worst drop, as the specification does,
+U0 leave more. Adding each level's worst drop, as the specification does,
 leaves 3.0% - 0.29% - 1.58% = 1.13% (7.9 mV) on VDD and 3.0% - 0.28% - 1.36% =
 1.36% (9.5 mV) on VSS.
 
@@ -546,7 +547,7 @@ budgets). Mode ``shift`` holds ``scan_en`` at 1 and runs both clocks at 10 ns
 (100 MHz), with 5 ns outside the engine on each port. Chains 0 to 7 shift on
 ``clk`` and chain 8 on ``pclk``.
 
-The chains of run R4 hold these flops, as traced in the stitched netlists:
+The chains of run U0 hold these flops, as traced in the stitched netlists:
 
 =====  ==========  ============  ==========  =====  ======================
 chain  clock       in the tiles  in the top  total  ``scan_out``
@@ -558,18 +559,18 @@ chain  clock       in the tiles  in the top  total  ``scan_out``
 4      ``clk``     4 x 1,820     353         7,633  inverted
 5      ``clk``     4 x 1,820     352         7,632  not inverted
 6      ``clk``     4 x 1,820     352         7,632  not inverted
-7      ``clk``     4 x 1,818     352         7,624  not inverted
+7      ``clk``     4 x 1,818     355         7,627  inverted
 8      ``pclk``                  194         194    not inverted
 =====  ==========  ============  ==========  =====  ======================
 
 The tile's chains 0 to 2 hold 1,820 flops and its chain 3 holds 1,818. The
-scan shift simulation of run R4 shifted a pattern through every chain of both
+scan shift simulation of run U0 shifted a pattern through every chain of both
 levels in order.
 
 ``SDFHx1`` has only an inverted output, and no chain has an inverter between
 its flops, so a chain of N flops inverts N times. ``scan_out`` shows
 ``scan_in`` after N shift cycles, inverted when N is odd, which is the case
-for chains 3 and 4 of the top. The output of the flop at position i, counted
+for chains 3, 4 and 7 of the top. The output of the flop at position i, counted
 from 0 at ``scan_in``, shows the shifted bit inverted when i is even. The longest chain
 takes 7,633 shift cycles, 76.3 us at 100 MHz. No test patterns and no fault
 coverage are delivered.
@@ -585,9 +586,10 @@ What rests on estimates
 * The SRAMs' power in the power and drop figures is their Liberty's power plus
   the specification's 6 mW and 4 mW (see Power on the workload).
 
-The sign-off of run R4 also checked some things only in part. The DRC deck ran
+The sign-off of run U0 also checked some things only in part. The DRC deck ran
 on 250 of the top's 1,250 windows and on 36 of the tile's 96 (run R2 ran a
-second draw of each on the same layouts, which may overlap). The kit has no
+second draw of each on the top before the core reset ECO, which may
+overlap). The kit has no
 LVS deck, so the GDS's metal and vias were traced to the cells' pins and no
 device was extracted. The SRAMs have no layout in either check.
 
@@ -596,7 +598,7 @@ Reusing the tile
 
 The tile can be placed on its own, with the views listed under Views (LEF,
 Liberty at SS, FF and TT, GDS, netlist, SPEF and SDC). Its function and ports
-are given in the interface description, section Tile ports. In run R4 its
+are given in the interface description, section Tile ports. In run U0 its
 outline is:
 
 ==================  =============================================================
@@ -635,7 +637,7 @@ top, and mode ``shift`` gives each port 5 ns. ``rst_n`` of the tile is
 synchronous and must come from a register on ``clk``, as the top drives it.
 
 The insertion delay from the tile's ``clk`` pin to its 7,278 registers in run
-R4, in ps:
+U0, in ps:
 
 ======  =====  =====  =====  ======
 corner  min    mean   max    spread
@@ -644,7 +646,7 @@ SS      171.1  178.3  190.2  19.1
 FF      106.3  112.1  119.6  13.3
 ======  =====  =====  =====  ======
 
-The tile's sign-off of run R4 has +23.5 ps of setup at SS and +6.0 ps of hold
+The tile's sign-off of run U0 has +23.5 ps of setup at SS and +6.0 ps of hold
 at FF, 7.67 mW on the workload at TT, and the drops given under Static drop.
 
 The tile's Liberty views were written from the routed tile one corner per

@@ -185,23 +185,26 @@ on-chip variation and 27 ps of setup uncertainty.
 
 ### Release 1.0 (LANES = 4)
 
-Every figure below comes from the release run R4 (commit 4f503c3), recorded
-in [runs/release_r4.rst](runs/release_r4.rst): its sign-off reports, its flat
-timing (F4) and its own checks. Its layouts are byte for byte those of the
+Every figure below comes from the release run U0 on a fresh clone of commit
+d44ee17 ([runs/reset_mend_y1.rst](runs/reset_mend_y1.rst)): its sign-off
+reports, its flat timing and its own checks, on the top with the core reset
+ECO. The ECO's start is the top of the release run R4
+([runs/release_r4.rst](runs/release_r4.rst)), byte for byte that of the
 clean run R3, whose record [runs/clean_r3.rst](runs/clean_r3.rst) gives the
 analysis behind the weaknesses below.
 
-| target | specification | measured in R4 |
+| target | specification | measured in U0 |
 |---|---|---|
 | core clock, tile | 888.8 ps at every corner, both modes | setup +23.5 ps, hold +6.0 ps at FF (sign-off) |
-| core clock, top | 888.8 ps at every corner, both modes | setup +101.4 ps, hold +1.9 ps at FF (sign-off, on the tile's views) |
-| core clock, flat | the engine timed flat | setup +12.8 ps; hold +20.3 ps at SS, +2.5 ps at FF (F4) |
-| accumulator loops | each tile's worst field-accumulator loop, no exception | setup +46.4 ps, hold +132.5 ps at SS and +59.1 ps at FF in each of the 8 tiles (F4) |
+| core clock, top | 888.8 ps at every corner, both modes | setup +101.5 ps, hold +1.9 ps at FF (sign-off, on the tile's views) |
+| core reset | a core reset of any length leaves the core as a long one does | the bench's `core_reset` run with a one-cycle reset during a result transfer passes on the RTL and both netlists; the ECO added 8 cells, moved none, rerouted 13 nets |
+| core clock, flat | the engine timed flat | setup +12.8 ps; hold +20.3 ps at SS, +2.5 ps at FF |
+| accumulator loops | each tile's worst field-accumulator loop, no exception | setup +46.4 ps, hold +132.5 ps at SS and +59.1 ps at FF in each of the 8 tiles |
 | throughput | at most 256 cycles per source point | 256 (bench `test=workload`) |
 | pixels per pass | 48 planned (LANES = 6) | 32 (LANES = 4, chosen by the sizing rule in run T1) |
 | bit-exact output | the model, word for word | every bench run passes on the RTL and on both levels' netlists |
 | tile size | about 24,000 cells (ceiling 48,000) | 29,220 cells at LANES = 4 |
-| top's own logic | about 12,000 cells (ceiling 24,000) | 10,486 cells |
+| top's own logic | about 12,000 cells (ceiling 24,000) | 10,487 cells synthesized |
 | outline, tile | 1.5:1, at most 9,300 um2 of die | die 79.002 x 117.180 um (9,257 um2), core 76.842 x 115.020 um (1.497:1) |
 | outline, top | 2:1, at most 124,300 um2 of die | die 497.34 x 248.67 um (123,674 um2), core 495.18 x 246.51 um |
 | tile utilization | 58% | 57.7% routed |
@@ -213,11 +216,12 @@ analysis behind the weaknesses below.
 | coverage | 90% of lines and branches | 99.7% of lines and 99.2% of branches at the top, 100% and 100% of the tile's |
 | mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 95.0%; top 100% and 95.0% |
 | power | recorded | tile 7.67 mW, top 134.0 mW, 127.0 mW of it in the tiles and SRAMs, on the bench's workload at TT |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF PASS |
+| sign-off | SIGNOFF PASS at both levels | with the release bars: `lane_tile` SIGNOFF PASS, 28 passed; `aerial_engine` SIGNOFF PASS, 30 passed |
 
 The clock-tree figures come from the routed layouts' clock reports
-(`make route-aerial_engine`), which R4 built. The sign-off command's console
-output of both levels is in [runs/signoff_r4.rst](runs/signoff_r4.rst).
+(`make route-aerial_engine`), which U0 built. U0's summary is in
+[runs/reset_mend_y1.rst](runs/reset_mend_y1.rst), and R4's sign-off output
+of both levels in [runs/signoff_r4.rst](runs/signoff_r4.rst).
 
 ### Release 1.1, the six-lane derivative (LANES = 6)
 
