@@ -529,5 +529,5 @@ sign-off (``make signoff VARIANT=l6wm``).
      - Holding the arrivals to 1.6's figures would let them drift 6.3 ps from release 1.2's, which the chip keeps.
      - low
      - The top's mean ``clk`` and ``pclk`` arrivals at SS and FF are targets against release 1.2's figures.
-     - the four arrival targets of ``make VARIANT=l6wm targets`` and their broken inputs (runs C0 to C9, V3):
-       ``clk`` +4.3 and +3.9 ps with its trunk at triple width (C8), ``pclk`` +3.3 and +0.5 ps
+     - the four arrival targets of ``make VARIANT=l6wm targets`` and their broken inputs (runs C0 to C9, U7):
+       ``clk`` +4.6 and +4.1 ps with its trunk at triple width (C8) and the core reset ECO, ``pclk`` +3.3 and +0.5 ps

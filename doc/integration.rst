@@ -664,9 +664,10 @@ tile (``LANES = 6``): 48 pixels a pass and 96 field-accumulator loops, at the
 same 256 cycles per source point. It is built from the same RTL with the
 configuration package ``rtl/l6/engine_config.sv`` and its own outline, by
 ``make VARIANT=l6``. Its release commit is named in the README; it passed
-sign-off at both levels with the release bars in run D2, and every figure in
-this section is D2's. D2's layouts are byte for byte those of the first
-derivative run D1, whose record gives the analysis.
+sign-off at both levels with the release bars in run U1, and every figure in
+this section is U1's. U1's top is that of the first derivative run D1 and of
+the release run D2, byte for byte, with the core reset ECO; D1's record gives
+the analysis.
 
 What differs from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -696,7 +697,7 @@ Outline
 die                 536.22 x 268.11 um (2:1)
 die area            143,765.9 um2 (0.144 mm2)
 core                534.06 x 265.95 um, 1.08 um inside the die on each side
-placed cells        15,577 in the top, 68.6% of the core with the macros
+placed cells        15,585 in the top, 68.6% of the core with the macros
 ==================  ========================================================
 
 The die is 9,930 placement sites wide and 993 rows high. Twelve engines take
@@ -706,7 +707,7 @@ the 12 um spine between the rows and the SRAMs at the west end.
 Pins
 ~~~~
 
-Positions in um from the die's south-west corner, as D2's DEF places them:
+Positions in um from the die's south-west corner, as U1's DEF places them:
 
 ========================  =====  =====  =================  ==================
 port                      width  edge   layer              position (um)
@@ -741,14 +742,14 @@ port                      width  edge   layer              position (um)
 Clocks and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Arrivals from the clock pin on D2's extracted layout, each midway between its
+Arrivals from the clock pin on U1's extracted layout, each midway between its
 early and late value with the derates applied, in ps:
 
 ========================  =====  =====  =====  =====  =====  =====  =====
 sinks                     count  SS     SS     SS     FF     FF     FF
                                  min    mean   max    min    mean   max
 ========================  =====  =====  =====  =====  =====  =====  =====
-top registers on ``clk``  2,824  348.5  354.0  372.8  226.8  237.1  248.0
+top registers on ``clk``  2,827  348.5  354.0  372.8  226.8  237.1  248.0
 tile registers            8      360.9  362.8  364.7  240.1  241.7  243.4
 SRAM clock pins           8      356.1  365.3  372.8  234.7  242.8  248.0
 registers on ``pclk``     194    86.4   88.0   88.9   55.1   56.4   57.1
@@ -759,16 +760,16 @@ The tile registers add the tile's own mean insertion delay (183.0 ps at SS,
 (SS) and 4.6 ps (FF) after the mean of the top's registers. The port budgets
 count from the mean at the top's registers, as in 1.0: in clock tree
 synthesis, give the ``clk`` pin an insertion delay of 354 ps at SS (237 ps at
-FF) and the ``pclk`` pin one of 88 ps (56 ps). D2's sign-off, with its own
-extraction, measured the means at 367.5 ps (SS), 290.0 ps (TT) and 249.1 ps
+FF) and the ``pclk`` pin one of 88 ps (56 ps). U1's sign-off, with its own
+extraction, measured the means at 367.6 ps (SS), 290.0 ps (TT) and 249.2 ps
 (FF) for ``clk`` and 86.9, 66.2 and 55.9 ps for ``pclk``; its ``clk`` mean is
-13.5 ps later at SS than the table's, and the difference was not analysed.
+13.6 ps later at SS than the table's, and the difference was not analysed.
 The registers on port paths lie within 13.6 ps of the sign-off's mean at SS.
 
 Worst slacks
 ~~~~~~~~~~~~
 
-The budgets and modes are 1.0's. D2's sign-off gives these worst slacks in
+The budgets and modes are 1.0's. U1's sign-off gives these worst slacks in
 mode ``func``, in ps:
 
 ======  =======  ===============================  =====  ====================================
@@ -778,7 +779,7 @@ SS      +48.3    inside the job queue             +37.1  the job queue's count t
                                                          input of a window-feeder register
 TT      +183.2   ``s_axis_tdata[14]`` to the      +23.1  the same
                  input skid buffer
-FF      +245.7   ``m_axis_tready`` to the         +11.3  a stream-input register to the scan
+FF      +246.1   ``m_axis_tready`` to the         +11.3  a stream-input register to the scan
                  output FIFO                             input of the skid buffer
 ======  =======  ===============================  =====  ====================================
 
@@ -788,7 +789,7 @@ Unlike in 1.0, the worst hold paths lie inside the engine; the path from
 Power and drop
 ~~~~~~~~~~~~~~
 
-The supply structure is 1.0's. In D2 the LEF gives these supply straps:
+The supply structure is 1.0's. In U1 the LEF gives these supply straps:
 
 =====  ===========  ======  ===========  =======  ===============================
 layer  direction    width   straps       pitch    first centre line
@@ -809,7 +810,7 @@ part                           power (mW)
 eight tiles, 10.24 mW each     81.95
 eight SRAMs                    65.57
 the top's own cells            6.92
-engine                         154.44
+engine                         154.45
 =============================  ===========
 
 =====  ========  ===============  ================  ==============
@@ -841,11 +842,11 @@ chain  clock       in the tiles  in the top  total  ``scan_out``
 4      ``clk``     4 x 2,113     352         8,804  not inverted
 5      ``clk``     4 x 2,113     353         8,805  inverted
 6      ``clk``     4 x 2,113     351         8,803  inverted
-7      ``clk``     4 x 2,110     352         8,792  not inverted
+7      ``clk``     4 x 2,110     355         8,795  inverted
 8      ``pclk``                  194         194    not inverted
 =====  ==========  ============  ==========  =====  ======================
 
-The longest chain takes 8,805 shift cycles, 88.1 us at 100 MHz. D2's scan
+The longest chain takes 8,805 shift cycles, 88.1 us at 100 MHz. U1's scan
 shift simulation shifted a pattern through every chain of both levels in
 order.
 
@@ -866,10 +867,10 @@ The pin groups, west to east: window 3.18 to 26.22 um, taps, clock and reset
 29.10 to 65.39 um, results 68.27 to 74.60 um, scan 77.48 to 82.09 um. The
 insertion delay to its 8,449 registers is 176.2 / 183.0 / 191.1 ps (min,
 mean, max) at SS and 110.6 / 116.3 / 122.1 ps at FF. The tile's sign-off in
-D2 has +26.6 ps of setup at SS, on the tap's path from a lane copy into a
+U1 has +26.6 ps of setup at SS, on the tap's path from a lane copy into a
 multiplier, +7.2 ps of hold at FF, and 10.24 mW on the workload at TT.
 
-The sign-off command's DRC deck ran on its own sample of windows in D2, 36 of
+The sign-off command's DRC deck ran on its own sample of windows in U1, 36 of
 the tile's 117 and 292 of the top's 1,458, and the kit has no LVS deck, as for
 1.0.
 
@@ -937,11 +938,12 @@ How release 1.2 was made
 
 Release 1.2 is a functional ECO on release 1.1's routed top, not a new place
 and route. Its tiles are 1.1's, with the same layout, views and sign-off run
-(``lane_tile_l6``). The ECO starts from 1.1's routed top as ``make VARIANT=l6``
-builds it from the committed files, the layout that ``make layouts-1.1``
-compares with a fresh build of commit fa05856, and ends in a new routed top in
-``build/l6eco/``. The figures below come from run E1, which the release run
-E4 (commit 5c55bf8) repeats byte for byte.
+(``lane_tile_l6``). The ECO starts from 1.1's routed top with the core reset
+ECO, as ``make VARIANT=l6`` builds it from the committed files and
+``make layouts-1.1`` compares it with ``runs/release_1.1_layouts.txt``, and
+ends in a new routed top in ``build/l6eco/``. It was first made in run E1 and
+released in run E4, on 1.1's top before the core reset ECO; the figures
+below come from the release runs U1 and U2.
 
 The released RTL stays as it is. ``make VARIANT=l6eco`` copies ``rtl/`` and
 ``tb/`` and applies the patches in ``eco/`` to the copies. The RTL patch
@@ -990,26 +992,27 @@ to its synchroniser, both of which cross the die (about 470 um), and two for
 hold between ``m_axis_tready`` and the flag. It routes again, fills, and
 writes the DEF, a list of the added cells and the rerouted nets, and its
 timing. ``runs/pictures/l6eco/aerial_engine_eco.png`` shows the added cells
-and their wires alone, with close-ups of the output and register areas.
+and their wires alone on 1.1's top before the core reset ECO, with close-ups
+of the output and register areas.
 
 The sign-off command's ``frozen`` check holds pins, pin order, outline,
 placement and clock tree to 1.1's routed top. The four new registers are
 listed as new clock sinks under ``except``, and nothing else is.
 
 ==========================  ============  ============
-figure                      1.1 (D2)      1.2 (E1)
+figure                      1.1 (U1)      1.2 (U2)
 ==========================  ============  ============
 cells added                 \-            81
 cells moved or removed      \-            0
 cells resized               \-            0
-nets rerouted               \-            247
+nets rerouted               \-            250
 setup at SS                 +48.3 ps      +48.2 ps
 hold at FF                  +11.3 ps      +11.3 ps
 flat setup at SS            +15.3 ps      +15.3 ps
 flat hold at FF             +7.5 ps       +7.5 ps
 drop, VDD                   1.48%         1.48%
 drop, VSS                   1.35%         1.35%
-top's own cells, routed     15,577        15,658
+top's own cells, routed     15,585        15,666
 power at TT                 154.4 mW      154.4 mW
 ==========================  ============  ============
 
@@ -1064,7 +1067,7 @@ Outline
 die                 540.54 x 270.27 um (2:1)
 die area            146,092 um2 (1.6% more than 1.1's and 1.2's 143,766)
 core                1.08 um inside the die on each side
-placed cells        15,655 in the top
+placed cells        15,663 in the top
 ==================  ========================================================
 
 The tiles stand in the same two rows of four, 7.96 to 8.00 um apart, with
@@ -1542,7 +1545,7 @@ where 1.6's eight stated 40 mW. That figure is an estimate (twice the
 256x64's rate per bit (16 mW), so treat it as an assumption when you size
 the chip's grid over the engine's west end, and check it against the memory
 set's own figure. With it the top's static drop is 1.15% (8.0 mV, run U7)
-against 2.07% for release 1.6, and the engine draws 113.9 mW at TT on the
+against 2.07% for release 1.6, and the engine draws 114.0 mW at TT on the
 workload against 133.4 mW, 19.2 mW of the fall coming from the macro count
 alone, since the kit's Liberty charges each macro the same energy on every
 clock edge whatever its size.

@@ -151,9 +151,9 @@ Runs U0 to U7: the release runs
 Run U\ *n* is release 1.\ *n*'s release command, ``make signoff
 VARIANT=... SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5``, on a fresh clone of
 commit d44ee17 under ``/work``, with ``build/`` linked to an empty folder and
-an empty ``HOME``. Three ran side by side on the 15 cores at a time, so each
-took about an hour; the layouts are built at the pinned 8 threads whatever
-the load. Each run builds every file of another release that its steps read,
+an empty ``HOME``. They ran three side by side on the 15 cores (U2, U6 and
+U7, then U3, U4 and U5) and then two (U0 and U1), taking 50 to 70 minutes
+each; the layouts are built at the pinned 8 threads whatever the load. Each run builds every file of another release that its steps read,
 so each clone laid out its releases' references again from nothing.
 
 Run U7, release 1.7 (``VARIANT=l6wm``), summary::
@@ -277,3 +277,59 @@ Run U5, release 1.5 (``VARIANT=1g25m1``), summary::
 
     summary: 15 passed, 0 failed
 
+Run U0, release 1.0 (no VARIANT), summary::
+
+    layout                 PASS  exit 0 after 129 s; flow's final timing: lane_tile SS setup 18.0 hold 24.0 ps, lane_tile FF setup 182.7 hold 6.9 ps, aerial_engine SS setup 91.5 hold 20.3 ps, aerial_engine FF setup 245.9 hold 2.5 ps
+    feed-points            PASS  exit 0 after 0 s
+    signoff-lane_tile      PASS  SIGNOFF PASS lane_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults (6 n/a, 28 pass); setup +23.5 ps, hold +6.0 ps, drop 0.29%, mutants 96.7%, control mutants 95.0%, die 9,257 um2
+    signoff-aerial_engine  PASS  SIGNOFF PASS aerial_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults (4 n/a, 30 pass); setup +101.5 ps, hold +1.9 ps, drop 1.58%, mutants 100.0%, control mutants 95.0%, die 123,674 um2
+    scan-lane_tile         PASS  exit 0 after 9 s; 4 chains shifted in order, 0 failed
+    scan-aerial_engine     PASS  exit 0 after 7 s; 9 chains shifted in order, 0 failed
+    four-state             PASS  exit 0 after 1 s; passed on rtl and netlist
+    flat-timing            PASS  exit 0 after 20 s; setup at SS +12.8 ps (loops from +46.4 ps), hold at SS +20.3 ps (loops from +132.5 ps), hold at FF +2.5 ps (loops from +59.1 ps)
+    targets                PASS  exit 0 after 3 s; 12 met, 0 missed
+    lane-gates             PASS  exit 0 after 3 s
+    handoff                PASS  exit 0 after 21 s
+
+    summary: 11 passed, 0 failed
+
+Run U1, release 1.1 (``VARIANT=l6``), summary::
+
+    layout                 PASS  exit 0 after 137 s; flow's final timing: lane_tile SS setup 20.3 hold 20.0 ps, lane_tile FF setup 172.9 hold 7.5 ps, aerial_engine SS setup 38.4 hold 36.8 ps, aerial_engine FF setup 232.8 hold 11.9 ps
+    feed-points            PASS  exit 0 after 0 s
+    signoff-lane_tile      PASS  SIGNOFF PASS lane_tile_l6: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults (7 n/a, 27 pass); setup +26.6 ps, hold +7.2 ps, drop 0.28%, mutants 93.3%, control mutants 95.0%, die 10,820 um2
+    signoff-aerial_engine  PASS  SIGNOFF PASS aerial_engine_l6: 30 passed; not applicable: frozen, antenna, rebuilt, faults (4 n/a, 30 pass); setup +48.3 ps, hold +11.3 ps, drop 1.48%, mutants 100.0%, control mutants 95.0%, die 143,766 um2
+    scan-lane_tile         PASS  exit 0 after 11 s; 4 chains shifted in order, 0 failed
+    scan-aerial_engine     PASS  exit 0 after 6 s; 9 chains shifted in order, 0 failed
+    four-state             PASS  exit 0 after 2 s; passed on rtl and netlist
+    flat-timing            PASS  exit 0 after 22 s; setup at SS +15.3 ps (loops from +30.2 ps), hold at SS +20.0 ps (loops from +119.5 ps), hold at FF +7.5 ps (loops from +54.9 ps)
+    targets                PASS  exit 0 after 6 s; 12 met, 0 missed
+    lane-gates             PASS  exit 0 after 5 s
+    handoff                PASS  exit 0 after 23 s
+
+    summary: 11 passed, 0 failed
+
+All eight release runs ended in ``SIGNOFF PASS`` at both levels with the
+release bars, every own step passed, and each run's layouts equal
+``runs/release_1.x_layouts.txt`` (4 of 4 files, ``scripts/layout_digest.py
+check`` on each clone's build). The sign-off command's ``record`` check
+passed against the committed ``runs/signoff.csv`` in every run: no main
+figure moved by 2%. The figures that the ECO moved at the top:
+
+=======  ==============  ==============  ===================  ==============
+release  setup (SS)      hold (FF)       cells, top           power (TT)
+=======  ==============  ==============  ===================  ==============
+1.0      +101.5 ps       +1.9 ps         15,831 (+8)          134.0 mW
+1.1      +48.3 ps        +11.3 ps        15,585 (+8)          154.4 mW
+1.2      +48.2 ps        +11.3 ps        15,666 (+8)          154.4 mW
+1.3      +26.9 ps        +11.4 ps        15,663 (+8)          172.9 mW
+1.4      +35.7 ps        +10.2 ps        16,277 (+8)          173.1 mW
+1.5      +32.3 ps        +10.2 ps        16,277 (+8)          173.1 mW
+1.6      +57.1 ps        +4.0 ps         15,698 (+8)          133.4 mW
+1.7      +72.0 ps        +7.8 ps         16,643 (+8)          114.0 mW
+=======  ==============  ==============  ===================  ==============
+
+The tiles' figures are those of their releases. In release 1.7 the mean
+``clk`` arrival at the top's registers is 359.1 ps at SS and 241.6 ps at FF,
++4.6 and +4.1 ps against release 1.2's (at most 5 ps), where the start had
++4.3 and +3.9 ps.

@@ -1007,3 +1007,135 @@ length (commit 435a9dc) is one, after the failing bench run Y0.
      - \-
      - \-
      - ``wide_memory_v1.rst``
+   * - Y0
+     - 46bb7e5
+     - ``aerial_engine`` at LANES 4 and with three 256x256 SRAMs
+     - bench ``core_reset`` on the RTL: fails (no row after a one-cycle core reset)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``reset_mend_y1.rst``
+   * - Y1
+     - 435a9dc
+     - ``aerial_engine``, every release's sources
+     - bench ``core_reset`` on the RTL: passes in all eight
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``reset_mend_y1.rst``
+   * - Y2
+     - 435a9dc
+     - both levels of 1.0 to 1.7
+     - routed, each top's start equal to its release's and the core reset ECO on it
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - ``reset_mend_y1.rst``
+   * - Y3
+     - d44ee17
+     - ``aerial_engine`` of 1.0, 1.2, 1.5, 1.7
+     - sign-off ``--only equiv,rtl,structure,crossings,frozen``: pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``reset_mend_y1.rst``
+   * - U0
+     - d44ee17
+     - ``lane_tile``, ``aerial_engine``
+     - release 1.0's release run on a fresh clone, ``--release``, 11 of 11 steps
+     - +23.5 tile, +101.5 top
+     - 0.0
+     - +6.0 tile, +1.9 top
+     - 0
+     - 0
+     - 2256.3 top
+     - ``reset_mend_y1.rst``
+   * - U1
+     - d44ee17
+     - ``lane_tile_l6``, ``aerial_engine_l6``
+     - release 1.1's release run on a fresh clone, ``--release``, 11 of 11 steps
+     - +26.6 tile, +48.3 top
+     - 0.0
+     - +7.2 tile, +11.3 top
+     - 0
+     - 0
+     - 2208.3 top
+     - ``reset_mend_y1.rst``
+   * - U2
+     - d44ee17
+     - ``lane_tile_l6``, ``aerial_engine_l6_eco``
+     - release 1.2's release run on a fresh clone, ``--release``, 12 of 12 steps
+     - +26.6 tile, +48.2 top
+     - 0.0
+     - +7.2 tile, +11.3 top
+     - 0
+     - 0
+     - 2217.6 top
+     - ``reset_mend_y1.rst``
+   * - U3
+     - d44ee17
+     - ``lane_tile_1g25``, ``aerial_engine_1g25``
+     - release 1.3's release run on a fresh clone, ``--release``, 12 of 12 steps
+     - +19.0 tile, +26.9 top
+     - 0.0
+     - +5.9 tile, +11.4 top
+     - 0
+     - 0
+     - 2205.4 top
+     - ``reset_mend_y1.rst``
+   * - U4
+     - d44ee17
+     - ``lane_tile_1g25sp``, ``aerial_engine_1g25sp``
+     - release 1.4's release run on a fresh clone, ``--release``, 14 of 14 steps
+     - +20.9 tile, +35.7 top
+     - 0.0
+     - +5.1 tile, +10.2 top
+     - 0
+     - 0
+     - 2288.1 top
+     - ``reset_mend_y1.rst``
+   * - U5
+     - d44ee17
+     - ``lane_tile_1g25sp``, ``aerial_engine_1g25m1``
+     - release 1.5's release run on a fresh clone, ``--release``, 15 of 15 steps
+     - +20.9 tile, +32.3 top
+     - 0.0
+     - +5.1 tile, +10.2 top
+     - 0
+     - 0
+     - 2288.1 top
+     - ``reset_mend_y1.rst``
+   * - U6
+     - d44ee17
+     - ``lane_tile_l6lp``, ``aerial_engine_l6lp``
+     - release 1.6's release run on a fresh clone, ``--release``, 18 of 18 steps
+     - +21.2 tile, +57.1 top
+     - 0.0
+     - +5.3 tile, +4.0 top
+     - 0
+     - 0
+     - 2217.7 top
+     - ``reset_mend_y1.rst``
+   * - U7
+     - d44ee17
+     - ``lane_tile_l6lp``, ``aerial_engine_l6wm``
+     - release 1.7's release run on a fresh clone, ``--release``, 20 of 20 steps
+     - +21.2 tile, +72.0 top
+     - 0.0
+     - +5.3 tile, +7.8 top
+     - 0
+     - 0
+     - 2344.3 top
+     - ``reset_mend_y1.rst``

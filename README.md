@@ -8,132 +8,86 @@ intensities for every 16 mask rows on a 128-bit AXI4-Stream output, with APB
 registers for control and status. It is built on ASAP7 at 1.125 GHz, and at
 1.25 GHz as a speed grade, as eight hardened lane tiles (`lane_tile`) under a
 top (`aerial_engine`) with its own logic and eight SRAMs, or three wider ones
-in release 1.7. Eight releases are built from the same RTL:
+in release 1.7. Eight releases are built from the same RTL, all at commit
+d44ee17, each signed off by `make signoff` with the sign-off command's
+release bars on a fresh clone of that commit with an empty build folder and
+`HOME` (runs U0 to U7, [runs/reset_mend_y1.rst](runs/reset_mend_y1.rst)).
+Every release holds the core reset low for at least four `clk` cycles, so
+that a core reset of any length leaves the whole core as a long one does
+(`rtl/aerial_engine.sv`). The change is made on each release's routed top as
+an ECO of 8 cells (`flow/reset_mend.mk`): each top is first built from its
+sources without it, byte for byte the layout that the release had before,
+and the tiles are unchanged.
 
-- **Release 1.0, commit 4f503c3**: four lanes a tile (`LANES = 4`, the width
-  that the sizing rule chose in run T1), 32 pixels a pass, 272,783 cells
-  placed in all. `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
-  that commit with an empty build folder (run R4) ended in `SIGNOFF PASS` with
-  the sign-off command's release bars for `lane_tile` (28 checks passed) and
-  `aerial_engine` (30 checks passed).
-- **Release 1.1, commit fa05856**: the six-lane derivative (`LANES = 6`), the
-  specification's planned 48 pixels a pass, with its own outline, 314,769
-  cells placed in all. `make signoff VARIANT=l6 SIGNOFF_FLAGS=--release` on a
-  fresh clone of that commit with an empty build folder (run D2) ended in
-  `SIGNOFF PASS` with the release bars for `lane_tile_l6` (27 checks passed)
-  and `aerial_engine_l6` (30 checks passed). In the same clone
-  `make layouts-1.0` (run R5) rebuilt 1.0's layouts, whose DEF and GDS equal
-  those that commit 4f503c3 builds.
-- **Release 1.2, commit 5c55bf8**: release 1.1 with ERROR bit 6, FULL_SCALE,
-  which tells software that an intensity left the engine at 2^32 - 1. It is
-  made as a functional ECO on 1.1's routed top, with 1.1's tiles and their
-  layout unchanged: 81 cells added, no start cell moved, removed or resized,
-  and 247 nets rerouted. `make signoff VARIANT=l6eco SIGNOFF_FLAGS=--release`
-  on a fresh clone of that commit with an empty build folder (run E4) ended in
-  `SIGNOFF PASS` with the release bars for `lane_tile_l6` (27 checks passed)
-  and `aerial_engine_l6_eco` (31 checks passed). In the same clone
-  `make layouts-1.0` (run R8) and `make layouts-1.1` (run R9) found the DEF
-  and GDS of both earlier releases equal to those that their commits build.
-- **Release 1.3, commit c2fbbf2**: the 1.25 GHz speed grade of release 1.2,
-  its function closed at a core clock of 800 ps at both levels. It is placed
-  and routed afresh from 1.2's sources, with the top's pins on 1.2's edges
-  and in 1.2's order, 324,583 cells routed in all. `make signoff VARIANT=1g25
-  SIGNOFF_FLAGS=--release` on a fresh clone of that commit with an empty
-  build folder (run G5) ended in `SIGNOFF PASS` with the release bars for
-  `lane_tile_1g25` (28 checks passed) and `aerial_engine_1g25` (31 checks
-  passed), and in the same clone
-  `make layouts-1.0`, `make layouts-1.1` and `make layouts-1.2` (runs R11 to
-  R13) found the three earlier releases' DEF and GDS equal to those that
-  their commits build.
-- **Release 1.4, commit 5cb3e4e**: release 1.3 with spare cells and a revision
-  register in its base layers, so that a later fix or revision change needs
-  only metal and via masks. Each tile holds 12 spare groups of 17 cells, the
-  top 24, and each metal revision bit has its own pair of tie cells; ID's
-  `[7:4]` gives the register map's version and REVISION (`0x018`) the base
-  and metal revisions. It is placed and routed afresh from 1.3's sources with
-  a second patch, with both levels' pins in 1.3's order. `make signoff
-  VARIANT=1g25sp SIGNOFF_FLAGS=--release` on a fresh clone of that commit
-  with an empty build folder (run H2) ended in `SIGNOFF PASS` with the
-  release bars for `lane_tile_1g25sp` (28 checks passed) and
-  `aerial_engine_1g25sp` (31 checks passed), and in the same clone
-  `make layouts-1.0` to `make layouts-1.3` (runs R14 to R17) found the four
-  earlier releases' DEF and GDS equal to those that their commits build. A
-  metal-only trial at each level (run M1), not released, showed the spares
-  usable and passed sign-off in full on its own configuration.
-- **Release 1.5, commit adba62a**: metal revision 1 of release 1.4, which adds
-  STATUS `[3]` OUTPUT_HELD, so that software can tell whether the comparator
-  holds the output stream. It is made on 1.4's routed top in metal and via
-  layers alone from 17 of 1.4's spare cells: no cell added, removed, moved or
-  resized, 31 nets rerouted, 13 masks (M1 to M7, V1 to V6) changed. REVISION
-  reads `0x101`; the tile is 1.4's. `make signoff VARIANT=1g25m1
-  SIGNOFF_FLAGS=--release` on a fresh clone of that commit with an empty build
-  folder (run O4) ended in `SIGNOFF PASS` with the release bars for
-  `lane_tile_1g25sp` (28 checks passed) and `aerial_engine_1g25m1` (31
-  checks passed), and in the same clone `make layouts-1.0` to
-  `make layouts-1.4` (runs R18 to R22) found the five earlier releases' DEF and
-  GDS equal to those that their commits build. A later run of the same
-  command on a fresh clone of ac71e42, on another machine with an empty build
-  folder and `HOME`, took 53 minutes on 15 cores and ended in the same two
-  verdicts (28 and 31 checks passed), its summary 15 passed and 0 failed,
-  every figure equal to those below, and both levels' DEF and GDS equal to
-  `runs/release_1.5_layouts.txt` (4 of 4).
-- **Release 1.6, commit f7e8362**: the low-power build of release 1.2,
-  its function at 1.125 GHz cycle for cycle at every port, placed and routed
-  afresh with clock gates on the tile's magnitude stages, intensity
-  registers, result buffer and snapshots. It is a drop-in for 1.2: the top's
-  outline and pins, its mean clock arrivals within 3 ps, and the tile's
-  outline are 1.2's, and software sees release 1.2. A tile draws 7.60 mW
-  against 10.24 mW and the engine 133.4 mW against 154.4 mW.
-  `make signoff VARIANT=l6lp SIGNOFF_FLAGS=--release` on a fresh clone of
-  that commit with an empty build folder and `HOME` (run W2) ended in
-  `SIGNOFF PASS` with the release bars for `lane_tile_l6lp` (29 checks
-  passed) and `aerial_engine_l6lp` (31 checks passed), the power goals met,
-  and its summary 18 passed, 0 failed. In the same clone `make layouts-1.0`
-  to `make layouts-1.5` (runs R24 to R29) found the six earlier releases' DEF
-  and GDS equal to those that their commits build. A later run of the same
-  command on a fresh clone of 7fb2c73 (documents after f7e8362), on another
-  machine with an empty build folder and `HOME`, took 79 minutes and ended in
-  W2's two verdicts and figures, both levels' DEF and GDS equal to
-  `runs/release_1.6_layouts.txt`, but its summary read 17 passed, 1 failed:
-  the targets step met every target, yet in that clone it was the first step
-  to build release 1.2's clock reports, and their four layout lines in its
-  log were rejected as unparsed. Since commit 634f900 the layout step of
-  `make signoff` builds every file of another release that a later step
-  reads (`make references`), so a step's log holds only its own output. The
-  fix was shown on a fresh clone of commit 4318e0a with an empty build
-  folder and `HOME` (run W3): the same command took 53 minutes, both
-  verdicts equal W2's (29 and 31 checks passed, the same figures), flat
-  timing +14.2 ps, both levels' DEF and GDS equal
-  `runs/release_1.6_layouts.txt` (4 of 4), the targets log held only its own
-  output, and the summary read 18 passed, 0 failed.
-- **Release 1.7, commit 09bfe52**: release 1.6 with its eight SRAMs as three
+- **Release 1.0**: four lanes a tile (`LANES = 4`, the width that the sizing
+  rule chose in run T1), 32 pixels a pass, 272,791 cells placed in all.
+  `make signoff SIGNOFF_FLAGS=--release` (run U0) ended in `SIGNOFF PASS`
+  for `lane_tile` (28 checks passed) and `aerial_engine` (30 passed).
+- **Release 1.1**: the six-lane derivative (`LANES = 6`), the
+  specification's planned 48 pixels a pass, with its own outline, 314,777
+  cells placed in all. `make signoff VARIANT=l6 SIGNOFF_FLAGS=--release`
+  (run U1) ended in `SIGNOFF PASS` for `lane_tile_l6` (27 checks passed)
+  and `aerial_engine_l6` (30 passed).
+- **Release 1.2**: release 1.1 with ERROR bit 6, FULL_SCALE, which tells
+  software that an intensity left the engine at 2^32 - 1. It is made as a
+  functional ECO on 1.1's routed top, with 1.1's tiles and their layout
+  unchanged: 81 cells added, no start cell moved, removed or resized.
+  `make signoff VARIANT=l6eco SIGNOFF_FLAGS=--release` (run U2) ended in
+  `SIGNOFF PASS` for `lane_tile_l6` (27 checks passed) and
+  `aerial_engine_l6_eco` (31 passed).
+- **Release 1.3**: the 1.25 GHz speed grade of release 1.2, its function
+  closed at a core clock of 800 ps at both levels, placed and routed afresh
+  from 1.2's sources with the top's pins on 1.2's edges and in 1.2's order,
+  324,591 cells routed in all. `make signoff VARIANT=1g25
+  SIGNOFF_FLAGS=--release` (run U3) ended in `SIGNOFF PASS` for
+  `lane_tile_1g25` (28 checks passed) and `aerial_engine_1g25` (31
+  passed).
+- **Release 1.4**: release 1.3 with spare cells and a revision register in
+  its base layers, so that a later fix or revision change needs only metal
+  and via masks. Each tile holds 12 spare groups of 17 cells, the top 24,
+  and each metal revision bit has its own pair of tie cells; ID's `[7:4]`
+  gives the register map's version and REVISION (`0x018`) the base and metal
+  revisions. `make signoff VARIANT=1g25sp SIGNOFF_FLAGS=--release` (run U4)
+  ended in `SIGNOFF PASS` for `lane_tile_1g25sp` (28 checks passed) and
+  `aerial_engine_1g25sp` (31 passed). A metal-only trial at each level
+  (run M1), not released, showed the spares usable on the layout before the
+  core reset change.
+- **Release 1.5**: metal revision 1 of release 1.4, which adds STATUS `[3]`
+  OUTPUT_HELD, so that software can tell whether the comparator holds the
+  output stream. It is made on 1.4's routed top in metal and via layers
+  alone from 17 of 1.4's spare cells: no cell added, removed, moved or
+  resized, 13 masks (M1 to M7, V1 to V6) changed. REVISION reads `0x101`; the
+  tile is 1.4's. `make signoff VARIANT=1g25m1 SIGNOFF_FLAGS=--release` (run
+  U5) ended in `SIGNOFF PASS` for `lane_tile_1g25sp` (28 checks passed)
+  and `aerial_engine_1g25m1` (31 passed).
+- **Release 1.6**: the low-power build of release 1.2, its function at
+  1.125 GHz cycle for cycle at every port, placed and routed afresh with
+  clock gates on the tile's magnitude stages, intensity registers, result
+  buffer and snapshots. It is a drop-in for 1.2: the top's outline and pins,
+  its mean clock arrivals within 3 ps, and the tile's outline are 1.2's, and
+  software sees release 1.2. A tile draws 7.60 mW against 10.24 mW and the
+  engine 133.4 mW against 154.4 mW. `make signoff VARIANT=l6lp
+  SIGNOFF_FLAGS=--release` (run U6) ended in `SIGNOFF PASS` for
+  `lane_tile_l6lp` (29 checks passed) and `aerial_engine_l6lp` (31
+  passed), the power goals met.
+- **Release 1.7**: release 1.6 with its eight SRAMs as three
   `fakeram7_256x256`, for a chip whose memory set offers this depth only as
   256x256 single-port macros (`make VARIANT=l6wm`). The tile is 1.6's, the
   top keeps 1.2's outline, pins and mean clock arrivals (the `clk` trunk
   routed at triple width to stay within 5 ps), and the results equal 1.6's
-  on every transaction. The engine draws 113.9 mW against 133.4 mW, almost
-  all of the fall from the macro count alone.
-  `make signoff VARIANT=l6wm SIGNOFF_FLAGS=--release` on a fresh clone of
-  that commit with an empty build folder and `HOME` (run V5) ended in
-  `SIGNOFF PASS` with the release bars for `lane_tile_l6lp` (29 checks
-  passed) and `aerial_engine_l6wm` (31 checks passed), every target met and
-  its summary 20 passed, 0 failed. In the same clone `make layouts-1.0` to
-  `make layouts-1.7` (runs R37 to R44) found every release's DEF and GDS
-  equal to those that its commit builds.
+  on every transaction. The engine draws 114.0 mW against 133.4 mW, almost
+  all of the fall from the macro count alone. `make signoff VARIANT=l6wm
+  SIGNOFF_FLAGS=--release` (run U7) ended in `SIGNOFF PASS` for
+  `lane_tile_l6lp` (29 checks passed) and `aerial_engine_l6wm` (31
+  passed), every target met.
 
 At every release the top's `levels` check read the tile's run, nothing is on
 a pending list, and every check of the project's own passed on the same
-layouts, where `make handoff` also wrote the hand-off views. Between the
-releases the make files, scripts and checks changed for the derivatives, and
-runs R5, R8, R9, R11 to R13, R14 to R17, R18 to R22 and R24 to R29 show that
-the earlier releases' layouts stay those of their commits. Release 1.5's
-layouts are made on release 1.4's, rebuilt from the committed files with
-their DEF and GDS equal to H2's digests. Commits after release 1.6 are
-release 1.7's work; the layouts of releases 1.0 to 1.6 built from the layout
-files of commit 634f900 (runs R30 to R36, `make layouts-1.0` to `make
-layouts-1.6`, the last target as committed in 3b9eb3a, in a checkout with an
-empty build folder) equal those that their commits build, 4 of 4 files each,
-and so do those of 1.0 to 1.7 in release 1.7's clone (runs R37 to R44). The
+layouts, where `make handoff` also wrote the hand-off views. The releases'
+earlier commits and runs, before the core reset change, are in
+[runs/runs.rst](runs/runs.rst); their layouts are the starts of the ECO.
+`make layouts-1.0` to `make layouts-1.7` rebuild each release's layouts and
+compare their DEF and GDS with `runs/release_1.x_layouts.txt`. The
 integration notes are in [doc/integration.rst](doc/integration.rst), with a
 section for each later release.
 
@@ -146,6 +100,11 @@ section for each later release.
 ![routed top level, release 1.3](runs/pictures/1g25/aerial_engine_routed.png)
 
 ![release 1.4's top: each spare group a red square within its 50 um circle, the revision ties green, over the cells and macros](runs/pictures/1g25sp/aerial_engine_spares.png)
+
+![release 1.0's top with the core reset ECO: its 8 cells and 13 rerouted nets, and a close-up beside the core reset register (make reset-mend-picture)](runs/pictures/reset_mend/aerial_engine_reset_mend.png)
+
+The pictures of each release's routed top were drawn before the core reset
+ECO, whose cells they do not show.
 
 **RTL freeze** is declared at commit 5897797, which wired
 the tiles' scan chains in the top's RTL after sign-off's equivalence checks
@@ -225,26 +184,29 @@ of both levels in [runs/signoff_r4.rst](runs/signoff_r4.rst).
 
 ### Release 1.1, the six-lane derivative (LANES = 6)
 
-Every figure below comes from the release run D2 (commit fa05856), recorded
-in [runs/release_d2.rst](runs/release_d2.rst): its sign-off reports, its flat
-timing (DF2) and its own checks, except the synthesis and placement figures,
-which come from runs T6 and P6 of the same build as D1 (commit 71d1591,
-[runs/derivative_d1.rst](runs/derivative_d1.rst)); D2's layouts are byte for
-byte D1's.
+Every figure below comes from the release run U1 on a fresh clone of commit
+d44ee17 ([runs/reset_mend_y1.rst](runs/reset_mend_y1.rst)): its sign-off
+reports, its flat timing and its own checks, on the top with the core reset
+ECO, except the synthesis and placement figures, which come from runs T6 and
+P6 of the start's build, D1 (commit 71d1591,
+[runs/derivative_d1.rst](runs/derivative_d1.rst)). The ECO's start is the top
+of D1 and of the release run D2 ([runs/release_d2.rst](runs/release_d2.rst)),
+byte for byte.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, tile | 888.8 ps at every corner, both modes | setup +26.6 ps, on the tap's path from a lane copy into a multiplier; hold +7.2 ps at FF (sign-off, D2) |
-| core clock, top | 888.8 ps at every corner, both modes | setup +48.3 ps, hold +11.3 ps at FF (sign-off on the tile's views, D2) |
-| core clock, flat | the engine timed flat | setup +15.3 ps; hold +20.0 ps at SS, +7.5 ps at FF (DF2) |
-| accumulator loops | each of the 96 loops, no exception | worst setup +30.2 ps (`gen_lane[1]` `accumulator_re`, every tile); hold +119.5 ps at SS and +54.9 ps at FF (`u_tile4`); all 96 listed in the flat report (DF2) |
+| core clock, tile | 888.8 ps at every corner, both modes | setup +26.6 ps, on the tap's path from a lane copy into a multiplier; hold +7.2 ps at FF (sign-off) |
+| core clock, top | 888.8 ps at every corner, both modes | setup +48.3 ps, hold +11.3 ps at FF (sign-off on the tile's views) |
+| core reset | a core reset of any length leaves the core as a long one does | the bench's `core_reset` run with a one-cycle reset during a result transfer passes on the RTL and both netlists; the ECO added 8 cells, moved none, rerouted 13 nets |
+| core clock, flat | the engine timed flat | setup +15.3 ps; hold +20.0 ps at SS, +7.5 ps at FF |
+| accumulator loops | each of the 96 loops, no exception | worst setup +30.2 ps (`gen_lane[1]` `accumulator_re`, every tile); hold +119.5 ps at SS and +54.9 ps at FF (`u_tile4`); all 96 listed in the flat report |
 | placed tap and loops | the tap into twelve multipliers in 311 ps of port budget | at detailed placement: tap register to the lane copies +526.2 ps, copy into a multiplier +17.2 ps, worst loop +44.9 ps (P6) |
-| throughput | at most 256 cycles per source point | 256 (bench `test=workload`, D2) |
-| pixels per pass | 48 | 48 (`bench_pixels_per_pass`, D2) |
-| bit-exact output | the model, word for word | every bench run passes on the RTL and on both levels' netlists (D2) |
-| tile size | ceiling 48,000 cells | 33,840 cells synthesized (T6, against T1's 34,140 at LANES = 6); 35,648 placed (P6); 37,399 routed (D2) |
-| top's own logic | ceiling 24,000 cells | 10,547 synthesized (T6); 12,870 placed (P6); 15,577 routed (D2) |
-| engine | the top and eight tiles | 298,054 cells placed (P6); 314,769 routed (D2) |
+| throughput | at most 256 cycles per source point | 256 (bench `test=workload`) |
+| pixels per pass | 48 | 48 (`bench_pixels_per_pass`) |
+| bit-exact output | the model, word for word | every bench run passes on the RTL and on both levels' netlists |
+| tile size | ceiling 48,000 cells | 33,840 cells synthesized (T6, against T1's 34,140 at LANES = 6); 35,648 placed (P6); 37,399 routed |
+| top's own logic | ceiling 24,000 cells | 10,547 synthesized (T6), 10,554 from the sources as signed off; 12,870 placed (P6); 15,585 routed |
+| engine | the top and eight tiles | 298,054 cells placed (P6); 314,777 routed |
 | outline, tile | 1.5:1, sized by the floorplan script | die 85.266 x 126.900 um (10,820 um2), core 83.106 x 124.740 um (1.501:1) |
 | outline, top | 2:1, sized by the floorplan script | die 536.22 x 268.11 um (143,766 um2), core 534.06 x 265.95 um |
 | tile utilization | 58% | 57.6% routed |
@@ -256,12 +218,13 @@ byte D1's.
 | coverage | 90% of lines and branches | 99.7% of lines and 99.2% of branches at the top, 100% and 100% of the tile's |
 | mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 95.0%; top 100% and 95.0% |
 | power | recorded | tile 10.24 mW, top 154.4 mW, 147.5 mW of it in the tiles and SRAMs, on the bench's workload at TT |
-| sign-off | SIGNOFF PASS at both levels | `lane_tile_l6` SIGNOFF PASS; `aerial_engine_l6` SIGNOFF PASS |
+| sign-off | SIGNOFF PASS at both levels | with the release bars: `lane_tile_l6` SIGNOFF PASS, 27 passed; `aerial_engine_l6` SIGNOFF PASS, 30 passed |
 
-The clock-tree figures come from the routed layouts' clock reports. The
-sign-off command's console output of both levels is in
-[runs/signoff_d2.rst](runs/signoff_d2.rst); the derivative's placed and
-routed pictures are in `runs/pictures/l6/`.
+The clock-tree figures come from the routed layouts' clock reports. U1's
+summary is in [runs/reset_mend_y1.rst](runs/reset_mend_y1.rst), D2's
+sign-off output of both levels in [runs/signoff_d2.rst](runs/signoff_d2.rst),
+and the derivative's placed and routed pictures, before the core reset ECO,
+in `runs/pictures/l6/`.
 
 ### Release 1.2, the full-scale flag (LANES = 6, an ECO on 1.1)
 
@@ -516,7 +479,7 @@ estimate on the clock tree and the clock trials F1, D1 and C0 to C9 are in
 | channels | at most 12 um between tiles | 8.0 um between columns, 12.0 um spine; SRAM pin-side channels 24.19 um |
 | cells | ceiling 24,000 at the top | top 16,643 routed (15,698), engine 311,531 |
 | static IR drop | 2.2% at the top | 1.15% (8.0 mV), worst of VDD and VSS (2.07%); estimate on the clock-tree database 1.35% (VDD) and 1.42% (VSS) (`make VARIANT=l6wm cts-drop`, run D1) |
-| power, engine | at most 147.0 mW | 113.9 mW (133.4), goal met |
+| power, engine | at most 147.0 mW | 114.0 mW (133.4), goal met |
 | throughput | at most 256 cycles per source point | 256 |
 
 The engine's power split by part, at TT on the workload (mW):
@@ -589,7 +552,7 @@ on all twelve bench runs, the clock-gate test with its mutants, both levels
 placed and routed afresh in 1.2's outlines with 1.2's pins and clock
 arrivals, the power windows, and the drop-in targets with a test that each
 fails on a bad input, in one `make signoff VARIANT=l6lp` run with the
-release bars (W2). The equivalence checker's sequential proof of the tile
+release bars (U6). The equivalence checker's sequential proof of the tile
 against 1.2's does not decide; the lock-step comparison stands in for it, as
 the specification allows.
 
@@ -601,13 +564,23 @@ macro, the review rows Q1 to Q5, the transaction comparison with release
 judged at placement, clock tree and global route with its congestion map,
 the drop estimate on the clock-tree database, the clock trunk that brings
 the mean `clk` arrival within 5 ps of release 1.2's, and the drop-in targets
-with their broken inputs, in one `make signoff VARIANT=l6wm` run (V3) and
-again with the release bars on a fresh clone (V5). The first release run
-(V4, commit 7d7d57d) failed the top's `record` check because V3's figures
-were not yet committed; it is recorded beside V5.
+with their broken inputs, in one `make signoff VARIANT=l6wm` run with the
+release bars on a fresh clone (U7).
+
+For every release it holds for the core reset's minimum length: the bench's
+one-cycle core reset during a result transfer, failing on the earlier RTL
+(run Y0) and passing at every release's sources (Y1); the RTL change; the
+ECO netlist, its generator and the ECO stage on each routed top, with each
+start equal to the release's earlier layout; equivalence with the changed
+RTL; the specification's and integration notes' reset paragraphs; and each
+release's sign-off at both levels with the release bars on a fresh clone
+(U0 to U7), every own step passing. Each top's unread-input waiver names
+only the APB write-data bits above the last flag, and sign-off's `structure`
+check passed with it in U0 to U7.
 
 Open: nothing that a check fails at releases 1.0 to 1.7, and no pending list
-holds a row for them or the trials.
+holds a row for them or the trials. The metal-only trial's configurations
+were not run on the layouts with the core reset ECO.
 
 Known weaknesses of release 1.0, none of them a failing check:
 
@@ -690,7 +663,7 @@ Known weaknesses of release 1.3, none of them a failing check; those of 1.2
 hold for it too:
 
 - The worst path at the top and flat is the stream port `m_axis_tready` into
-  the FULL_SCALE flag, +26.7 ps at sign-off and +6.2 ps flat. The placer put
+  the FULL_SCALE flag, +26.9 ps at sign-off and +6.2 ps flat. The placer put
   the flag at the west end of the spine, beside the APB registers that clear
   it, while `m_axis_tready` enters at the east edge, so the path crosses the
   die through six repeaters after the 400 ps that the comparator's budget
@@ -796,7 +769,7 @@ Known weaknesses of release 1.6, none of them a failing check:
   registers now behind a gate, so its registers arrive 13.1 ps after the
   top's mean where 1.2's arrived 8.7 ps after. Flat timing covers the paths
   between them (+14.2 ps).
-- The top's hold margin at FF is +3.9 ps (1.2: +11.3 ps), on an input port
+- The top's hold margin at FF is +4.0 ps (1.2: +11.3 ps), on an input port
   into the stream input's skid register, and flat timing's is +4.1 ps there.
 - The top's static drop rose from 1.48% to 2.07% on VDD, against a budget
   of 2.2%, although its power fell: the worst place is a `clk` tree buffer
@@ -910,11 +883,10 @@ comparison, schedule and address-map steps with 3, 15 in all. The jobs go to the
 simulations and to synthesis, layout and equivalence threads. Each step's
 log is `build/ci/STEP.log`, and the run prints each step's verdict and time,
 the lanes' times and the count of passed and failed steps. On a fresh clone
-of commit 1da5f53 with an empty `HOME` and build folder, and no other run of
-the project on the 15-core machine, `.ci/run` took 408 s, 6.8 minutes, with
-14 of 14 steps passed: the top's lane 406 s (its mutants most of it), the
-flow's 223 s and the tile's 98 s (at commit 139fa8b it took 480 s). The 30
-minutes asked for are met.
+of commit 34f5bcf with an empty `HOME` and build folder, and no other run of
+the project on the 15-core machine, `.ci/run` took 510 s, 8.5 minutes, with
+14 of 14 steps passed: the top's lane 504 s (its mutants most of it), the
+flow's 248 s and the tile's 136 s. The 30 minutes asked for are met.
 `.ci/run` installs what it needs and calls it.
 
 To rebuild both levels from the committed files and sign them off:
@@ -927,8 +899,10 @@ the sign-off command on the tile and then on the top, each into its own
 folder under `build/signoff/`, and runs the project's own checks on the same
 layouts meanwhile. It ends with a summary of every verdict in
 `build/signoff_run/summary.txt` and fails on any failure, missing report or
-unparsed line. It takes about 35 minutes on 15 cores, most of it in the
-sign-off command's DRC deck. `SIGNOFF_FLAGS` passes options to the sign-off
+unparsed line. Releases 1.0's and 1.1's runs took 50 and 59 minutes on 15
+cores, two side by side (U0, U1), and the others 57 to 70 minutes with three
+side by side (U2 to U7), most of it in the sign-off command's simulations
+and DRC deck. `SIGNOFF_FLAGS` passes options to the sign-off
 command: `--record` by default, `--release` for a release.
 
 `VARIANT=l6` selects the six-lane derivative for every target: it builds into
