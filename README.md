@@ -85,7 +85,9 @@ At every release the top's `levels` check read the tile's run, nothing is on
 a pending list, and every check of the project's own passed on the same
 layouts, where `make handoff` also wrote the hand-off views. The releases'
 earlier commits and runs, before the core reset change, are in
-[runs/runs.rst](runs/runs.rst); their layouts are the starts of the ECO.
+[runs/runs.rst](runs/runs.rst). The earlier tops of releases 1.0, 1.1, 1.3,
+1.4, 1.6 and 1.7 are the starts of the ECO, and releases 1.2's and 1.5's
+changes are made again on 1.1's and 1.4's changed tops.
 `make layouts-1.0` to `make layouts-1.7` rebuild each release's layouts and
 compare their DEF and GDS with `runs/release_1.x_layouts.txt`. The
 integration notes are in [doc/integration.rst](doc/integration.rst), with a
