@@ -333,3 +333,30 @@ The tiles' figures are those of their releases. In release 1.7 the mean
 ``clk`` arrival at the top's registers is 359.1 ps at SS and 241.6 ps at FF,
 +4.6 and +4.1 ps against release 1.2's (at most 5 ps), where the start had
 +4.3 and +3.9 ps.
+
+Runs R45 to R52 and Z1: the same layouts and verdicts on another machine
+------------------------------------------------------------------------
+
+These runs were made on a replacement of the 15-core machine, with an empty
+``/var/cache``, on fresh clones of commit 9ddada0, whose design, scripts and
+configurations are those of d44ee17.
+
+- Runs R45 to R52: ``make layouts-1.0`` to ``make layouts-1.7`` one after
+  another in one clone with an empty build folder and ``HOME``: each ended
+  "4 of 4 equal, 0 differences or gaps" against
+  ``runs/release_1.x_layouts.txt``, 18 minutes for all eight. In the same
+  clone ``make VARIANT=... pictures`` for each release drew the routed
+  pictures of ``runs/pictures/`` from these layouts: every top's picture
+  changed from its earlier draw, which was of the top before the ECO, and
+  every tile's came out byte for byte as committed. Release 1.7's top
+  picture equals the one that run Z1 drew in its own clone, byte for byte.
+- Run Z1: release 1.7's release command, ``make signoff VARIANT=l6wm
+  SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5``, in a second clone beside R45 to
+  R52, 75 minutes. Its summary equals U7's line for line but for the steps'
+  times: ``SIGNOFF PASS lane_tile_l6lp: 29 passed`` and ``SIGNOFF PASS
+  aerial_engine_l6wm: 31 passed``, setup +72.0 ps and hold +7.8 ps at the
+  top, 20 passed, 0 failed. Its layouts equal
+  ``runs/release_1.7_layouts.txt`` (4 of 4).
+- ``.ci/run`` on a third fresh clone, with an empty ``HOME`` and no other
+  run on the machine: 14 of 14 steps passed, 519 s by its own count and
+  524 s with the package installation.

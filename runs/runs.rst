@@ -58,7 +58,10 @@ changed RTL at every release's sources, Y2 the layouts of all releases from
 an empty build folder, Y3 sign-off's logic checks on four of the changed
 tops, and Y4 two probe benches. Runs U0 to U7 are the release runs of
 releases 1.0 to 1.7 on fresh clones of commit d44ee17, each with an empty
-build folder and ``HOME`` (``runs/reset_mend_y1.rst``). The earlier release
+build folder and ``HOME`` (``runs/reset_mend_y1.rst``). On a replacement
+machine, runs R45 to R52 rebuilt the layouts of 1.0 to 1.7 from a fresh clone
+of commit 9ddada0, each equal to its release's digests, and run Z1 is
+release 1.7's release run again there. The earlier release
 runs above are those of each release's start layout, which the ECO leaves as
 it was but for its own cells and wires.
 
@@ -1132,6 +1135,28 @@ length (commit 435a9dc) is one, after the failing bench run Y0.
      - d44ee17
      - ``lane_tile_l6lp``, ``aerial_engine_l6wm``
      - release 1.7's release run on a fresh clone, ``--release``, 20 of 20 steps
+     - +21.2 tile, +72.0 top
+     - 0.0
+     - +5.3 tile, +7.8 top
+     - 0
+     - 0
+     - 2344.3 top
+     - ``reset_mend_y1.rst``
+   * - R45 to R52
+     - 9ddada0
+     - both levels of 1.0 to 1.7
+     - ``make layouts-1.0`` to ``make layouts-1.7`` on a fresh clone on a replacement machine, each 4 of 4 equal
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``reset_mend_y1.rst``
+   * - Z1
+     - 9ddada0
+     - ``lane_tile_l6lp``, ``aerial_engine_l6wm``
+     - release 1.7's release run on a fresh clone on a replacement machine, ``--release``, 20 of 20 steps
      - +21.2 tile, +72.0 top
      - 0.0
      - +5.3 tile, +7.8 top
