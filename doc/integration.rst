@@ -992,7 +992,7 @@ to its synchroniser, both of which cross the die (about 470 um), and two for
 hold between ``m_axis_tready`` and the flag. It routes again, fills, and
 writes the DEF, a list of the added cells and the rerouted nets, and its
 timing. ``runs/pictures/l6eco/aerial_engine_eco.png`` shows the added cells
-and their wires alone on 1.1's top before the core reset ECO, with close-ups
+and their wires alone on 1.1's top with the core reset ECO, with close-ups
 of the output and register areas.
 
 The sign-off command's ``frozen`` check holds pins, pin order, outline,

@@ -89,7 +89,10 @@ earlier commits and runs, before the core reset change, are in
 1.4, 1.6 and 1.7 are the starts of the ECO, and releases 1.2's and 1.5's
 changes are made again on 1.1's and 1.4's changed tops.
 `make layouts-1.0` to `make layouts-1.7` rebuild each release's layouts and
-compare their DEF and GDS with `runs/release_1.x_layouts.txt`. The
+compare their DEF and GDS with `runs/release_1.x_layouts.txt`. On a replacement
+machine, from a fresh clone of commit 9ddada0, all eight were equal (runs
+R45 to R52), and release 1.7's release run gave U7's verdicts and figures
+again (run Z1). The
 integration notes are in [doc/integration.rst](doc/integration.rst), with a
 section for each later release.
 
@@ -105,8 +108,9 @@ section for each later release.
 
 ![release 1.0's top with the core reset ECO: its 8 cells and 13 rerouted nets, and a close-up beside the core reset register (make reset-mend-picture)](runs/pictures/reset_mend/aerial_engine_reset_mend.png)
 
-The pictures of each release's routed top were drawn before the core reset
-ECO, whose cells they do not show.
+The pictures of each release's routed top are drawn from its released
+layout, the core reset ECO's cells included (`make VARIANT=... pictures`,
+in the checkout of runs R45 to R52).
 
 **RTL freeze** is declared at commit 5897797, which wired
 the tiles' scan chains in the top's RTL after sign-off's equivalence checks
@@ -225,8 +229,8 @@ byte for byte.
 The clock-tree figures come from the routed layouts' clock reports. U1's
 summary is in [runs/reset_mend_y1.rst](runs/reset_mend_y1.rst), D2's
 sign-off output of both levels in [runs/signoff_d2.rst](runs/signoff_d2.rst),
-and the derivative's placed and routed pictures, before the core reset ECO,
-in `runs/pictures/l6/`.
+and the derivative's placed picture and its routed picture with the core
+reset ECO in `runs/pictures/l6/`.
 
 ### Release 1.2, the full-scale flag (LANES = 6, an ECO on 1.1)
 
@@ -360,7 +364,7 @@ U3's.
 
 U4's summary is in [runs/reset_mend_y1.rst](runs/reset_mend_y1.rst), H2's
 sign-off output of both levels in [runs/signoff_h2.rst](runs/signoff_h2.rst),
-and the pictures, the routed levels and the spare maps before the core reset
+and the pictures, the routed levels and the spare maps with the core reset
 ECO, in `runs/pictures/1g25sp/`.
 
 ### Release 1.5, metal revision 1: OUTPUT_HELD (LANES = 6, 800 ps)
